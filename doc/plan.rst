@@ -1,0 +1,316 @@
+Moonstone-IPF plan
+==================
+
+Moonstone-IPF is the instruction prefetch and branch-target staging unit
+in front of a shader engine's instruction cache. It keeps a program
+counter for each of 32 waves, delivers the lines that the wave sequencer
+asks for, and scans every line that the cache returns for jumps,
+branches, calls and returns, so that the lines the waves will need next
+are requested early. The block is built flat on ASAP7 at 960 MHz with 21
+SRAM macros and about 48,000 standard cells, in an L-shaped outline whose
+north-east corner is left to the instruction cache.
+
+This document is the specification of the implementation. What is seen at
+the ports and registers is given in the interface document, and the
+model-checked rules of the request and fill protocol in the protocol
+model notes. Names follow the Moonstone-IPF architecture plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Function
+   * - Wave table and fetch arbiter
+     - ``ipf_wave_table``, ``ipf_fetch_arbiter``
+     - Program counter, state, epoch and slot hold of each wave. Picks one
+       wave in the fetch state a cycle, round robin, and reads its tag and
+       line together.
+   * - Lookahead scanner
+     - ``ipf_scanner``
+     - Classifies the eight slots of a filled line, computes the eight
+       targets and gives the taken and fall-through candidates.
+   * - Return-address stack
+     - ``ipf_return_stack``
+     - Eight entries a wave, the top in flip-flops and the next seven in
+       the stack macro.
+   * - Target resolver
+     - ``ipf_fill_input``, ``ipf_resolver``
+     - Two-entry fill input, the 16-entry outstanding-request table (ORT)
+       with its free list and request queue, candidate tag lookups, merges
+       and wake-up.
+   * - Stream buffer and read crossbar
+     - ``ipf_stream_buffer``, ``ipf_read_crossbar``, ``ipf_line_output``
+     - Four banks of line and tag macros, the tag walker, the 512-bit
+       bank select and the three-entry line output queue.
+   * - Registers
+     - ``ipf_registers``
+     - Register port, control, status, counters and read-back.
+
+Clocking and reset
+------------------
+
+The block has one clock, ``core_clk`` on port ``clk``. In functional mode
+(``func``) the period is 1041.6 ps (960 MHz), which is set by the fill
+path: one 64-byte line a cycle is the cache's 61.4 GB/s. In scan shift
+(``shift``) the period is 10 ns. There are no other clocks and no
+asynchronous inputs.
+
+``rst_n`` is synchronous and has the register port's 520 ps budget. It is
+registered twice. The first stage forces every ready, valid and
+``reg_ack`` at the ports low, so that no transfer is taken once the reset
+has been sampled. The second stage is the reset of every unit. A register
+behind a clock gate is reset through the gate's enable, which is forced
+open while the reset is asserted. The minimum reset length is four rising
+edges: two for the reset pipeline, one for the gated registers to load
+their reset value, and one of margin for the output gating. After reset
+the tag walker clears the 512 valid bits in 128 cycles, four banks at a
+time, with ``fill_ready`` and ``redir_ready`` low.
+
+Clock gates stand behind the wrapper ``ipf_clock_gate`` (the kit's
+integrated clock gate, test enable from ``scan_en``). They gate the
+512-bit registers of the fill input and the line output queue and the
+per-wave state.
+
+Pipeline
+--------
+
+Cycle 0 is the fill handshake at the port.
+
+.. list-table:: Fill and candidate path
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - Fill handshake. The line and its ID are captured at the notch, and
+       the ORT entry named by the ID is read for the line address, origin
+       wave, entry slot and depth.
+   * - 1
+     - Line and tag write issued in the line's bank, entry marked filling.
+       The scanner classifies the slots.
+   * - 2
+     - Target adders, first control transfer picked, return stack read or
+       written. The waiter list is read and the waiters are woken.
+   * - 3
+     - Candidates registered, tag reads issued in their banks.
+   * - 4
+     - Tag compare. ORT match against all 16 entries and the allocations
+       in flight.
+   * - 5
+     - Drop, merge or allocate. The new entry joins the request queue.
+   * - 6
+     - ``req_valid`` with the candidate's line address.
+
+This gives six cycles from fill to request, and seven when a candidate
+waits a cycle for its tag bank, which is the specification's bound.
+
+.. list-table:: Delivery path
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - A
+     - Arbitration and SRAM read issue: the tag macro and the two line
+       macros of the wave's bank and depth half.
+   * - B
+     - Tag compare, depth-half and bank select, capture into the line
+       output queue at the south edge. A miss becomes a demand lookup.
+
+The fill writes its bank in cycle 1 and the arbiter never reads that bank
+in the same cycle, since a line macro has a single port. A tag macro has
+one read port, which the delivery read takes first. A candidate that
+loses it waits one cycle in a holding register and is dropped and counted
+if it loses again, so neither scanning nor delivery stops (DR-02).
+
+The three-entry line output queue lets the arbiter issue a read every
+cycle with only registered knowledge of the queue's occupancy, because
+``line_ready`` arrives too late in the cycle to steer the pick (DR-03).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Organisation
+     - Wrapper
+   * - Line data
+     - ``fakeram7_64x256``
+     - 16
+     - 64 x 256, four a bank (two bit halves by two depth halves)
+     - ``ipf_sram_line``
+   * - Bank tags
+     - ``fakeregfile_128x64``
+     - 4
+     - 128 x 64, one write port (fills, walker), one read port (lookups)
+     - ``ipf_sram_tag``
+   * - Return stacks
+     - ``fakeram_256x64``
+     - 1
+     - word ``{wave, level}``, 48-bit return PC, bits [63:48] spare
+     - ``ipf_sram_stack``
+
+A tag word holds the valid bit in bit 0 and the 33-bit tag in bits [33:1].
+The wrappers hold the macro enables off while ``scan_en`` is high. The kit
+ships no usable behavioural models for these macros, so the project's own
+(one-cycle read, the read output held between reads) stand in
+simulation. A two-port read of a word in the cycle of its write returns
+the old word, and no path of the design depends on that case.
+
+The macros have only a typical Liberty view. Their clock-to-output is
+218 ps, which is 240 ps with the 10% derate that sign-off applies, and
+their setup and hold are 50 ps. Every timing figure that rests on these
+views is an estimate.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget (ps)
+     - Left inside the cycle (ps)
+     - Register at
+   * - fill, request
+     - 420
+     - 590
+     - the notch
+   * - redirect, line
+     - 570
+     - 440
+     - the south edge
+   * - register port, reset
+     - 520
+     - 490
+     - the west edge
+
+The inside figure is the period less the budget and the 31 ps setup
+uncertainty. Every output comes straight from a flip-flop, and every input
+is captured before it fans out, except ``fill_id``, which reads the ORT
+in cycle 0 (DR-11). The line port leaves only 10 to 40 ps after a 250 to
+300 ps clock tree at the slow corner, so the line output registers sit
+at the south pins.
+
+Scan
+----
+
+The design has full scan with 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``, ``scan_en``), balanced to within one flip-flop. The
+plain flip-flops are swapped for scan flip-flops after the floorplan and
+stitched by placement order after the first global placement. The scan
+ports stand in the RTL with the outputs tied low until stitching.
+``scan_en`` forces every clock gate open and holds every SRAM enable off.
+
+Size
+----
+
+The cell count is taken at the first synthesis, and ``NUM_WAVES`` is then
+set within 24 to 32 to come nearest 48,000 cells. The estimate of the
+architecture plan is below. The measured figures are recorded in the
+runs table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Cells (estimate)
+   * - Wave table and fetch arbiter
+     - 1,800
+     - 11,000
+   * - Scanner
+     - 1,000
+     - 8,000
+   * - Resolver and ORT
+     - 1,500
+     - 9,000
+   * - Return stack
+     - 1,600
+     - 5,000
+   * - Stream buffer, crossbar, fill input, line output
+     - 2,800
+     - 13,000
+   * - Registers and counters
+     - 500
+     - 4,000
+   * - Total
+     - 9,200
+     - 50,000
+
+Floorplan
+---------
+
+The outline is an L. The north-east rectangle, 40% of the width by 50% of
+the height, is left to the instruction cache, so the L's area is 0.8 of
+its bounding box.
+
+The bounding box is derived from the bank field. A bank group is two line
+macros wide with a 15 um pin channel between them (2 x 33.25 + 15 =
+81.5 um) and two macros tall (2 x 46.8 = 93.6 um). Two rows of two groups
+with 15 um between them make a field of 178 x 202.2 um. The field sits in
+the west arm, flush with the west and top edges, and needs a 15 um channel
+to the notch wall, so 0.6 W >= 193 um and W >= 322 um. Below the field the
+south strip needs about 45 um, so H >= 247.2 um.
+
+At 52% starting utilization the L must hold the macros (26,724 um2 by
+their LEF outlines) and the standard cells (about 6,800 um2 by the
+architecture plan's estimate), which is 64,500 um2 of L, or a bounding
+box of about 80,600 um2. A width of 322 um then gives a height of about
+250 um, above the 247.2 um that the field needs. The outline is fixed at
+RTL freeze from the measured cell area of a named run.
+
+The regions are:
+
+* Bank field, the west arm. Four bank groups in two rows of two. In a
+  group the left column is mirrored so that its pins face east, and the
+  right column is not, so that its pins face west, both into the group's
+  15 um channel. The channels hold each bank's depth multiplexer and write
+  fan-out.
+* Resolver region, south of the notch floor and east of the bank field.
+  The fill input registers run along the notch floor, the scanner and
+  resolver below them, the ORT and the request output at the inner corner
+  toward the notch wall, and the wave table and fetch arbiter toward the
+  south. The four tag macros stand as two facing pairs against the east
+  edge, and the stack macro beside the return-stack flip-flops near the
+  inner corner, with room left around it for the late change.
+* South strip, about 45 um tall across the full width: the crossbar, the
+  line output queue and the redirect input register, with the ``line_``
+  and ``redir_`` pins along the south edge. The register block sits in the
+  south-west corner beside the west-edge pins.
+
+Macros are placed at N or FN with their pins facing logic, on the
+manufacturing grid, flush with an edge or at least 15 um from it. They
+block M1 to M4 only, so buses cross them on M5 to M7. The 512-bit fill
+bus fans out west from the notch floor to all four banks and the bank
+outputs run south to the crossbar, so the inner corner carries both and
+is judged first at every placement.
+
+Pins are placed by edge. The fill port runs along the notch floor with
+bit 0 nearest the inner corner, and the request port along the notch wall
+likewise. The integration notes give the full order.
+
+Power grid and routing
+----------------------
+
+Signals use M1 to M7, and M8 and M9 carry power. The grid has rails on M1
+and M2, straps on M5 and M6 over the logic and over the macros to reach
+their M4 supply pins, and a mesh on M8 and M9 that carries the block's
+supply pins. The static drop is at most 3% of the supply on each rail,
+with the macros counted at 1.5 mW (line), 0.8 mW (tag) and 1.0 mW
+(stack). The feed points are where the chip grid would meet the block, not
+every strap. The clock runs on M5 to M7 with double width and spacing.
+
+Hierarchy
+---------
+
+The block is implemented flat, as one level. There is no hierarchy for
+flat timing to cross, so the sign-off timing of the ``ipf`` level is the
+whole timing.
