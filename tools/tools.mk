@@ -4,3 +4,10 @@ SYNTH := gatesyn
 PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
 SIM := poppy
 EQUIV := eqcheck
+
+# Every tool must be present; a missing one fails the run.
+.PHONY: tools-check
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
