@@ -1,0 +1,16 @@
+# CONTINUOUS INTEGRATION
+# The sign-off command's function checks, the flow through global
+# placement, equivalence of the placed netlist, the early sign-off and the
+# floorplan check. Each step stops the run on failure.
+
+.PHONY: ci ci-signoff
+
+ci-signoff:
+	signoff run signoff/ipf.toml --only lock,design,bench --out $(BUILD)/ci/signoff
+
+ci: ci-signoff
+	$(MAKE) place THREADS=$(THREADS)
+	$(MAKE) equiv NETLIST=$(BUILD)/pnr/place.v
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	@echo "ci: all steps passed"
