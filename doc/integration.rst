@@ -1,0 +1,90 @@
+Moonstone-IPF integration notes
+===============================
+
+Moonstone-IPF is delivered as a hard block for the shader engine: an
+L-shaped abstract whose north-east corner is left to the instruction
+cache, with its GDS, netlist, Liberty timing views for the SS, TT and FF
+corners, parasitics and the constraints of both modes. These notes give
+what the engine and its neighbours must provide and keep.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Ports
+     - What it must keep
+   * - Instruction cache
+     - ``fill_*``, ``req_*``
+     - Returns exactly one fill for each request it takes, with the
+       request's ID, in any order. Sends no fill for an ID it has not
+       taken. Shares the block's reset, so no fill for a request from
+       before a reset arrives after it.
+   * - Wave sequencer
+     - ``redir_*``
+     - Asks for every line with a redirect, sequential lines included.
+       ``redir_ready`` never depends on a wave, so the sequencer must not
+       wait for a wave's line before it redirects that wave.
+   * - Instruction buffer
+     - ``line_*``
+     - Keeps each wave's epoch by the rule of the interface document
+       (Redirects and lines) and drops a line whose ``line_epoch``
+       differs. It must take every presented line eventually.
+   * - Register master
+     - ``reg_*``
+     - Holds a request until its acknowledge, on the core clock.
+
+Clock, reset and test
+---------------------
+
+* ``clk`` carries ``core_clk``: 960 MHz in functional mode and 100 MHz in
+  scan shift. The block has no other clock.
+* ``rst_n`` is synchronous to ``clk``, active low, at least four cycles
+  long. The fill and redirect ports open about 130 cycles after it rises,
+  once the tag walk is done.
+* ``scan_en`` is low in functional mode. In shift mode it forces every
+  clock gate open and holds every SRAM enable off. Sixteen chains run from
+  ``scan_in[k]`` to ``scan_out[k]``.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, with
+a BUFx4 driver and a 5 fF load at every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Edge
+   * - ``fill_*``, ``req_*``
+     - 420
+     - 420
+     - notch floor and notch wall
+   * - ``redir_*``, ``line_*``
+     - 570
+     - 570
+     - south
+   * - ``reg_*``, ``rst_n``, ``scan_*``
+     - 520
+     - 520
+     - west
+   * - every port, scan shift
+     - 2000
+     - 2000
+     -
+
+Pin order
+---------
+
+The fill port runs along the notch floor, the inner edge at half height
+that faces north, with bit 0 of ``fill_data`` nearest the inner corner.
+The request port runs along the notch wall, the inner edge at 60% of the
+width that faces east, with bit 0 of ``req_addr`` nearest the inner
+corner. This is the order we propose to the cache owner. The exact pin
+positions are written by the floorplan stage of the flow and are part of
+the hand-off.
