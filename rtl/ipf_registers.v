@@ -23,8 +23,8 @@ module ipf_registers #(
   input  wire                 count_line_scanned,
   input  wire                 count_line_delivered,
   input  wire                 count_request_sent,
-  input  wire                 count_prefetch_dropped,
-  input  wire                 count_candidate_dropped,
+  input  wire [2:0]           count_prefetch_dropped,
+  input  wire [1:0]           count_candidate_dropped,
   input  wire                 count_protocol_error,
   input  wire                 count_redirect_dropped,
   input  wire                 count_demand_merge,
@@ -155,11 +155,15 @@ module ipf_registers #(
 
   // COUNTERS
 
-  wire [8:0]   count_event;
+  // Up to four candidates are dropped in one cycle, so two counters take
+  // a count instead of a pulse.
+  wire [26:0]  count_step;            // counter k at [3k+2:3k]
   reg  [287:0] counter;               // offset 0x10 + 4k at [32k+31:32k]
   integer      k;
 
-  assign count_event = {count_demand_retry, count_demand_merge, count_redirect_dropped, count_protocol_error, count_candidate_dropped, count_prefetch_dropped, count_request_sent, count_line_delivered, count_line_scanned};
+  assign count_step = {2'd0, count_demand_retry, 2'd0, count_demand_merge, 2'd0, count_redirect_dropped, 2'd0, count_protocol_error,
+                       1'd0, count_candidate_dropped, count_prefetch_dropped, 2'd0, count_request_sent, 2'd0, count_line_delivered,
+                       2'd0, count_line_scanned};
 
   genvar c;
   generate
@@ -167,8 +171,8 @@ module ipf_registers #(
       always @(posedge clk) begin
         if (reset)
           counter[32*c+31:32*c] <= 32'd0;
-        else if (count_event[c])
-          counter[32*c+31:32*c] <= counter[32*c+31:32*c] + 32'd1;
+        else if (|count_step[3*c+2:3*c])
+          counter[32*c+31:32*c] <= counter[32*c+31:32*c] + {29'd0, count_step[3*c+2:3*c]};
       end
     end
   endgenerate
@@ -191,11 +195,11 @@ module ipf_registers #(
       read_data = wave_read_pc[31:0];
     if (wave_selected & access_addr[2])
       read_data = {11'd0, wave_read_epoch, 2'd0, wave_read_state, wave_read_pc[47:32]};
-    if (ort_state_selected & ~access_addr[2] & ort_read_valid)
+    if (ort_state_selected & ~access_addr[2])
       read_data = ort_read_addr[31:0];
-    if (ort_state_selected & access_addr[2] & ort_read_valid)
-      read_data = {10'd0, ort_read_depth, ort_read_prefetch, ort_read_filling, ort_read_sent, 1'b1, 6'd0, ort_read_addr[41:32]};
-    if (ort_waiters_selected & ort_read_valid)
+    if (ort_state_selected & access_addr[2])
+      read_data = {10'd0, ort_read_depth, ort_read_prefetch, ort_read_filling, ort_read_sent, ort_read_valid, 6'd0, ort_read_addr[41:32]};
+    if (ort_waiters_selected)
       read_data = {{(32-NUM_WAVES){1'b0}}, ort_read_waiters};
   end
 
