@@ -176,8 +176,7 @@ module ipf_resolver #(
 
   // CYCLE 2: WAKE AND RELEASE
 
-  // An entry is filling for two cycles: the wake cycle, at whose end it is
-  // released, and the cycle after, in which a late demand still matches it.
+  // An entry is filling in the wake cycle only, and is released at its end.
   wire [ENTRIES-1:0] waking;
   reg  [NUM_WAVES-1:0] waking_waiters;
   reg  [8:0]           waking_slot;
@@ -373,7 +372,7 @@ module ipf_resolver #(
   reg  [4:0]  demand_stage_wave;
   reg  [41:0] demand_stage_addr;
   reg  [2:0]  demand_stage_slot;
-  reg         demand_stage_hit;     // matched an entry, or one released last cycle
+  reg         demand_stage_hit;
   reg         demand_stage_filling;
   reg         demand_stage_joins;   // matched an allocation of the previous cycle
   reg  [3:0]  demand_stage_target;
@@ -410,8 +409,9 @@ module ipf_resolver #(
     end
   endgenerate
 
-  // A demand comes two cycles after its tag read, so it also matches the
-  // entry released in the previous cycle, whose line it may have missed.
+  // A demand comes two cycles after its tag read, but needs no match against
+  // the entry released in the previous cycle: that entry's line was written
+  // in the cycle of the read, and no read uses the bank that a fill writes.
   wire [ENTRIES-1:0] demand_hits;
   wire               demand_cancel;
   wire               demand_live;
@@ -419,7 +419,7 @@ module ipf_resolver #(
 
   generate
     for (e = 0; e < ENTRIES; e = e + 1) begin : gen_demand_hit
-      assign demand_hits[e] = (entry_valid[e] | entry_filling[e]) & (entry_addr[42*e +: 42] == demand_addr);
+      assign demand_hits[e] = entry_valid[e] & (entry_addr[42*e +: 42] == demand_addr);
     end
   endgenerate
 
@@ -663,7 +663,7 @@ module ipf_resolver #(
           filling <= 1'b0;
         end else begin
           valid <= allocate | (valid & ~filling);
-          filling <= (fill_write_valid & (fill_write_entry == e)) | (filling & valid);
+          filling <= fill_write_valid & (fill_write_entry == e);
         end
       end
 
