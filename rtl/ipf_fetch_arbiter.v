@@ -20,11 +20,11 @@ module ipf_fetch_arbiter #(
 
   // Count every read in flight as if it hits, and every queued line as if
   // line_ready stays low, because line_ready arrives too late for the pick.
-  wire room;
-  wire allow;
+  wire [2:0] occupied;
+  wire       allow;
 
-  assign room = ~(&queue_valid) & ~(read_in_flight & ((queue_valid[0] & queue_valid[1]) | (queue_valid[0] & queue_valid[2]) | (queue_valid[1] & queue_valid[2])));
-  assign allow = room & read_enable;
+  assign occupied = {2'd0, queue_valid[0]} + {2'd0, queue_valid[1]} + {2'd0, queue_valid[2]} + {2'd0, read_in_flight};
+  assign allow = (occupied <= 3'd2) & read_enable;
 
   // REQUESTS
 
