@@ -105,12 +105,19 @@ module ipf_fill_input (
   end
 
   // A head that finds its slot held releases the bank reservation, so that
-  // the woken wave can read that bank, and takes it again once the hold is gone.
+  // the woken wave can read that bank, and takes it again once the hold is
+  // gone. A new head reserves whether or not its fill was accepted, which
+  // keeps the ORT read by fill_id off this path at the cost of one idle bank
+  // cycle after a fill with a bad identifier.
+  wire head_stays;
+
+  assign head_stays = first_valid & ~fill_write_valid;
+
   always @(posedge clk) begin
     if (reset)
       fill_bank_reserved <= 1'b0;
     else
-      fill_bank_reserved <= first_valid_next & ~(first_valid & ~fill_write_valid & blocked);
+      fill_bank_reserved <= head_stays ? ~blocked : (second_valid | taken);
   end
 
   // LINE REGISTERS

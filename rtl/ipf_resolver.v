@@ -202,21 +202,19 @@ module ipf_resolver #(
 
   // FREE LIST
 
-  // Identifiers leave in the order they were freed. The pointers run over
-  // 32 so that a full list and an empty one differ.
+  // Identifiers leave in the order they were freed. The count is kept
+  // beside the pointers so that the room checks start from a register.
   wire [63:0] free_list;
-  reg  [4:0]  free_head;
-  reg  [4:0]  free_tail;
-  wire [4:0]  free_count;
+  reg  [3:0]  free_head;
+  reg  [3:0]  free_tail;
+  reg  [4:0]  free_count;
   reg  [19:0] free_next;            // the five identifiers at the head
-
-  assign free_count = free_tail - free_head;
 
   always @* begin
     free_next = 20'd0;
     for (j = 0; j < 5; j = j + 1)
       for (i = 0; i < ENTRIES; i = i + 1)
-        if (free_head[3:0] + j[3:0] == i[3:0])
+        if (free_head + j[3:0] == i[3:0])
           free_next[4*j +: 4] = free_next[4*j +: 4] | free_list[4*i +: 4];
   end
 
@@ -346,8 +344,9 @@ module ipf_resolver #(
 
   generate
     for (b = 0; b < 4; b = b + 1) begin : gen_lane
+      // loaded on the wish alone, to keep read_bank_busy off the enables
       always @(posedge clk) begin
-        if (candidate_read_valid[b]) begin
+        if (bank_wanted[b]) begin
           lane_rank[2*b +: 2] <= pick_rank[2*b +: 2];
           lane_addr[40*b +: 40] <= pick_addr[40*b +: 40];
           lane_slot[3*b +: 3] <= pick_slot[3*b +: 3];
@@ -523,33 +522,17 @@ module ipf_resolver #(
 
   assign count_demand_retry = demand_done & ~demand_wait;
 
-  // PREFETCH ROOM
+  // CANDIDATE ORDER
 
-  // A prefetch entry that the demand joins in this cycle already counts as
-  // a demand entry, so its place is free for a candidate.
-  reg [4:0] prefetch_total;
-
-  always @* begin
-    prefetch_total = 5'd0;
-    for (i = 0; i < ENTRIES; i = i + 1)
-      prefetch_total = prefetch_total + {4'd0, entry_valid[i] & entry_prefetch[i]};
-  end
-
-  wire [4:0] share_total;
-  wire [4:0] share_room;
-  wire [4:0] free_room;
-  wire [4:0] candidate_room;
-
-  assign share_total = {1'b0, prefetch_share} + {4'd0, demand_merge & target_prefetch};
-  assign share_room = (share_total > prefetch_total) ? share_total - prefetch_total : 5'd0;
-  assign free_room = free_count - {4'd0, demand_allocate};
-  assign candidate_room = (share_room < free_room) ? share_room : free_room;
-
-  // candidate allocation, oldest first after the demand
+  // A candidate for the demand's line leaves the entry to the demand. It is
+  // counted as dropped when the demand does not allocate after all, so that
+  // the late demand outcome never reaches the order below.
   wire [3:0] candidate_wants;
+  wire [3:0] candidate_yields;
   reg  [7:0] candidate_order;       // older candidates that also want an entry
 
-  assign candidate_wants = choose_valid & ~(choose_with_demand & {4{demand_allocate}});
+  assign candidate_yields = choose_valid & choose_with_demand & {4{demand_stage_valid & ~demand_stage_hit & ~demand_stage_joins}};
+  assign candidate_wants = choose_valid & ~candidate_yields;
 
   always @* begin
     candidate_order = 8'd0;
@@ -559,47 +542,101 @@ module ipf_resolver #(
           candidate_order[2*j +: 2] = candidate_order[2*j +: 2] + 2'd1;
   end
 
+  // PREFETCH AND FREE ROOM
+
+  // Room is checked for each position in the order from registers, and the
+  // demand outcome only selects among the results. A prefetch entry that the
+  // demand joins in this cycle already counts as a demand entry.
+  reg [4:0] prefetch_total;         // valid prefetch entries
+
+  wire [3:0] share_fits;            // position k fits in the prefetch share
+  wire [3:0] share_fits_joined;     // the same with one prefetch entry joined
+  wire [3:0] free_fits;             // position k finds a free entry
+  wire [3:0] free_fits_demand;      // the same behind the demand's entry
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : gen_room
+      assign share_fits[b] = prefetch_total + b < {1'b0, prefetch_share};
+      assign share_fits_joined[b] = prefetch_total + b <= {1'b0, prefetch_share};
+      assign free_fits[b] = b < free_count;
+      assign free_fits_demand[b] = b + 1 < free_count;
+    end
+  endgenerate
+
+  wire joined_prefetch;
+
+  assign joined_prefetch = demand_merge & target_prefetch;
+
+  // The count is kept rather than added up from the table, because the sum
+  // of 16 bits would start the longest path of this stage.
+  wire released_prefetch;
+
+  assign released_prefetch = |(waking & entry_prefetch);
+
+  always @(posedge clk) begin
+    if (reset)
+      prefetch_total <= 5'd0;
+    else
+      prefetch_total <= prefetch_total + {4'd0, lane_allocate[0]} + {4'd0, lane_allocate[1]} + {4'd0, lane_allocate[2]}
+                      + {4'd0, lane_allocate[3]} - {4'd0, released_prefetch} - {4'd0, joined_prefetch};
+  end
+
+  // CANDIDATE ALLOCATION
+
   generate
     for (b = 0; b < 4; b = b + 1) begin : gen_allocate
-      wire [2:0] rank;
-      reg  [3:0] index;
+      wire [1:0] order;
+      wire       share_ok;
+      wire       free_ok;
+      reg  [3:0] index_first;
+      reg  [3:0] index_second;
 
-      assign rank = {1'b0, candidate_order[2*b +: 2]} + {2'd0, demand_allocate};
-      assign lane_allocate[b] = candidate_wants[b] & ~allocation_stop & ({3'd0, candidate_order[2*b +: 2]} < candidate_room);
+      assign order = candidate_order[2*b +: 2];
+      assign share_ok = joined_prefetch ? share_fits_joined[order] : share_fits[order];
+      assign free_ok = demand_allocate ? free_fits_demand[order] : free_fits[order];
+      assign lane_allocate[b] = candidate_wants[b] & ~allocation_stop & share_ok & free_ok;
 
       always @* begin
-        index = 4'd0;
-        for (i = 0; i < 5; i = i + 1)
-          if (rank == i[2:0])
-            index = index | free_next[4*i +: 4];
+        index_first = 4'd0;
+        index_second = 4'd0;
+        for (i = 0; i < 4; i = i + 1) begin
+          if (order == i[1:0]) begin
+            index_first = index_first | free_next[4*i +: 4];
+            index_second = index_second | free_next[4*i+4 +: 4];
+          end
+        end
       end
 
-      assign lane_index[4*b+3:4*b] = index;
+      assign lane_index[4*b+3:4*b] = demand_allocate ? index_second : index_first;
     end
   endgenerate
 
   wire [2:0] allocations;
+  wire [3:0] candidate_dropped;
 
   assign allocations = {2'd0, demand_allocate} + {2'd0, lane_allocate[0]} + {2'd0, lane_allocate[1]}
                      + {2'd0, lane_allocate[2]} + {2'd0, lane_allocate[3]};
+  assign candidate_dropped = (candidate_wants & ~lane_allocate) | (candidate_yields & {4{~demand_allocate}});
 
   always @(posedge clk) begin
     if (reset)
       count_prefetch_dropped <= 3'd0;
     else
-      count_prefetch_dropped <= {2'd0, candidate_wants[0] & ~lane_allocate[0]} + {2'd0, candidate_wants[1] & ~lane_allocate[1]}
-                              + {2'd0, candidate_wants[2] & ~lane_allocate[2]} + {2'd0, candidate_wants[3] & ~lane_allocate[3]};
+      count_prefetch_dropped <= {2'd0, candidate_dropped[0]} + {2'd0, candidate_dropped[1]}
+                              + {2'd0, candidate_dropped[2]} + {2'd0, candidate_dropped[3]};
   end
 
   // FREE LIST UPDATE
 
   always @(posedge clk) begin
     if (reset) begin
-      free_head <= 5'd0;
-      free_tail <= 5'd16;
+      free_head <= 4'd0;
+      free_tail <= 4'd0;
+      free_count <= 5'd16;
     end else begin
-      free_head <= free_head + {2'd0, allocations};
-      free_tail <= free_tail + {4'd0, wake_valid};
+      free_head <= free_head + {1'b0, allocations};
+      free_tail <= free_tail + {3'd0, wake_valid};
+      free_count <= free_count - {2'd0, allocations} + {4'd0, wake_valid};
     end
   end
 
@@ -610,7 +647,7 @@ module ipf_resolver #(
       always @(posedge clk) begin
         if (reset)
           index <= e;
-        else if (wake_valid & (free_tail[3:0] == e))
+        else if (wake_valid & (free_tail == e))
           index <= waking_index;
       end
 
@@ -758,20 +795,22 @@ module ipf_resolver #(
         queue_first_addr = queue_first_addr | entry_addr[42*i +: 42];
   end
 
-  reg [41:0] first_allocation_addr;
+  // The first candidate in the order is known from registers, and only the
+  // demand outcome picks between it and the demand.
+  reg [41:0] first_candidate_addr;
 
   always @* begin
-    first_allocation_addr = {42{demand_allocate}} & demand_stage_addr;
+    first_candidate_addr = 42'd0;
     for (i = 0; i < 4; i = i + 1)
-      if (lane_allocate[i] && !demand_allocate && (candidate_order[2*i +: 2] == 2'd0))
-        first_allocation_addr = {choose_addr[40*i +: 40], i[1:0]};
+      if (candidate_wants[i] && (candidate_order[2*i +: 2] == 2'd0))
+        first_candidate_addr = {choose_addr[40*i +: 40], i[1:0]};
   end
 
   wire port_open;
   wire pending;
 
   assign port_open = ~req_valid | req_ready;
-  assign pending = ~queue_empty | (allocations != 3'd0);
+  assign pending = ~queue_empty | demand_allocate | (|lane_allocate);
 
   always @(posedge clk) begin
     if (reset) begin
@@ -816,7 +855,7 @@ module ipf_resolver #(
     if (port_open & pending) begin
       if (queue_empty) begin
         req_id <= free_next[3:0];
-        req_addr <= first_allocation_addr;
+        req_addr <= demand_allocate ? demand_stage_addr : first_candidate_addr;
       end else begin
         req_id <= queue_first;
         req_addr <= queue_first_addr;
