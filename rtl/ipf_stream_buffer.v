@@ -44,7 +44,9 @@ module ipf_stream_buffer (
   // BANK PORTS
 
   // A reserved bank is never read, so the reservation alone steers the
-  // line macro address and keeps the late fill decision off that mux.
+  // line macro address and enable. The write pins alone wait for the late
+  // fill decision, which depends on the hold check. A fill that is held
+  // back reads its half instead, and that output is never used.
   wire [3:0]  fill_bank;
   wire [3:0]  line_write;
   wire [7:0]  line_enable;        // bank b, depth d at [2b+d]
@@ -63,11 +65,11 @@ module ipf_stream_buffer (
     for (b = 0; b < 4; b = b + 1) begin : gen_bank
       assign fill_bank[b] = fill_bank_reserved & (fill_write_bank == b);
       assign read_bank_busy[b] = read_valid & (read_bank == b);
-      assign line_write[b] = fill_bank[b];
-      assign line_enable[2*b] = fill_bank[b] ? (fill_write_valid & ~fill_write_set[6]) : (read_bank_busy[b] & ~read_set[6]);
-      assign line_enable[2*b+1] = fill_bank[b] ? (fill_write_valid & fill_write_set[6]) : (read_bank_busy[b] & read_set[6]);
+      assign line_write[b] = fill_bank[b] & fill_write_valid;
+      assign line_enable[2*b] = fill_bank[b] ? ~fill_write_set[6] : (read_bank_busy[b] & ~read_set[6]);
+      assign line_enable[2*b+1] = fill_bank[b] ? fill_write_set[6] : (read_bank_busy[b] & read_set[6]);
       assign line_address[6*b+5:6*b] = fill_bank[b] ? fill_write_set[5:0] : read_set[5:0];
-      assign tag_write[b] = walk_busy | (fill_write_valid & (fill_write_bank == b));
+      assign tag_write[b] = walk_busy | (fill_bank[b] & fill_write_valid);
       assign tag_read[b] = read_bank_busy[b] | candidate_read_valid[b];
       assign tag_read_address[7*b+6:7*b] = read_bank_busy[b] ? read_set : candidate_read_set[7*b+6:7*b];
     end
