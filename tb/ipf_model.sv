@@ -177,6 +177,8 @@ module ipf_model #(
   longint release_at;
   bit     walk_over;
   longint walk_over_at;
+  longint last_fill_at;
+  bit     walk_noted;
   int     reg_start_reading;   // 0 unknown, 2 or 3 cycles after release
 
   // CONTROL
@@ -230,13 +232,28 @@ module ipf_model #(
   longint     fill_prev_req  [bit [41:0]];
 
   // CANDIDATES
-  context_t   cand_ctx    [bit [41:0]];
-  context_t   demand_ctx  [bit [41:0]];
+  // A candidate can be allocated until eight cycles after the second
+  // later fill transfer, since by then its own fill has left the two-entry
+  // fill input. Entries leave in allocation order, so its request must show
+  // within 17 more requests. A superseded demand gets the same 17.
+  typedef struct {
+    bit [41:0] line;
+    context_t  ctx;
+    int        fill_seq;
+    longint    closes_at;
+    longint    requests_at_close;
+  } reason_t;
+
+  reason_t    cand_list [$];
+  reason_t    superseded [$];
+  longint     fill_seq_at [$];
+  longint     presentations;
   bit [47:0]  stack_mem   [32][8];
   int         stack_depth [32];
   bit         stack_lost  [32];
   bit [7:0]   pushed_slots [bit [41:0]];
   bit [31:0]  wild_origins;
+  string      history [bit [41:0]];
 
   // INVALIDATE
   bit     inval_pending;
@@ -266,7 +283,6 @@ module ipf_model #(
   bit [41:0] fill_log_line [$];
   longint req_log_at [$];
   bit [41:0] req_log_line [$];
-  bit     keep_logs;
 
   // STATE CLEARING
 
@@ -310,9 +326,12 @@ module ipf_model #(
     fill_last_req.delete();
     fill_prev_data.delete();
     fill_prev_req.delete();
-    cand_ctx.delete();
-    demand_ctx.delete();
+    cand_list.delete();
+    superseded.delete();
+    fill_seq_at.delete();
+    presentations = 0;
     pushed_slots.delete();
+    history.delete();
     wild_origins = '0;
     inval_pending = 1'b0;
     inval_write_at = 0;
@@ -342,8 +361,9 @@ module ipf_model #(
     release_at = 0;
     walk_over = 1'b0;
     walk_over_at = 0;
+    last_fill_at = 0;
+    walk_noted = 1'b0;
     reg_start_reading = 0;
-    keep_logs = 1'b0;
     ack_count = 0;
     last_rdata = '0;
     clear_state();
@@ -389,6 +409,48 @@ module ipf_model #(
     return fill_last_data.exists(line);
   endfunction
 
+  // The last events of a line, printed when a check on it fails.
+  task automatic log_event(bit [41:0] line, string text);
+    string old;
+    old = history.exists(line) ? history[line] : "";
+    if (old.len() > 600)
+      old = old.substr(old.len() - 400, old.len() - 1);
+    history[line] = {old, $sformatf(" [%0d %s]", cycle, text)};
+  endtask
+
+  // filled lines that could lead to a line under some entry slot
+  function automatic string sources(bit [41:0] x);
+    string     text;
+    bit [63:0] ins;
+    bit [47:0] target;
+    int        kind;
+    int        found;
+    text = "";
+    found = 0;
+    foreach (fill_last_data[line]) begin
+      if (found > 6)
+        break;
+      if (line + 42'd1 == x) begin
+        text = {text, $sformatf(" fall-through of %h (first transfer from slot 0 at %0d);", line, first_transfer(fill_last_data[line], 0))};
+        found++;
+      end
+      for (int k = 0; k < 8; k++) begin
+        ins = fill_last_data[line][64*k +: 64];
+        kind = slot_kind(ins);
+        target = taken_target(line, k, ins);
+        if ((kind == KIND_JUMP || kind == KIND_BRANCH || kind == KIND_CALL) && target[47:6] == x) begin
+          text = {text, $sformatf(" kind %0d in slot %0d of %h (first from 0 at %0d)%s;", kind, k, line, first_transfer(fill_last_data[line], 0), story(line))};
+          found++;
+        end
+      end
+    end
+    return text;
+  endfunction
+
+  function automatic string story(bit [41:0] line);
+    return history.exists(line) ? history[line] : " [no events]";
+  endfunction
+
   // STACKS
 
   task automatic stack_push(int w, bit [47:0] value);
@@ -402,18 +464,42 @@ module ipf_model #(
     end
   endtask
 
-  task automatic add_candidate(bit [41:0] line, int slot, bit [3:0] depths, bit [31:0] origins);
+  task automatic add_candidate(bit [41:0] line, int slot, bit [3:0] depths, bit [31:0] origins, bit [41:0] source);
     context_t c;
+    reason_t  r;
     if (depths == 0)
       return;
+    log_event(line, $sformatf("candidate of %h depths %b", source, depths));
     c.depths = depths;
     c.slots = 8'(1) << slot;
     c.origins = origins;
-    if (cand_ctx.exists(line))
-      cand_ctx[line] = cand_ctx[line] | c;
-    else
-      cand_ctx[line] = c;
+    r.line = line;
+    r.ctx = c;
+    r.fill_seq = fill_seq_at.size() - 1;
+    r.closes_at = -1;
+    r.requests_at_close = -1;
+    cand_list.push_back(r);
     tally.candidates++;
+  endtask
+
+  task automatic expire_reasons();
+    for (int i = 0; i < cand_list.size(); i++) begin
+      if (cand_list[i].closes_at < 0 && fill_seq_at.size() > cand_list[i].fill_seq + 2)
+        cand_list[i].closes_at = fill_seq_at[cand_list[i].fill_seq + 2] + 8;
+      if (cand_list[i].closes_at < 0)
+        break;
+      if (cand_list[i].requests_at_close < 0 && cycle >= cand_list[i].closes_at)
+        cand_list[i].requests_at_close = presentations;
+    end
+    while (cand_list.size() > 0 && cand_list[0].requests_at_close >= 0 &&
+           presentations - cand_list[0].requests_at_close > 17)
+      cand_list.pop_front();
+    for (int i = 0; i < superseded.size(); i++)
+      if (superseded[i].requests_at_close < 0 && cycle >= superseded[i].closes_at)
+        superseded[i].requests_at_close = presentations;
+    while (superseded.size() > 0 && superseded[0].requests_at_close >= 0 &&
+           presentations - superseded[0].requests_at_close > 17)
+      superseded.pop_front();
   endtask
 
   // SCANNING
@@ -457,7 +543,7 @@ module ipf_model #(
         origin = w;
 
     if (none)
-      add_candidate(line + 42'd1, 0, next_depths, ctx.origins);
+      add_candidate(line + 42'd1, 0, next_depths, ctx.origins, line);
 
     for (int k = 0; k < 8; k++) begin
       if (!firsts[k])
@@ -467,18 +553,19 @@ module ipf_model #(
       target = taken_target(line, k, ins);
       case (kind)
         KIND_JUMP:
-          add_candidate(target[47:6], int'(target[5:3]), next_depths, ctx.origins);
+          add_candidate(target[47:6], int'(target[5:3]), next_depths, ctx.origins, line);
         KIND_BRANCH: begin
-          add_candidate(target[47:6], int'(target[5:3]), next_depths, ctx.origins);
-          add_candidate(line + 42'd1, 0, next_depths, ctx.origins);
+          add_candidate(target[47:6], int'(target[5:3]), next_depths, ctx.origins, line);
+          add_candidate(line + 42'd1, 0, next_depths, ctx.origins, line);
         end
         KIND_CALL: begin
-          add_candidate(target[47:6], int'(target[5:3]), next_depths, ctx.origins);
+          add_candidate(target[47:6], int'(target[5:3]), next_depths, ctx.origins, line);
           back = slot_pc(line, k) + 48'd8;
           if (pushed_slots.exists(back[47:6]))
             pushed_slots[back[47:6]] = pushed_slots[back[47:6]] | (8'(1) << back[5:3]);
           else
             pushed_slots[back[47:6]] = 8'(1) << back[5:3];
+          log_event(back[47:6], $sformatf("pushed by %h for wave %0d%s", line, origin, exact ? "" : " (unsure)"));
           if (exact && !stack_lost[origin])
             stack_push(origin, back);
           else
@@ -491,7 +578,8 @@ module ipf_model #(
             if (stack_depth[origin] > 0) begin
               stack_depth[origin]--;
               back = stack_mem[origin][stack_depth[origin]];
-              add_candidate(back[47:6], int'(back[5:3]), next_depths, ctx.origins);
+              log_event(back[47:6], $sformatf("popped by %h for wave %0d", line, origin));
+              add_candidate(back[47:6], int'(back[5:3]), next_depths, ctx.origins, line);
             end
           end else begin
             for (int w = 0; w < 32; w++)
@@ -515,6 +603,7 @@ module ipf_model #(
     active = 1'b1;
     reset_edges = 1;
     walk_over = 1'b0;
+    last_fill_at = cycle;
   endtask
 
   task automatic check_reset_outputs();
@@ -536,6 +625,9 @@ module ipf_model #(
     if (walk_over) begin
       if (redir_ready !== 1'b1)
         fail("redir_ready low outside reset and the walk after it");
+      if (fill_ready !== 1'b1 && cycle - last_fill_at > 16 && cycle - walk_over_at > 16 &&
+          pending_lines() == 0 && !line_shown)
+        fail("fill_ready low with the fill input empty");
       return;
     end
     if (fill_ready === 1'b1 || redir_ready === 1'b1) begin
@@ -546,6 +638,9 @@ module ipf_model #(
         fail("fill_ready and redir_ready did not rise in the same cycle after the walk");
       walk_over = 1'b1;
       walk_over_at = cycle;
+      if (!walk_noted)
+        note($sformatf("readies rose %0d cycles after rst_n was first sampled high", cycle - release_at));
+      walk_noted = 1'b1;
     end else if (cycle - release_at >= 136) begin
       fail("readies still low 136 cycles after reset release");
       walk_over = 1'b1;
@@ -631,10 +726,9 @@ module ipf_model #(
     x = req_addr;
     id_shown_at[e] = cycle;
     request_log.push_back(cycle);
-    if (keep_logs) begin
-      req_log_at.push_back(cycle);
-      req_log_line.push_back(x);
-    end
+    presentations++;
+    req_log_at.push_back(cycle);
+    req_log_line.push_back(x);
 
     // identifier order
     position = -1;
@@ -658,7 +752,7 @@ module ipf_model #(
       if (id_out[i] && id_line[i] == x)
         fail($sformatf("request for line %h while ID %0d is outstanding for it", x, i));
     if (resident.exists(x))
-      fail($sformatf("request for line %h, which is in the stream buffer", x));
+      fail($sformatf("request for line %h, which is in the stream buffer; history%s", x, story(x)));
 
     // who asked for it
     ctx = '0;
@@ -673,18 +767,20 @@ module ipf_model #(
         found = 1'b1;
         id_demand[e] = 1'b1;
       end
-    if (demand_ctx.exists(x)) begin
-      ctx = ctx | demand_ctx[x];
-      demand_ctx.delete(x);
-      found = 1'b1;
-      id_demand[e] = 1'b1;
-    end
-    if (cand_ctx.exists(x)) begin
-      ctx = ctx | cand_ctx[x];
-      cand_ctx.delete(x);
-      found = 1'b1;
-      id_cand[e] = 1'b1;
-    end
+    for (int i = superseded.size() - 1; i >= 0; i--)
+      if (superseded[i].line == x) begin
+        ctx = ctx | superseded[i].ctx;
+        superseded.delete(i);
+        found = 1'b1;
+        id_demand[e] = 1'b1;
+      end
+    for (int i = cand_list.size() - 1; i >= 0; i--)
+      if (cand_list[i].line == x) begin
+        ctx = ctx | cand_list[i].ctx;
+        cand_list.delete(i);
+        found = 1'b1;
+        id_cand[e] = 1'b1;
+      end
     if (!found && wild_origins != 0 && pushed_slots.exists(x)) begin
       ctx.depths = 4'b1110;
       ctx.slots = pushed_slots[x];
@@ -693,7 +789,11 @@ module ipf_model #(
       id_cand[e] = 1'b1;
     end
     if (!found)
-      fail($sformatf("request for line %h, which no waiting wave and no scanned line asks for", x));
+      fail($sformatf("request for line %h, which no waiting wave and no scanned line asks for%s; history%s",
+                     x, pushed_slots.exists(x) ? " (a return address pushed earlier)" : "", story(x)));
+    if (!found)
+      $display("  possible sources:%s", sources(x));
+    log_event(x, $sformatf("request ID %0d", e));
 
     id_line[e] = x;
     id_ctx[e] = ctx;
@@ -747,6 +847,17 @@ module ipf_model #(
       if (w >= NUM_WAVES) begin
         tally.dropped_redirects++;
       end else begin
+        if (wave_pending[w]) begin
+          reason_t r;
+          r.line = wave_pc[w][47:6];
+          r.ctx.depths = 4'b0001;
+          r.ctx.slots = 8'(1) << wave_pc[w][5:3];
+          r.ctx.origins = 32'(1) << w;
+          r.fill_seq = -1;
+          r.closes_at = cycle + 2;
+          r.requests_at_close = -1;
+          superseded.push_back(r);
+        end
         wave_old_pc[w] = wave_pc[w];
         wave_old_epoch[w] = wave_epoch[w];
         if (line_valid === 1'b1 && int'(line_wave) == w)
@@ -759,13 +870,10 @@ module ipf_model #(
         wave_serial[w]++;
         wave_floor[w] = done_seen ? done_floor : release_at;
         x = redir_pc[47:6];
+        log_event(x, $sformatf("redirect of wave %0d", w));
         c.depths = 4'b0001;
         c.slots = 8'(1) << redir_pc[5:3];
         c.origins = 32'(1) << w;
-        if (demand_ctx.exists(x))
-          demand_ctx[x] = demand_ctx[x] | c;
-        else
-          demand_ctx[x] = c;
         for (int e = 0; e < 16; e++)
           if (id_out[e] && id_line[e] == x) begin
             id_ctx[e] = id_ctx[e] | c;
@@ -800,16 +908,17 @@ module ipf_model #(
       return;
     end
     e = int'(fill_id);
+    fill_seq_at.push_back(cycle);
+    last_fill_at = cycle;
     if (!(id_out[e] && cycle > id_sent_at[e])) begin
       tally.errors++;
       return;
     end
     x = id_line[e];
     tally.scanned++;
-    if (keep_logs) begin
-      fill_log_at.push_back(cycle);
-      fill_log_line.push_back(x);
-    end
+    log_event(x, $sformatf("fill ID %0d", e));
+    fill_log_at.push_back(cycle);
+    fill_log_line.push_back(x);
     if (fill_last_data.exists(x)) begin
       fill_prev_data[x] = fill_last_data[x];
       fill_prev_req[x] = fill_last_req[x];
@@ -1127,6 +1236,7 @@ module ipf_model #(
         if ($isunknown({fill_ready, redir_ready, req_valid, line_valid, reg_ack}))
           fail("a ready, valid or reg_ack output is unknown");
         walk_rules();
+        expire_reasons();
         line_port();
         request_port();
         redirect_port();

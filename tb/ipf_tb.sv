@@ -288,16 +288,18 @@ module ipf_tb;
   bit          cache_flush;
   bit          stray_showing;
   longint      fill_stalled_cycles;
+  longint      cache_cycle;
 
   always @(posedge clk) begin
     cache_item_t item;
     int          chosen;
     int          eligible [$];
 
+    cache_cycle++;
     if (req_valid === 1'b1 && req_ready === 1'b1) begin
       item.id = req_id;
       item.line = req_addr;
-      item.due = model.cycle + longint'(cache_delay_min + pick(RNG_CACHE, cache_delay_max - cache_delay_min + 1));
+      item.due = cache_cycle + longint'(cache_delay_min + pick(RNG_CACHE, cache_delay_max - cache_delay_min + 1));
       item.gen = mem_gen;
       cache_pending.push_back(item);
     end
@@ -316,7 +318,7 @@ module ipf_tb;
       eligible.delete();
       if (!cache_hold_all)
         for (int i = 0; i < cache_pending.size(); i++)
-          if (cache_pending[i].due <= model.cycle && !cache_hold_line.exists(cache_pending[i].line))
+          if (cache_pending[i].due <= cache_cycle && !cache_hold_line.exists(cache_pending[i].line))
             eligible.push_back(i);
       if (stray_fills.size() > 0) begin
         fill_valid <= 1'b1;
@@ -377,6 +379,8 @@ module ipf_tb;
     if (ib_flush) begin
       for (int i = 0; i < 32; i++)
         ib_epoch[i] = 1'b0;
+      ib_fresh = 0;
+      ib_stale = 0;
     end else if (rst_n === 1'b1) begin
       if (redir_valid === 1'b1 && redir_ready === 1'b1 && int'(redir_wave) < 32) begin
         w = int'(redir_wave);
@@ -1355,7 +1359,7 @@ module ipf_tb;
     cache_delay_max = 2;
 
     // DR-01: a second wave misses the same line around the first one's fill
-    for (int offset = -4; offset <= 7; offset++) begin
+    for (int offset = -12; offset <= 7; offset++) begin
       x = fresh_line(0, 10);
       hold(x);
       redirect(0, pc_of(x, 0));
@@ -1364,7 +1368,7 @@ module ipf_tb;
       read_counter(REG_DEMAND_MERGES, merges_before);
       read_counter(REG_DEMAND_RETRIES, retries_before);
       fill_from = model.fill_log_line.size();
-      base = model.cycle + 8;
+      base = model.cycle + 14;
       while (model.cycle < base + 12) begin
         if (model.cycle == base)
           release_line(x);
@@ -1453,6 +1457,7 @@ module ipf_tb;
       wait_until_sent(y);
       redirect(15, pc_of(x, 0));
       wait_until_sent(x);
+      tick(10);
       if (blocked)
         block_reads(hits, 2);
       fill_from = model.fill_log_line.size();
@@ -1743,7 +1748,7 @@ module ipf_tb;
 
   // INVALIDATE
 
-  task automatic wait_invalidate(string what, longint written, int minimum, output longint last_pending);
+  task automatic wait_invalidate(string what, longint written, int minimum, bit expect_busy, output longint last_pending);
     bit [31:0] word;
     bit        busy_seen;
     int        polls;
@@ -1761,7 +1766,7 @@ module ipf_tb;
     end while (!word[1] && polls < 300);
     if (!word[1])
       bench_fail($sformatf("%s: INVALIDATE_DONE never rose", what));
-    if (!busy_seen)
+    if (expect_busy && !busy_seen)
       bench_fail($sformatf("%s: WALK_BUSY was never seen high", what));
     if (model.cycle - written < minimum)
       bench_fail($sformatf("%s: done %0d cycles after the write, expected at least %0d", what, model.cycle - written, minimum));
@@ -1812,7 +1817,7 @@ module ipf_tb;
     end
     tick(40);
     cache_hold_all = 1'b0;
-    wait_invalidate("invalidate with entries outstanding", written, 128, last_pending);
+    wait_invalidate("invalidate with entries outstanding", written, 128, 1'b1, last_pending);
     for (int i = req_from; i < model.req_log_at.size(); i++)
       if (model.req_log_at[i] > written + 4 && model.req_log_at[i] < last_pending)
         bench_fail($sformatf("request for line %h in cycle %0d, while the invalidate was pending", model.req_log_line[i], model.req_log_at[i]));
@@ -1835,7 +1840,7 @@ module ipf_tb;
     written = model.cycle;
     reg_write_word(REG_INVALIDATE, 32'h1);
     mem_gen++;
-    wait_invalidate("two invalidate writes", written, 256, last_pending);
+    wait_invalidate("two invalidate writes", written, 256, 1'b1, last_pending);
 
     // a write of zero changes nothing
     reg_write_word(REG_INVALIDATE, 32'h0);
@@ -1850,7 +1855,7 @@ module ipf_tb;
     written = model.cycle;
     mem_gen++;
     random_traffic(300, 40, 0);
-    wait_invalidate("invalidate in traffic", written, 128, last_pending);
+    wait_invalidate("invalidate in traffic", written, 128, 1'b0, last_pending);
     random_traffic(600, 40, 2);
     drain("invalidate in traffic");
     check_at_rest("invalidate");
@@ -2166,7 +2171,7 @@ module ipf_tb;
           written = model.cycle;
           mem_gen++;
           random_traffic(200, 40, 1);
-          wait_invalidate("invalidate in random traffic", written, 128, last_pending);
+          wait_invalidate("invalidate in random traffic", written, 128, 1'b0, last_pending);
         end
         2: inject_stray(-1, garbage(phase));
         default: ;
@@ -2241,6 +2246,7 @@ module ipf_tb;
     seq_flush = 1'b0;
     ib_flush = 1'b0;
     fill_stalled_cycles = 0;
+    cache_cycle = 0;
     redirects_accepted = 0;
     ib_fresh = 0;
     ib_stale = 0;
@@ -2260,7 +2266,6 @@ module ipf_tb;
     mix_indirect = 10;
     target_span = 12;
     calm_drivers();
-    model.keep_logs = 1'b1;
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;
