@@ -203,9 +203,10 @@ module ipf_resolver #(
   // FREE LIST
 
   // Identifiers leave in the order they were freed. The count is kept
-  // beside the pointers so that the room checks start from a register.
+  // beside the pointers so that the room checks start from a register, and
+  // the head is one-hot so that the five head identifiers need no decoder.
   wire [63:0] free_list;
-  reg  [3:0]  free_head;
+  reg  [15:0] free_head;
   reg  [3:0]  free_tail;
   reg  [4:0]  free_count;
   reg  [19:0] free_next;            // the five identifiers at the head
@@ -214,8 +215,16 @@ module ipf_resolver #(
     free_next = 20'd0;
     for (j = 0; j < 5; j = j + 1)
       for (i = 0; i < ENTRIES; i = i + 1)
-        if (free_head + j[3:0] == i[3:0])
-          free_next[4*j +: 4] = free_next[4*j +: 4] | free_list[4*i +: 4];
+        free_next[4*j +: 4] = free_next[4*j +: 4] | ({4{free_head[i]}} & free_list[4*((i+j)%16) +: 4]);
+  end
+
+  reg [15:0] free_head_next;
+
+  always @* begin
+    free_head_next = free_head;
+    for (i = 1; i < 6; i = i + 1)
+      if (allocations == i[2:0])
+        free_head_next = (free_head << i) | (free_head >> (16 - i));
   end
 
   // CYCLE 3: TAG BANK ARBITRATION
@@ -630,11 +639,11 @@ module ipf_resolver #(
 
   always @(posedge clk) begin
     if (reset) begin
-      free_head <= 4'd0;
+      free_head <= 16'd1;
       free_tail <= 4'd0;
       free_count <= 5'd16;
     end else begin
-      free_head <= free_head + {1'b0, allocations};
+      free_head <= free_head_next;
       free_tail <= free_tail + {3'd0, wake_valid};
       free_count <= free_count - {2'd0, allocations} + {4'd0, wake_valid};
     end
@@ -771,20 +780,19 @@ module ipf_resolver #(
   // free list. The port register takes this cycle's first allocation
   // directly when the queue is empty.
   wire [63:0] queue_list;
-  reg  [4:0]  queue_head;
-  reg  [4:0]  queue_tail;
-  wire [4:0]  queue_count;
+  reg  [3:0]  queue_head;
+  reg  [3:0]  queue_tail;
+  reg  [4:0]  queue_count;
   wire        queue_empty;
   reg  [3:0]  queue_first;
   reg  [41:0] queue_first_addr;
 
-  assign queue_count = queue_tail - queue_head;
   assign queue_empty = (queue_count == 5'd0);
 
   always @* begin
     queue_first = 4'd0;
     for (i = 0; i < ENTRIES; i = i + 1)
-      if (queue_head[3:0] == i[3:0])
+      if (queue_head == i[3:0])
         queue_first = queue_first | queue_list[4*i +: 4];
   end
 
@@ -814,13 +822,15 @@ module ipf_resolver #(
 
   always @(posedge clk) begin
     if (reset) begin
-      queue_head <= 5'd0;
-      queue_tail <= 5'd0;
+      queue_head <= 4'd0;
+      queue_tail <= 4'd0;
+      queue_count <= 5'd0;
       req_valid <= 1'b0;
       count_request_sent <= 1'b0;
     end else begin
-      queue_head <= queue_head + {4'd0, port_open & pending};
-      queue_tail <= queue_tail + {2'd0, allocations};
+      queue_head <= queue_head + {3'd0, port_open & pending};
+      queue_tail <= queue_tail + {1'b0, allocations};
+      queue_count <= queue_count + {2'd0, allocations} - {4'd0, port_open & pending};
       if (port_open)
         req_valid <= pending;
       count_request_sent <= request_taken;
@@ -833,7 +843,7 @@ module ipf_resolver #(
       wire [3:0] offset;
       reg  [3:0] source;
 
-      assign offset = e[3:0] - queue_tail[3:0];
+      assign offset = e[3:0] - queue_tail;
 
       always @* begin
         source = 4'd0;
