@@ -151,8 +151,11 @@ Free list and request queue
 
 The free list is a 16-deep FIFO of IDs, set to 0 to 15 by reset. The
 release in the wake cycle pushes the ID at the tail, and allocations pop
-up to five IDs from the head in one cycle. A count register beside the
-pointers feeds the room checks.
+up to five IDs from the head in one cycle. The head pointer is one-hot,
+so the five head IDs are an AND-OR of the list with no decoder in front,
+and a count register beside the pointers feeds the room checks. The
+request queue keeps a count register too, so that its empty test does not
+start from the pointer difference.
 
 Allocations of one cycle take the head IDs in this order: the demand,
 then the candidates oldest first. The request queue is a second 16-deep
@@ -260,19 +263,25 @@ Size and timing
 ---------------
 
 A trial synthesis with Yosys and ABC to the ASAP7 LVT slow library gives
-about 20,000 cells and 3,350 flip-flops for the two modules. The fill
-input's two entries are 1,136 of those flip-flops and the ORT 1,408. The
-four lane comparators against the ORT are about 3,100 of the cells. These
-figures are estimates, and the architecture plan's 9,000 cells for the
-resolver did not count four lanes.
+about 20,000 cells and 3,360 flip-flops for the two modules, and about
+25,000 cells once ABC buffers and sizes the netlist. The fill input's two
+entries are 1,136 of those flip-flops and the ORT 1,408. The four lane
+comparators against the ORT are about 3,100 of the cells. These figures
+are estimates, and the architecture plan's 9,000 cells for the resolver
+did not count four lanes.
 
-On that netlist, with ideal wires and the slow corner with 5% derate, the
-longest register path runs from the free-list head through the head IDs,
-the lane's ID select and the entry decode to the ORT field enables, 13
-gates deep. It missed by about 100 ps with the unsized cells of that
-trial, so it is the first path to check after synthesis. The
-``fill_id`` path ends at ``fill_ready`` through the ORT valid and sent
-bits, and met with 64 ps to spare before wires. ``hold_hit`` reaches the
-clock gate of the first fill entry and the write enables in six gates,
-and ``read_bank_busy`` drives only the tag read enables and the valid
-bits of the lanes and holding registers.
+The decide stage (cycle 5) sets the unit's clock. Its longest paths run
+from the demand's outcome through the room select of each candidate
+position to the allocation count, and from there to the free-list and
+request-queue counters, or through the lane's ID select and the entry
+decode to the ORT field enables. They are 12 to 15 gates deep, and the
+sized trial netlist misses by about 130 ps with LVT cells, ideal wires
+and the slow corner with 5% derate. If synthesis does not close them,
+the next step is to let the demand allocate one cycle after its match,
+which takes the demand's outcome out of the candidates' room.
+
+The ``fill_id`` path ends at ``fill_ready`` through the ORT valid and sent
+bits, about 140 ps inside its budget before wires. ``hold_hit`` reaches
+the clock gate of the first fill entry and the write enables in six
+gates, and ``read_bank_busy`` drives only the tag read enables and the
+valid bits of the lanes and holding registers.
