@@ -1,0 +1,142 @@
+# DESIGN AND KIT
+set design ipf
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform/lef
+set lib_dir $platform/lib/NLDM
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64}
+
+# Slow corner only at placement. LVT first, so that it sets the units.
+set slow_libs [list \
+    $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz]
+foreach master $macro_masters {
+    lappend slow_libs $lib_dir/$master.lib
+}
+
+# The macros have a typical view only, so they are derated by 10% at every corner.
+set macro_derate 1.10
+set ocv_derate 0.05
+
+# Repair may size and buffer, but adds no flop, latch or clock gate, and keeps
+# the sizes that the kit bars for routability.
+set dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+    DFFHQN* DFFLQN* SDFL* DHLx* DLLx* ICGx*
+}
+
+# FLOORPLAN
+# The outline is fixed at RTL freeze from the measured cell area. The script
+# rounds the height up to 2.16 um, the common multiple of the row height and
+# the M4 pitch, so that macros flush with the top edge have their pins on track.
+set die_width 322.0
+set die_height 247.0
+set notch_width_share 0.4
+set notch_height_share 0.5
+set target_utilization 0.52
+
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set macro_y_grid 0.048
+
+set macro_spacing 15.0          ;# channels between macro groups and to edges
+set pin_channel 15.0            ;# between the facing columns of a bank group
+set tag_channel 15.0            ;# between the facing tag macros of a pair
+set stack_offset_x 20.0         ;# stack macro's west edge from the notch wall
+set stack_keepout 5.0           ;# ring around the stack macro kept free for the ECO
+
+# Rows stop this far short of a macro. The pin channels are 15 um, and rows
+# shorter than 14 um get no tap, so the halo stays under half a micron.
+set macro_halo_x 0.432
+set macro_halo_y 0.540
+
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Hierarchical names of the macros. Each pattern takes the bank and, for line
+# macros, the bit half and the depth half, from the instance name.
+set line_macro_pattern {u_line_b(\d)_h(\d)_d(\d)\.}
+set tag_macro_pattern {u_tag_b(\d)\.}
+
+# Bank groups in the west arm. Bank b sits in group row (b / 2) from the top
+# and group column (b % 2) from the west edge.
+set bank_group_row {0 0 1 1}
+set bank_group_column {0 1 0 1}
+
+# PINS
+# Horizontal edges take their pins on M5, vertical edges on M4. Pins keep
+# clear of the corners by the margin below.
+set pin_layer_horizontal_edge M5
+set pin_layer_vertical_edge M4
+set pin_corner_margin 3.0
+set west_pin_top 42.0           ;# west pins stay below the bank field
+set request_pin_span 40.0       ;# request pins bunch at the inner corner, by the ORT
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.540
+set m5_strap_width 0.120
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.400
+set m5_strap_offset 0.300
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.400
+set m6_strap_offset 0.513
+set mesh_width 1.600
+set mesh_spacing 1.600
+set mesh_pitch 24.0
+set mesh_offset 6.0
+set macro_grid_halo 0.4             ;# inside the row halo, which pdngen requires
+
+# pdngen's default via arrays break the kit's spacing rules above M5.
+set m5_m8_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Feed points stand where the chip's bump grid meets the block: each supply
+# gets a point every bump_pitch um along the M9 straps, 16 um long.
+set bump_pitch 50.0
+set feed_length 16.0
+
+# ROUTING LAYERS
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+
+# SCAN
+set scan_chain_count 16
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_flop_pattern SDFH*_ASAP7_75t_*
+set scan_tail_buffer BUFx2_ASAP7_75t_L
+set scan_tail_inverter INVx2_ASAP7_75t_L
+set scan_band_height 20.0       ;# serpentine band height for stitching
+
+# GLOBAL PLACEMENT
+set place_density 0.55
+set place_seed 1
+
+# CONGESTION REVIEW
+set corner_reach 40.0           ;# half side of the box judged at the inner corner
+
+# REPAIR AT PLACEMENT
+set repair_max_fanout 24
+set setup_margin 0
+set max_utilization 70
