@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage repair
+run_hook detail_place_start
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+# Slow corner, ideal clock, derated as the sign-off corners are.
+estimate_parasitics -placement
+report_design_area > $report_dir/place_area.txt
+report_cell_usage > $report_dir/place_cells.txt
+timing_summary $report_dir/place_timing.txt
+report_tns >> $report_dir/place_timing.txt
+report_wns >> $report_dir/place_timing.txt
+report_checks -path_delay max -group_path_count 20 -format end > $report_dir/place_setup_ends.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
+    -digits 1 > $report_dir/place_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/place_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $report_dir/place_electrical.txt
+
+run_hook detail_place_end
+save_stage place
+write_verilog $build_dir/place.v
