@@ -12,7 +12,7 @@ BENCH_RTL = $(sort $(wildcard models/*.v)) $(sort $(wildcard rtl/*.v))
 BENCH_PERIOD := 1.0416
 BENCH_RUNS := workload reset merge redirect ort scan regs invalidate stall random-1 random-2
 BENCH_STARTS := 1 2 3
-BENCH_BUG := tests/cases/bench_bug_epoch.patch
+BENCH_BUG := tests/cases/bench_bug_line_cancel.patch
 
 # last line other than the report, and no failure anywhere
 define bench_verdict
@@ -30,6 +30,8 @@ BENCH_BIN := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 $(BENCH_BIN): $(BENCH_TB) $(BENCH_RTL)
 	@mkdir -p $(@D)
 	verilator --binary --timing -j 2 --threads 1 -Wno-fatal --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --top-module $(BENCH_TOP) -Mdir $(@D) $(BENCH_RTL) $(BENCH_TB) > $(@D)/build.log 2>&1 \
 	  || { tail -20 $(@D)/build.log; exit 1; }
 
@@ -38,7 +40,7 @@ sim-verilator: $(BENCH_BIN)
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/verilator/$$run.log; \
 	  case $$run in random-*) args="+test=random +seed=$${run#random-}";; *) args="+test=$$run";; esac; \
-	  timeout 60 $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  timeout 60 $(BENCH_BIN) +verilator+seed+1 $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  if $(call bench_verdict,$$log); then echo "pass  verilator $$run"; \
 	  else echo "FAIL  verilator $$run ($$log)"; failed=1; fi; \
 	done; \

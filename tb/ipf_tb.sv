@@ -681,6 +681,10 @@ module ipf_tb;
 
   // SHARED STEPS
 
+  task automatic begin_case(string name);
+    $display("case %s (cycle %0d)", name, model.cycle);
+  endtask
+
   task automatic preload(bit [41:0] lines [$]);
     int w;
     w = 0;
@@ -1048,6 +1052,7 @@ module ipf_tb;
 
   task automatic test_workload();
     bit [41:0] spare [$];
+    longint    lost;
     cycle_limit = 20000;
     window_cycles = 0;
     window_fills = 0;
@@ -1062,8 +1067,11 @@ module ipf_tb;
       spare.push_back({33'h3FFFF, 7'(64 + i / 2), 2'(2 + i % 2)});
     preload(spare);
 
+    begin_case("DR-02 sustained workload with candidate collisions");
     for (int b = 0; b < WORK_BURSTS; b++)
       workload_burst(b, spare);
+    read_counter(REG_CANDIDATES_DROPPED, lost);
+    $display("workload: %0d candidates lost their tag bank twice to the delivery read", lost);
 
     latency_probe("latency probe", 0, 1'b1);
     check_at_rest("workload");
@@ -1270,6 +1278,7 @@ module ipf_tb;
     latency_probe("latency of a quiet chain", 12, 1'b1);
 
     // stack overflow drops the oldest entry, then underflow
+    begin_case("stack overflow and underflow");
     for (int i = 0; i < 9; i++) begin
       targets[i] = fresh_line(2, 60 + i);
       calls[i] = call_line(0, 60 + i, targets[i]);
@@ -1312,6 +1321,7 @@ module ipf_tb;
     step_expect("pop of the push made at depth 0", 23, other, expected);
 
     // DR-05: the return point of a call holds another call
+    begin_case("DR-05 call at the return point of a call");
     set_ctrl(1'b1, 1'b1, 3, 12);
     sentinel_target = fresh_line(2, 100);
     sentinel = call_line(0, 100, sentinel_target);
@@ -1327,6 +1337,37 @@ module ipf_tb;
     expected = '{probe, sentinel + 42'd1};
     step_expect("DR-05 stack after the nested call", 24, probe, expected);
     set_ctrl(1'b1, 1'b1, 2, 12);
+
+    // target arithmetic wraps at 2^48, forward and back
+    begin_case("targets modulo 2^48");
+    line = 42'h3FF_FFFF_FFFF;
+    mem_override[line] = line_with(line, 0, ins_branch(line, 0, pc_of(42'h1, 0)));
+    expected = '{line, 42'h1, 42'h0};
+    step_expect("branch past the top of the address space", 25, line, expected);
+    line = 42'h6;
+    mem_override[line] = line_with(line, 0, ins_jump(line, 0, pc_of(42'h3FF_FFFF_FFFD, 0)));
+    expected = '{line, 42'h3FF_FFFF_FFFD};
+    step_expect("jump below address zero", 25, line, expected);
+
+    // a popped return address enters its line at its own slot
+    begin_case("entry slot of a popped return address");
+    target = fresh_line(2, 104);
+    other = fresh_line(3, 104);
+    line = fresh_line(0, 104);
+    data = line_with(line, 2, ins_call(line, 2, pc_of(target, 0)));
+    data[127:64] = ins_jump(line, 1, pc_of(fresh_line(3, 105), 0));
+    data[64*5 +: 64] = ins_jump(line, 5, pc_of(other, 0));
+    mem_override[line] = data;
+    req_from = model.req_log_line.size();
+    fetch(26, pc_of(line, 2));
+    drain("call in slot 2");
+    expected = '{line, target};
+    expect_requests("call in slot 2", req_from, expected);
+    fetch(27, pc_of({line[41:9] + 33'd1, line[8:0]}, 0));
+    drain("eviction of the call's line");
+    probe = return_line(1, 106);
+    expected = '{probe, line, other};
+    step_expect("return into slot 3 of an evicted line", 26, probe, expected);
 
     check_at_rest("scan");
   endtask
@@ -1359,6 +1400,7 @@ module ipf_tb;
     cache_delay_max = 2;
 
     // DR-01: a second wave misses the same line around the first one's fill
+    begin_case("DR-01 merge window");
     for (int offset = -12; offset <= 7; offset++) begin
       x = fresh_line(0, 10);
       hold(x);
@@ -1393,6 +1435,7 @@ module ipf_tb;
 
     // a demand that matches before and after the entry starts filling,
     // while its fill waits in the fill input behind a held slot
+    begin_case("demand around the start of a waiting fill");
     offsets = '{-10, -4, -2, -1, 0, 1, 2, 3, 4, 6, 10};
     foreach (offsets[k]) begin
       y = fresh_line(0, 50);
@@ -1420,6 +1463,7 @@ module ipf_tb;
     end
 
     // a redirect between wake-up and read while a fill to the slot waits
+    begin_case("redirect between wake-up and read");
     offsets = '{-6, -2, 0, 1, 3};
     foreach (offsets[k]) begin
       y = fresh_line(0, 51);
@@ -1447,6 +1491,7 @@ module ipf_tb;
     end
 
     // DR-04: a second fill to a slot with unread woken waves, back to back
+    begin_case("DR-04 back-to-back fills to a held slot");
     for (int blocked = 0; blocked < 2; blocked++) begin
       y = fresh_line(0, 52);
       x = fresh_line(0, 52);
@@ -1493,12 +1538,14 @@ module ipf_tb;
     longint    fresh_before;
     int        id;
     int        w;
+    int        idle;
     cycle_limit = 60000;
     for (int i = 0; i < 24; i++)
       hits.push_back(fresh_line(1 + i % 3, 20 + i));
     preload(hits);
 
     // DR-06: redirect while that wave's line is presented and line_ready is low
+    begin_case("DR-06 redirect of a wave with a presented line");
     stale_before = ib_stale;
     fresh_before = ib_fresh;
     ib_ready_percent = 0;
@@ -1517,6 +1564,7 @@ module ipf_tb;
       bench_fail("DR-06: the fresh line is not the second redirect's line");
 
     // two redirects of one wave while its stale line stays presented
+    begin_case("two redirects while a stale line is presented");
     stale_before = ib_stale;
     fresh_before = ib_fresh;
     ib_ready_percent = 0;
@@ -1544,6 +1592,7 @@ module ipf_tb;
       bench_fail("back-to-back redirects: the fresh line is not the last redirect's");
 
     // a redirect in the cycle in which the wave's line is taken
+    begin_case("redirect in the cycle of the line transfer");
     stale_before = ib_stale;
     ib_ready_percent = 0;
     redirect(3, pc_of(hits[8], 0));
@@ -1578,11 +1627,22 @@ module ipf_tb;
       redirect(5, pc_of(i % 2 == 0 ? hits[11 + i] : fresh_line(0, 71 + i), i));
     drain("redirect every cycle");
 
-    // line_ready held low with many waves waiting, then released
+    // line_ready held low with many waves waiting: three lines are read
+    // into the output queue and the other waves stay in fetch
+    begin_case("line output queue full");
     ib_ready_percent = 0;
     for (int i = 0; i < 20; i++)
       redirect(6 + i, pc_of(hits[i], i % 8));
-    tick(300);
+    tick(100);
+    idle = 0;
+    for (int i = 0; i < 20; i++) begin
+      reg_read(16'(REG_WAVE_BASE + 8 * (6 + i) + 4), word);
+      if (word[17:16] == 2'd0)
+        idle++;
+    end
+    if (idle != 3)
+      bench_fail($sformatf("line_ready low: %0d of 20 waves had their lines read, expected 3 for a three-entry queue", idle));
+    tick(200);
     ib_ready_percent = 100;
     drain("line_ready held low");
 
@@ -1666,6 +1726,7 @@ module ipf_tb;
     cycle_limit = 60000;
 
     // twenty demands for sixteen entries
+    begin_case("ORT full of demands");
     cache_hold_all = 1'b1;
     for (int i = 0; i < 20; i++) begin
       misses.push_back(fresh_line(i % 4, 5 * i));
@@ -1689,6 +1750,7 @@ module ipf_tb;
     drain("ORT full of demands");
 
     // prefetch share: 15 acts as 12, then 4
+    begin_case("prefetch share");
     share_case(15, 12);
     for (int i = 0; i < 4; i++) begin
       more.push_back(fresh_line(i, 100 + i));
@@ -1715,6 +1777,7 @@ module ipf_tb;
     set_ctrl(1'b1, 1'b1, 2, 12);
 
     // DR-07: fills to a free ID, to a queued ID and to a freed ID
+    begin_case("DR-07 fills to free and unsent IDs");
     read_counter(REG_PROTOCOL_ERRORS, errors_before);
     read_counter(REG_LINES_SCANNED, scanned_before);
     inject_stray(-1, garbage(1));
@@ -1725,6 +1788,10 @@ module ipf_tb;
     while (!model.req_shown)
       tick();
     id = int'(model.shown_id);
+    tick(4);
+    expect_reg(16'(REG_ORT_BASE + 8 * id), x[31:0], "ORT_ADDR_LO of a queued entry");
+    expect_reg(16'(REG_ORT_BASE + 8 * id + 4), {10'd0, 2'd0, 4'b0001, 6'd0, x[41:32]}, "ORT_STATE of a queued entry");
+    expect_reg(16'(REG_WAITERS_BASE + 4 * id), 32'h0010_0000, "ORT_WAITERS of a queued entry");
     inject_stray(id, garbage(2));
     req_ready_percent = 0;
     redirect(21, pc_of(y, 0));
@@ -1777,6 +1844,8 @@ module ipf_tb;
     bit [41:0] misses [$];
     bit [41:0] late [$];
     bit [41:0] targets [$];
+    bit [41:0] blockers [$];
+    bit [41:0] held_line;
     bit [31:0] word;
     longint    written;
     longint    last_pending;
@@ -1794,6 +1863,7 @@ module ipf_tb;
       bench_fail("resident lines were requested again");
 
     // DR-10: invalidate with four entries outstanding
+    begin_case("DR-10 invalidate with entries outstanding");
     cache_hold_all = 1'b1;
     for (int i = 0; i < 4; i++) begin
       misses.push_back(fresh_line(0, 20 + i));
@@ -1834,6 +1904,27 @@ module ipf_tb;
       if (requests_of(req_from, kept[i]) != 1)
         bench_fail($sformatf("line %h was not requested again after the invalidate", kept[i]));
     drain("after the invalidate");
+
+    // invalidate while a woken wave holds its slot
+    begin_case("invalidate while a woken wave holds its slot");
+    for (int i = 0; i < 5; i++)
+      blockers.push_back(fresh_line(1 + i % 3, 40 + i));
+    preload(blockers);
+    held_line = fresh_line(0, 53);
+    hold(held_line);
+    redirect(10, pc_of(held_line, 0));
+    wait_until_sent(held_line);
+    block_reads(blockers, 2);
+    release_line(held_line);
+    tick(10);
+    reg_write_word(REG_INVALIDATE, 32'h1);
+    written = model.cycle;
+    mem_gen++;
+    wait_invalidate("invalidate while a woken wave holds its slot", written, 128, 1'b1, last_pending);
+    ib_ready_percent = 100;
+    drain("invalidate while a woken wave holds its slot");
+    if (ib_last_addr[10] != held_line)
+      bench_fail("the woken wave did not get its line after the invalidate");
 
     // two writes run two walks
     reg_write_word(REG_INVALIDATE, 32'h1);
@@ -1952,6 +2043,7 @@ module ipf_tb;
       reg_read(16'(REG_WAVE_BASE + 8 * w + 4), word);
     end
 
+    begin_case("DR-09 high wave numbers");
     // DR-09: waves 24 to 31 are present at 32 and must work as any other.
     // Below 32, a redirect to them must be dropped and counted. The bench is
     // built at 32 only, so the dropped branch does not run here.
