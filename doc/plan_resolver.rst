@@ -228,6 +228,28 @@ the decide stage, so that such a lookup neither merges, allocates nor
 answers. A result already on ``demand_done`` in the cycle of the redirect
 is left to the wave table, where the redirect wins.
 
+Against the protocol model
+--------------------------
+
+The resolver keeps rules M-1 to M-14 of the protocol model notes, with
+three differences of timing:
+
+* An entry is released at the end of its wake cycle, one cycle before the
+  pipeline model releases it, and its ID can be allocated in the next
+  cycle. M-9 still holds, because a candidate matches the ORT in the cycle
+  after its tag read, and no wave reads the bank that a fill writes, so no
+  demand can come from a tag read in the write cycle.
+* After a write, the next fill to the same bank and set waits a cycle only
+  when the entry being woken has waiters (M-11). Without waiters no wave
+  takes the slot.
+* A fill that waited for a hold is written two cycles after the hold is
+  released rather than one (M-12), because the bank reservation is taken
+  back for a cycle first.
+
+The check of M-10 against the previous cycle's allocations is made in the
+match stage against the allocations of the decide stage beside it, which
+is the same check one register earlier.
+
 Signals added to the interface between the units
 ------------------------------------------------
 
