@@ -218,15 +218,6 @@ module ipf_resolver #(
         free_next[4*j +: 4] = free_next[4*j +: 4] | ({4{free_head[i]}} & free_list[4*((i+j)%16) +: 4]);
   end
 
-  reg [15:0] free_head_next;
-
-  always @* begin
-    free_head_next = free_head;
-    for (i = 1; i < 6; i = i + 1)
-      if (allocations == i[2:0])
-        free_head_next = (free_head << i) | (free_head >> (16 - i));
-  end
-
   // CYCLE 3: TAG BANK ARBITRATION
 
   // Sources in order of priority: the held taken and fall-through
@@ -636,6 +627,15 @@ module ipf_resolver #(
   end
 
   // FREE LIST UPDATE
+
+  reg [15:0] free_head_next;
+
+  always @* begin
+    free_head_next = free_head;
+    for (i = 1; i < 6; i = i + 1)
+      if (allocations == i[2:0])
+        free_head_next = (free_head << i) | (free_head >> (16 - i));
+  end
 
   always @(posedge clk) begin
     if (reset) begin
