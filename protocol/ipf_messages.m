@@ -8,9 +8,9 @@ const
 
   -- Fault selection for the failure runs. 0 is the design as specified.
   --   1  fill ID check ignores the sent bit (DR-07)
-  --   2  redirect always toggles the epoch (second review, case 1)
+  --   2  redirect always toggles the epoch (M-6)
   --   3  invalidate walks without waiting for the ORT to drain (DR-10)
-  --   4  invalidate walks while a woken wave still holds the slot
+  --   4  invalidate walks while a woken wave still holds the slot (M-13)
   FAULT : 0;
 
 type

@@ -8,11 +8,11 @@ const
   -- Fault selection for the failure runs. 0 is the design as specified.
   --   1  merge stage ignores the filling bit (DR-01)
   --   2  fill write ignores woken waves that have not read (DR-04)
-  --   3  waiter mask captured at the fill handshake (second review, case 2)
-  --   4  redirect keeps the hold of a woken wave (second review, case 3)
-  --   5  redirect cancels the read but not the lookup in the resolver (case 3)
-  --   6  stage 5 ignores allocations of the previous and the same cycle
-  --   7  fill write issued in the cycle after a write to the same slot
+  --   3  waiter mask captured at the fill handshake (M-8)
+  --   4  redirect keeps the hold of a woken wave (M-7)
+  --   5  redirect cancels the read but not the lookup in the resolver (M-7)
+  --   6  stage 5 ignores allocations of the previous and the same cycle (M-10)
+  --   7  fill write issued in the cycle after a write to the same slot (M-11)
   FAULT : 0;
 
 type
