@@ -259,9 +259,13 @@ frees the entry. The line is visible to lookups from the cycle after its
 write, and the entry is freed one cycle after that, so that every lookup
 finds the line either in the stream buffer or in the ORT.
 
-A fill whose identifier names a free entry, or an entry that has not yet
-been sent, is taken, changes no state and increments
-``PROTOCOL_ERRORS``.
+The identifier is checked at the fill handshake against the ORT as it
+stood at the start of that cycle. A fill whose identifier names a free
+entry, or an entry whose request handshake was not in an earlier cycle,
+is taken, changes no state and increments ``PROTOCOL_ERRORS``. The sent
+bit is cleared at the handshake of the entry's fill, so a second fill
+with the same identifier is dropped and counted in the same way, even
+while the first still waits in the fill input.
 
 A woken wave holds its line's slot until it has read the line or is
 redirected. A fill for another line of the same slot waits in the fill
@@ -269,7 +273,10 @@ input until no wave holds the slot, so a woken wave always reads the line
 for which it was woken. While it waits, the fill behind it can be taken
 into the second fill input entry, and ``fill_ready`` then falls.
 
-A fill and a read never use the same bank in one cycle. A wave whose line
+A fill is also not written in the cycle right after a write to the same
+slot, because the waves woken by the first write hold the slot only from
+the cycle after it. A fill and a read never use the same bank in one
+cycle. A wave whose line
 lies in the bank that a fill writes waits for a later cycle.
 
 Scanning
@@ -359,7 +366,8 @@ again. If it loses again it is dropped and counted in
 ``CANDIDATES_DROPPED``. Two candidates of one line in the same tag bank
 are looked up one after the other, the taken candidate first. A candidate
 whose line is in the stream buffer or the ORT is dropped without being
-counted.
+counted, and so is a candidate for the same line as a demand lookup of
+the same cycle, which takes the entry.
 
 Latency
 -------
@@ -486,8 +494,10 @@ Invalidate
 
 Writing ``INVALIDATE`` sets INVALIDATE_PENDING and clears
 INVALIDATE_DONE. From the next cycle no entry is allocated: demands retry
-and candidates are dropped and counted in ``PREFETCH_DROPPED``. Once the
-ORT is empty the walk clears the valid bit of every stream-buffer line
+and candidates are dropped and counted in ``PREFETCH_DROPPED``, while a
+demand may still join an outstanding entry. Once the ORT and the fill
+input are empty and no woken wave is still to read its line, the walk
+clears the valid bit of every stream-buffer line
 (128 cycles, WALK_BUSY high), then INVALIDATE_PENDING falls and
 INVALIDATE_DONE rises. After that no line filled before the invalidate is
 found. Lines read before INVALIDATE_DONE may come from before it. A write
