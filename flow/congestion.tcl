@@ -7,8 +7,10 @@ set block [ord::get_db_block]
 # The router's view of the placement: overflow over the whole block and in
 # a box around the inner corner of the L, where the fill bus and the bank
 # outputs cross.
+# The router writes the marker file only where something overflows.
 set markers $report_dir/congestion_markers.rpt
-global_route -allow_congestion -congestion_report_file $markers
+file delete $markers
+global_route -allow_congestion -verbose -congestion_report_file $markers
 
 set xs {}
 set ys {}
@@ -24,7 +26,7 @@ set corner_box [list [expr {$corner_x - $corner_reach}] [expr {$corner_y - $corn
 set totals {all 0 corner 0}
 set overflow {all 0 corner 0}
 set worst {all 0 corner 0}
-set channel [open $markers]
+set channel [open [expr {[file exists $markers] ? $markers : "/dev/null"}]]
 set congestion 0
 while {[gets $channel line] >= 0} {
     if {[regexp {congestion:(-?\d+)} $line -> value]} {
