@@ -28,35 +28,44 @@ module ipf_fetch_arbiter #(
 
   // REQUESTS
 
+  wire [3:0]           fill_bank;
   wire [NUM_WAVES-1:0] request;
+
+  assign fill_bank = {4{fill_bank_reserved}} & (4'd1 << fill_write_bank);
 
   genvar w;
   generate
     for (w = 0; w < NUM_WAVES; w = w + 1) begin : gen_request
-      assign request[w] = fetch[w] & ~(fill_bank_reserved & (wave_bank[2*w+1:2*w] == fill_write_bank));
+      assign request[w] = fetch[w] & ~fill_bank[wave_bank[2*w+1:2*w]];
     end
   endgenerate
 
   // ROUND ROBIN
 
+  // The first request above the last pick and the first request overall
+  // are found side by side, and the choice between them comes last.
   reg  [NUM_WAVES-1:0] above;         // waves after the last pick
   wire [NUM_WAVES-1:0] masked;
-  wire [NUM_WAVES-1:0] candidates;
-
-  assign masked = request & above;
-  assign candidates = (|masked) ? masked : request;
-
-  reg [NUM_WAVES-1:0] lower;
+  reg  [NUM_WAVES-1:0] masked_lower;
+  reg  [NUM_WAVES-1:0] request_lower;
   integer i;
 
+  assign masked = request & above;
+
   always @* begin
-    lower[0] = 1'b0;
-    for (i = 1; i < NUM_WAVES; i = i + 1)
-      lower[i] = lower[i-1] | candidates[i-1];
+    masked_lower[0] = 1'b0;
+    request_lower[0] = 1'b0;
+    for (i = 1; i < NUM_WAVES; i = i + 1) begin
+      masked_lower[i] = masked_lower[i-1] | masked[i-1];
+      request_lower[i] = request_lower[i-1] | request[i-1];
+    end
   end
 
   always @* begin
-    pick_grant = candidates & ~lower & {NUM_WAVES{allow}};
+    if (|masked)
+      pick_grant = masked & ~masked_lower & {NUM_WAVES{allow}};
+    else
+      pick_grant = request & ~request_lower & {NUM_WAVES{allow}};
     pick_wave = 5'd0;
     for (i = 0; i < NUM_WAVES; i = i + 1)
       pick_wave = pick_wave | ({5{pick_grant[i]}} & i[4:0]);
