@@ -59,18 +59,23 @@ module ipf_line_output (
   // A line of a redirected wave is dropped unless it is already presented.
   // The redirect in the cycle of its transfer keeps such a line off the
   // port here, and the registered redirect drops it from the entries and
-  // the read a cycle later.
-  wire [4:0] source_wave;
-  wire       source_valid;
-  wire       source_cancel;
-  wire       first_cancel;
-  wire       second_cancel;
+  // the read a cycle later. Each source is compared on its own, so that
+  // the late redir_wave meets the valid bits only in the last gate.
+  wire source_valid;
+  wire first_cancel;
+  wire second_cancel;
+  wire first_taken;
+  wire second_taken;
+  wire capture_taken;
+  wire head_cancel;
 
-  assign source_wave = first_valid ? first_wave : (second_valid ? second_wave : capture_wave);
   assign source_valid = first_valid | second_valid | capture_valid;
-  assign source_cancel = (redirect_taken & (redir_wave == source_wave)) | (redirect_apply & (redirect_wave == source_wave));
   assign first_cancel = redirect_apply & (redirect_wave == first_wave);
   assign second_cancel = redirect_apply & (redirect_wave == second_wave);
+  assign first_taken = redirect_taken & (redir_wave == first_wave);
+  assign second_taken = redirect_taken & (redir_wave == second_wave);
+  assign capture_taken = redirect_taken & (redir_wave == capture_wave);
+  assign head_cancel = first_valid ? (first_cancel | first_taken) : (second_valid ? (second_cancel | second_taken) : capture_taken);
 
   // VALID BITS
 
@@ -82,7 +87,7 @@ module ipf_line_output (
       line_delivered <= 1'b0;
     end else begin
       if (head_free)
-        line_valid <= source_valid & ~source_cancel;
+        line_valid <= source_valid & ~head_cancel;
 
       if (capture_to_first)
         first_valid <= capture_valid;
