@@ -40,8 +40,8 @@ module ipf #(
   // RESET
 
   // The first stage closes the ports at once and the second resets the
-  // units. Port inputs are closed too, so that a unit never sees a
-  // transfer that the port did not show.
+  // units. A unit may still act on a port input in the cycle between the
+  // two, and the reset that follows clears whatever it did.
   reg  reset_early;
   reg  reset;
   wire port_open;
@@ -170,12 +170,12 @@ module ipf #(
     .clk                     (clk),
     .reset                   (reset),
     .scan_en                 (scan_en),
-    .fill_valid              (fill_valid & port_open),
+    .fill_valid              (fill_valid),
     .fill_ready              (fill_ready_unit),
     .fill_id                 (fill_id),
     .fill_data               (fill_data),
     .req_valid               (req_valid_unit),
-    .req_ready               (req_ready & port_open),
+    .req_ready               (req_ready),
     .req_id                  (req_id),
     .req_addr                (req_addr),
     .fill_write_valid        (fill_write_valid),
@@ -263,7 +263,7 @@ module ipf #(
     .clk                  (clk),
     .reset                (reset),
     .scan_en              (scan_en),
-    .redir_valid          (redir_valid & port_open),
+    .redir_valid          (redir_valid),
     .redir_ready          (redir_ready_unit),
     .redir_wave           (redir_wave),
     .redir_pc             (redir_pc),
@@ -379,7 +379,7 @@ module ipf #(
     .redir_wave     (redir_wave),
     .redirect_apply (redirect_apply),
     .redirect_wave  (redirect_wave),
-    .line_ready     (line_ready & port_open),
+    .line_ready     (line_ready),
     .line_valid     (line_valid_unit),
     .line_wave      (line_wave),
     .line_epoch     (line_epoch),
@@ -396,7 +396,7 @@ module ipf #(
   ) u_registers (
     .clk                     (clk),
     .reset                   (reset),
-    .reg_req                 (reg_req & port_open),
+    .reg_req                 (reg_req),
     .reg_ack                 (reg_ack_unit),
     .reg_write               (reg_write),
     .reg_addr                (reg_addr[15:2]),
