@@ -240,13 +240,17 @@ We expect these paths to be the longest:
 
 * Cycle A: wave state and bank, the reserved fill bank and the queue
   credits, the 32-way round robin, the AND-OR of bank and set, then the
-  enables and addresses of the 16 line macros and the tag read ports,
-  up to about 200 um away.
-* Cycle B: the macro outputs from the bank field to the south strip,
-  the depth and bank select, and the head multiplexer into the port
-  registers.
+  enables and addresses of the 16 line macros and the tag read ports, up
+  to about 200 um away. The search above the last pick and the search from
+  wave 0 run side by side, and the choice between them is the last gate.
+* Cycle B: the macro outputs from the bank field to the south strip, the
+  depth and bank select, and the head multiplexer into the port registers.
 * The hold check: the fill input's slot, the 32-way compare in the wave
-  table, and ``fill_write_valid`` back to the macro enables of the bank
-  field.
-* ``line_ready`` and ``redir_*`` after their 570 ps budget: a few gates to
-  the queue's gate enables and valid bits.
+  table, and ``fill_write_valid`` back to the write pins of the bank
+  field. The macro enables of a reserved bank come from registers, so the
+  check reaches only the write pins.
+* The register read-back: the access address at the west edge, the wave
+  table's and the ORT's multiplexers, and back to ``reg_rdata``.
+* The port outputs: every ready, valid and ``reg_ack`` passes one AND gate
+  with the first reset stage. That flop must sit in the south strip, near
+  the ``line_`` and ``redir_`` pins, whose output budget leaves the least.
