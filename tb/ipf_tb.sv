@@ -1338,6 +1338,48 @@ module ipf_tb;
     step_expect("DR-05 stack after the nested call", 24, probe, expected);
     set_ctrl(1'b1, 1'b1, 2, 12);
 
+    // stack operations of one wave in consecutive scans: the taken and
+    // fall-through lines of one branch are filled back to back
+    begin_case("back-to-back stack operations of one wave");
+    for (int i = 0; i < 3; i++) begin
+      targets[i] = fresh_line(2, 110 + i);
+      calls[i] = call_line(0, 110 + i, targets[i]);
+      expected = '{calls[i], targets[i]};
+      step_expect($sformatf("push %0d before back-to-back pops", i), 28, calls[i], expected);
+    end
+    for (int round = 0; round < 2; round++) begin
+      line = fresh_line(0, 114 + round);
+      target = fresh_line(2, 114 + round);
+      mem_override[line] = line_with(line, 0, ins_branch(line, 0, pc_of(target, 0)));
+      if (round == 0) begin
+        mem_override[target] = line_with(target, 0, ins_return());
+        expected = '{line, target, line + 42'd1, calls[2] + 42'd1, calls[1] + 42'd1};
+      end else begin
+        other = fresh_line(3, 116);
+        mem_override[target] = line_with(target, 7, ins_call(target, 7, pc_of(other, 0)));
+        expected = '{line, target, line + 42'd1, other, target + 42'd1};
+      end
+      mem_override[line + 42'd1] = line_with(line + 42'd1, 0, ins_return());
+      hold(target);
+      hold(line + 42'd1);
+      req_from = model.req_log_line.size();
+      fill_from = model.fill_log_line.size();
+      fetch(28, pc_of(line, 0));
+      wait_until_sent(target);
+      wait_until_sent(line + 42'd1);
+      tick(10);
+      release_line(target);
+      tick();
+      release_line(line + 42'd1);
+      drain("back-to-back stack operations");
+      expect_requests($sformatf("back-to-back stack operations, round %0d", round), req_from, expected);
+      if (fill_cycle(fill_from, line + 42'd1) - fill_cycle(fill_from, target) != 1)
+        bench_fail("back-to-back stack operations: the two fills were not in consecutive cycles");
+    end
+    other = return_line(0, 117);
+    expected = '{other, calls[0] + 42'd1};
+    step_expect("pop after back-to-back operations", 28, other, expected);
+
     // target arithmetic wraps at 2^48, forward and back
     begin_case("targets modulo 2^48");
     line = 42'h3FF_FFFF_FFFF;
