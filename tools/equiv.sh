@@ -28,7 +28,7 @@ fi
 # so it runs in the resolved folder with its inputs one level below.
 mkdir -p "$work"
 cd "$(realpath "$work")"
-rm -rf in report.json eqcheck.log verdict.txt
+rm -rf in report.json eqcheck.log eqcheck.out eqcheck_free.out verdict.txt
 mkdir in
 cp -r "$synth/stages" in/stages
 mapfile -t libraries < "$synth/libraries.txt"
@@ -56,15 +56,8 @@ fi
 "$SYNTH" ref --top ipf "${lib_options[@]}" -G "NUM_WAVES=$waves" --threads "$threads" \
     "${includes[@]}" "${ref_options[@]}" -o in/ref.v --findings in/ref.found "${files[@]}" 2> ref.log
 
-# An x in the RTL may take any value in the netlist only where the findings name one.
-golden_x=free
-if grep -q -E '^(x|undriven|full_case|parallel_case) ' in/ref.found; then
-    golden_x=dont_care
-    grep -E '^(x|z|undriven|full_case|parallel_case) ' in/ref.found
-fi
-
 # JOB
-{
+write_job() {
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
     echo "  - ['in/net.v', 'in/ref.v.boxes']"
@@ -73,7 +66,7 @@ fi
     echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
     echo "ignored_cells: [TAPCELL_ASAP7_75t_L, FILLERxp5_ASAP7_75t_L, FILLER_ASAP7_75t_L, DECAPx1_ASAP7_75t_L, DECAPx2_ASAP7_75t_L, DECAPx4_ASAP7_75t_L, DECAPx6_ASAP7_75t_L, DECAPx10_ASAP7_75t_L]"
     echo "mode: replace"
-    echo "golden_x: $golden_x"
+    echo "golden_x: $1"
     echo "coarse_cells: true"
     echo "clock: ['clk']"
     if [ $scan -eq 1 ]; then
@@ -84,12 +77,23 @@ fi
     echo "budget_wall_s: 3600"
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
-} > job.yaml
+}
 
 # PROOF
 # Only exit 0 is a proof. 1 is a difference, 2 no answer, 3 to 5 a refused input or a failed run.
+# The netlist must first match whatever an x of the RTL holds. Only where that
+# fails and the reference findings name an x, an undriven net or a full case
+# may such an x take any value.
 status=0
+write_job free > job.yaml
 "$EQUIV" --config job.yaml > eqcheck.out 2>&1 || status=$?
+if [ $status -eq 1 ] && grep -q -E '^(x|undriven|full_case|parallel_case) ' in/ref.found; then
+    grep -E '^(x|z|undriven|full_case|parallel_case) ' in/ref.found
+    mv eqcheck.out eqcheck_free.out
+    status=0
+    write_job dont_care > job.yaml
+    "$EQUIV" --config job.yaml > eqcheck.out 2>&1 || status=$?
+fi
 grep 'Verdict:' eqcheck.out | sed 's/^.*\] //' > verdict.txt || echo "Verdict: none printed (exit $status)" > verdict.txt
 echo "netlist $netlist" >> verdict.txt
 cat verdict.txt

@@ -72,14 +72,16 @@ unset_dont_use ICGx1_ASAP7_75t_L
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # VT MIX
-# An SLVT cell is priced at twice the area of its LVT twin, which keeps SLVT to
-# the late paths and well under the specification's 25% of cells.
-set_layout_estimate -figures {leak_price 1.0}
+# SLVT is priced as 4% more area than its LVT twin, the default. Dearer prices
+# cost cells and slack and only moved a share that already stood near 2%, so
+# the room under the 25% limit is left to timing repair in layout.
+set_layout_estimate -figures {leak_price 0.04}
 
 # REGISTERS AND CLOCK GATES
 # Registers keep their names and polarity, and none is merged or dropped as
 # constant, so that equivalence and the register-level checks pair them.
 # Clock gates come from the RTL alone.
+set_reset_inputs rst_n
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -no_loops
