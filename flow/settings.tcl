@@ -128,8 +128,14 @@ set scan_flop_pattern SDFH*_ASAP7_75t_*
 set scan_tail_buffer BUFx2_ASAP7_75t_L
 set scan_tail_inverter INVx2_ASAP7_75t_L
 set scan_band_height 20.0       ;# serpentine band height for stitching
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_fanout 24
+set scan_enable_span 40.0       ;# widest leaf cluster of the scan_en tree
 
 # GLOBAL PLACEMENT
+set port_band 10.0              ;# depth of the band that holds each edge's port registers
+set port_register_levels 1      ;# gates between an output port and its register
 set place_density 0.55
 set place_seed 1
 
