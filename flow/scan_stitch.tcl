@@ -216,5 +216,133 @@ if {$longest - $shortest > 1} {
     error "chains differ by [expr {$longest - $shortest}] flops"
 }
 
+# SCAN ENABLE TREE
+# scan_en reaches every flop, clock gate and SRAM enable. The buffers and
+# inverters that global placement hung on it go first, and each load keeps
+# the polarity that it had. The loads are then split by location into
+# clusters of at most scan_enable_fanout and, at the leaves, at most
+# scan_enable_span across, each driven by a buffer at its centre, level by
+# level up to the port. Loads that take the complement get a tree of their
+# own under one inverter. The tree's nets are kept from repair, which would
+# otherwise chain the leaf buffers one behind another.
+proc split_by_location {items size span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $size && max($span_x, $span_y) <= $span || [llength $items] == 1} {
+        return [list $items]
+    }
+    set index [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -integer -index $index $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_by_location [lrange $sorted $half end] $size $span]]
+}
+
+# Loads behind a net, through buffers and inverters, as {iterm parity}.
+proc enable_loads {net parity} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match BUF* $master_name] || [string match INV* $master_name]} {
+            set output [[$inst findITerm Y] getNet]
+            set step [string match INV* $master_name]
+            $iterm disconnect
+            lappend loads {*}[enable_loads $output [expr {$parity ^ $step}]]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        } else {
+            lappend loads [list $iterm $parity]
+        }
+    }
+    return $loads
+}
+
+proc centre_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_cell {master name x y} {
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Builds the levels under a root net and returns the number of buffers.
+proc build_tree {iterms root_net prefix} {
+    set items [lmap iterm $iterms {concat [list $iterm] [centre_of $iterm]}]
+    set level 0
+    set count 0
+    set span [um $::scan_enable_span]
+    while {[llength $items] > $::scan_enable_fanout || $level == 0} {
+        set next {}
+        set index 0
+        foreach cluster [split_by_location $items $::scan_enable_fanout $span] {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / [llength $cluster]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / [llength $cluster]}]
+            set name "${prefix}_${level}_$index"
+            set buffer [add_cell [expr {$level ? $::trunk_buffer : $::leaf_buffer}] $name $x $y]
+            set net [odb::dbNet_create $::block $name]
+            [$buffer findITerm Y] connect $net
+            foreach item $cluster {
+                [lindex $item 0] connect $net
+            }
+            $net setDoNotTouch 1
+            lappend next [list [$buffer findITerm A] $x $y]
+            incr index
+            incr count
+        }
+        set items $next
+        set span 1e12
+        incr level
+    }
+    foreach item $items {
+        [lindex $item 0] connect $root_net
+    }
+    puts "$prefix: [llength $iterms] loads, $count buffers in $level levels"
+    return $count
+}
+
+# Both modes hold scan_en constant, so timing sees no slew on the tree and
+# repair never sizes it: the levels above the leaves get a stronger buffer.
+set leaf_buffer [$db findMaster $scan_enable_leaf_buffer]
+set trunk_buffer [$db findMaster $scan_enable_trunk_buffer]
+set enable_net [[$block findBTerm scan_en] getNet]
+set true_loads {}
+set complement_loads {}
+foreach load [enable_loads $enable_net 0] {
+    lassign $load iterm parity
+    if {$parity} {
+        lappend complement_loads $iterm
+    } else {
+        lappend true_loads $iterm
+    }
+}
+set tree_buffers [build_tree $true_loads $enable_net scan_en_tree]
+if {[llength $complement_loads]} {
+    lassign [centre_of [lindex $complement_loads 0]] x y
+    set inverter [add_cell [$db findMaster $scan_tail_inverter] scan_en_invert $x $y]
+    [$inverter findITerm A] connect $enable_net
+    set inverted_net [odb::dbNet_create $block scan_en_invert]
+    [$inverter findITerm Y] connect $inverted_net
+    incr tree_buffers [build_tree $complement_loads $inverted_net scan_en_invert_tree]
+    $inverted_net setDoNotTouch 1
+}
+$enable_net setDoNotTouch 1
+global_connect
+
+set channel [open $report_dir/scan_stitch.txt a]
+puts $channel "scan_en_loads [llength $true_loads]"
+puts $channel "scan_en_complement_loads [llength $complement_loads]"
+puts $channel "scan_en_buffers $tree_buffers"
+close $channel
+
 run_hook scan_stitch_end
 save_stage stitch
