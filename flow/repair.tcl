@@ -14,6 +14,11 @@ repair_design -max_utilization $max_utilization
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 
+# Setup repair can leave a long net over its slew limit, such as a fill data
+# bit that fans out to eight line macros across the bank field.
+estimate_parasitics -placement
+repair_design -max_utilization $max_utilization
+
 run_hook repair_end
 report_design_area
 timing_summary $report_dir/repair_timing.txt

@@ -6,7 +6,11 @@
 
 PNR_DIR := $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/ipf.v
-PNR_SDC ?= constraints/ipf_flow.sdc
+# Placement is timed in functional mode, where scan_en is held low. The flow
+# SDC leaves scan_en free for hold repair on the shift paths once the clock
+# tree exists; before that it only adds setup paths from scan_en that no mode
+# has, and the placer buys them with a chain of inverters.
+PNR_SDC ?= constraints/ipf_func.sdc
 PNR_HOOKS := tools/hooks
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_HOOKS=$(PNR_HOOKS)
 
