@@ -6,6 +6,9 @@ run_hook detail_place_start
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_constraints place
 
 # REPORTS
 # Slow corner, ideal clock, derated as the sign-off corners are.

@@ -6,6 +6,7 @@ read_timing
 read_verilog $::env(PNR_NETLIST)
 link_design $design
 read_constraints
+check_constraints floorplan
 run_hook floorplan_start
 
 set block [ord::get_db_block]
@@ -252,8 +253,11 @@ if {[llength $unplaced]} {
     error "ports without a pin: $unplaced"
 }
 
-# Pin order for integration, one row per pin from each edge's starting corner.
+# Pin order for integration, one row per pin from each edge's starting
+# corner: west to east on the south edge and the notch floor, south to north
+# on the west edge and the notch wall.
 set channel [open $report_dir/pin_order.tsv w]
+puts $channel "# Pin order of ipf, written by flow/floorplan.tcl; position along the edge in um"
 puts $channel "edge\tport\tlayer\tposition_um"
 foreach row $pin_rows {
     puts $channel [format "%s\t%s\t%s\t%.3f" {*}$row]

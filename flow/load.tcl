@@ -39,6 +39,16 @@ proc set_layers {} {
         -clock $::min_clock_layer-$::max_clock_layer
 }
 
+# Unconstrained endpoints, unclocked registers, loops and the like stop the
+# stage that finds them.
+proc check_constraints {stage} {
+    set report $::report_dir/${stage}_check_setup.txt
+    check_setup -verbose > $report
+    if {[file size $report]} {
+        error "constraints leave gaps, see $report"
+    }
+}
+
 proc load_stage {stage} {
     read_physical
     read_timing

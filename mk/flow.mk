@@ -4,7 +4,7 @@
 # they do, so a stage reruns exactly when its script, the settings, the
 # constraints or the database before it changed.
 
-PNR_DIR := $(BUILD)/pnr
+PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/ipf.v
 # Placement is timed in functional mode, where scan_en is held low. The flow
 # SDC leaves scan_en free for hold repair on the shift paths once the clock
@@ -35,7 +35,7 @@ congestion_INPUTS := $(PNR_DIR)/place.odb
 
 PNR_STAGES := floorplan pdn scan gplace stitch repair place congestion
 
-.PHONY: floorplan place congestion picture check-floorplan check-floorplan-case early FORCE
+.PHONY: floorplan place congestion picture pin-order check-floorplan check-floorplan-case check-constraint-case early FORCE
 FORCE:
 
 floorplan: $(PNR_DIR)/pdn.odb
@@ -54,6 +54,7 @@ $(addprefix $(PNR_DIR)/,$(addsuffix .odb,$(PNR_STAGES))): $(PNR_DIR)/%.odb: $(PN
 	@start=$$(date +%s); \
 	$(PNR_ENV) $(PNR) $($*_SCRIPT) > $(PNR_DIR)/$*.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/$*.log; rm -f $@; exit 1; }; \
+	if grep -i "not found" $(PNR_DIR)/$*.log; then echo "$*: a constraint matches nothing"; rm -f $@; exit 1; fi; \
 	echo "$*: done in $$(( $$(date +%s) - start )) s"
 
 # PICTURES
@@ -73,6 +74,14 @@ runs/ipf_inner_corner.png: $(PNR_DIR)/place.odb scripts/layout_picture.tcl
 	  $(PICTURE) > $(PNR_DIR)/picture_corner.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/picture_corner.log; exit 1; }
 
+# PIN ORDER
+# The floorplan stage writes every pin's edge and position; the copy under
+# runs/ is the one that integration reads.
+pin-order: runs/ipf_pin_order.tsv
+
+runs/ipf_pin_order.tsv: $(PNR_DIR)/floorplan.odb
+	cp $(PNR_DIR)/reports/pin_order.tsv $@
+
 # FLOORPLAN AND SCAN CHECK
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -86,6 +95,12 @@ check-floorplan-case:
 	CHECK_DEF=tests/cases/floorplan_bad.def CHECK_REPORT=$(PNR_DIR)/cases/check_floorplan_bad.txt \
 	  $(CHECK_FLOORPLAN); test $$? -eq 1
 	@grep -c "^FAIL" $(PNR_DIR)/cases/check_floorplan_bad.txt
+
+# A constraint that matches nothing must stop the floorplan stage.
+check-constraint-case:
+	@mkdir -p $(PNR_DIR)/cases
+	$(MAKE) --no-print-directory PNR_DIR=$(PNR_DIR)/cases/sdc PNR_SDC=tests/cases/constraint_unmatched.sdc \
+	  PNR_NETLIST=$(PNR_NETLIST) $(PNR_DIR)/cases/sdc/floorplan.odb; test $$? -ne 0
 
 # EARLY SIGN-OFF
 early: $(PNR_DIR)/place.odb
