@@ -10,7 +10,7 @@ BENCH_TOP := ipf_tb
 BENCH_TB := tb/ipf_model.sv tb/ipf_tb.sv
 BENCH_RTL = $(sort $(wildcard models/*.v)) $(sort $(wildcard rtl/*.v))
 BENCH_PERIOD := 1.0416
-BENCH_RUNS := workload reset merge redirect ort scan regs invalidate stall random-1 random-2
+BENCH_RUNS := workload reset merge redirect ort scan regs invalidate stall random-1 random-2 protocol
 BENCH_STARTS := 1 2 3
 BENCH_BUG := tests/cases/bench_bug_line_cancel.patch
 

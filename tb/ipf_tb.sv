@@ -377,8 +377,10 @@ module ipf_tb;
   always @(posedge clk) begin
     int w;
     if (ib_flush) begin
-      for (int i = 0; i < 32; i++)
+      for (int i = 0; i < 32; i++) begin
         ib_epoch[i] = 1'b0;
+        ib_last_addr[i] = '1;
+      end
       ib_fresh = 0;
       ib_stale = 0;
     end else if (rst_n === 1'b1) begin
@@ -1827,8 +1829,7 @@ module ipf_tb;
     x = fresh_line(0, 120);
     y = fresh_line(1, 121);
     redirect(20, pc_of(x, 0));
-    while (!model.req_shown)
-      tick();
+    wait_shown_request();
     id = int'(model.shown_id);
     tick(4);
     expect_reg(16'(REG_ORT_BASE + 8 * id), x[31:0], "ORT_ADDR_LO of a queued entry");
@@ -1879,6 +1880,23 @@ module ipf_tb;
       bench_fail($sformatf("%s: WALK_BUSY was never seen high", what));
     if (model.cycle - written < minimum)
       bench_fail($sformatf("%s: done %0d cycles after the write, expected at least %0d", what, model.cycle - written, minimum));
+  endtask
+
+  // The walk waits for the ORT, the fill input and every woken wave, so
+  // INVALIDATE_DONE must stay clear while one of them is held back.
+  task automatic expect_not_done(string what, longint written, int cycles);
+    bit [31:0] word;
+    longint    deadline;
+    deadline = model.cycle + cycles;
+    while (model.cycle < deadline) begin
+      tick(8);
+      reg_read(REG_STATUS, word);
+      if (word[1] || !word[2]) begin
+        bench_fail($sformatf("%s: STATUS %h in the read started in cycle %0d, the invalidate written in cycle %0d finished while it had to wait",
+                             what, word, model.reg_start, written));
+        break;
+      end
+    end
   endtask
 
   task automatic test_invalidate();
@@ -1962,8 +1980,9 @@ module ipf_tb;
     reg_write_word(REG_INVALIDATE, 32'h1);
     written = model.cycle;
     mem_gen++;
-    wait_invalidate("invalidate while a woken wave holds its slot", written, 128, 1'b1, last_pending);
+    expect_not_done("invalidate while a woken wave holds its slot", written, 300);
     ib_ready_percent = 100;
+    wait_invalidate("invalidate while a woken wave holds its slot", written, 128, 1'b0, last_pending);
     drain("invalidate while a woken wave holds its slot");
     if (ib_last_addr[10] != held_line)
       bench_fail("the woken wave did not get its line after the invalidate");
@@ -2316,8 +2335,372 @@ module ipf_tb;
     check_at_rest("random");
   endtask
 
+  // PROTOCOL MODEL COUNTEREXAMPLES
+  // The cases found by the Murphi models of the request and fill protocol.
+  // A and B share bank 0 and set 1 and differ in tag; C is in bank 1.
+  // Cycles count from a point just after the walk, and each sweep point
+  // starts from its own reset.
+  localparam bit [41:0] LINE_A = 42'h004;
+  localparam bit [41:0] LINE_B = 42'h204;
+  localparam bit [41:0] LINE_C = 42'h005;
+  localparam bit [47:0] PC_A = 48'h100;
+  localparam bit [47:0] PC_B = 48'h8100;
+  localparam bit [47:0] PC_C = 48'h140;
+
+  longint t0;
+  int     proto_req_from;
+  bit [41:0] proto_hits [$];
+
+  task automatic protocol_start(string name);
+    reset_block(4);
+    for (int w = 0; w < 32; w++)
+      ib_last_addr[w] = '1;
+    cache_delay_min = 1;
+    cache_delay_max = 1;
+    proto_req_from = model.req_log_line.size();
+    t0 = model.cycle + 4;
+    begin_case(name);
+  endtask
+
+  task automatic until_cycle(longint at);
+    while (model.cycle < at)
+      tick();
+  endtask
+
+  // a redirect taken in the given cycle, since redir_ready is high
+  task automatic redirect_at(longint at, int wave, bit [47:0] pc);
+    if (model.cycle > at - 2)
+      bench_fail($sformatf("redirect of wave %0d meant for cycle %0d issued late", wave, at));
+    until_cycle(at - 2);
+    redirect(wave, pc);
+  endtask
+
+  // three hits in banks 2 and 3 that fill the line output queue
+  task automatic protocol_hits();
+    proto_hits = '{42'h00A, 42'h00B, 42'h00E};
+    for (int i = 0; i < 3; i++)
+      fetch(2 + i, pc_of(proto_hits[i], 0));
+  endtask
+
+  task automatic fill_output_queue(int first_wave);
+    ib_ready_percent = 0;
+    for (int i = 0; i < 3; i++)
+      redirect(first_wave + i, pc_of(proto_hits[i], 1));
+    tick(20);
+  endtask
+
+  task automatic wait_fill(int from, bit [41:0] line);
+    longint deadline;
+    deadline = model.cycle + 200;
+    while (fill_cycle(from, line) < 0 && model.cycle < deadline)
+      tick();
+    if (fill_cycle(from, line) < 0)
+      bench_fail($sformatf("line %h was not filled", line));
+  endtask
+
+  task automatic wait_shown_request();
+    longint deadline;
+    deadline = model.cycle + 200;
+    while (!model.req_shown && model.cycle < deadline)
+      tick();
+    if (!model.req_shown)
+      bench_fail("no request presented");
+  endtask
+
+  task automatic wait_strays();
+    longint deadline;
+    deadline = model.cycle + 400;
+    while ((stray_fills.size() > 0 || stray_showing) && model.cycle < deadline)
+      tick();
+    if (stray_fills.size() > 0 || stray_showing)
+      bench_fail("a stray fill was never taken");
+  endtask
+
+  task automatic expect_lines(string what, int wave, bit [41:0] line);
+    if (ib_last_addr[wave] != line)
+      bench_fail($sformatf("%s: wave %0d took %h as its current line, expected %h", what, wave, ib_last_addr[wave], line));
+  endtask
+
+  task automatic expect_single(string what, bit [41:0] line);
+    if (requests_of(proto_req_from, line) != 1)
+      bench_fail($sformatf("%s: line %h requested %0d times, expected once", what, line, requests_of(proto_req_from, line)));
+  endtask
+
   task automatic test_protocol();
-    bench_fail("no protocol counterexamples are listed yet");
+    string     name;
+    bit        released;
+    longint    at;
+    longint    latency;
+    longint    errors;
+    longint    stale_before;
+    longint    fresh_before;
+    longint    written;
+    longint    last_pending;
+    int        id;
+    stray_t    stray;
+    int        fill_from;
+    cycle_limit = 60000;
+
+    // DR-01: wave 1 asks for A around the fill of wave 0's request
+    for (int s = 1; s <= 9; s++) begin
+      name = $sformatf("model_dr01_merge_during_fill, wave 1 in cycle %0d", s);
+      protocol_start(name);
+      hold(LINE_A);
+      redirect_at(t0, 0, PC_A);
+      released = 1'b0;
+      while (model.cycle < t0 + 30) begin
+        if (!released && id_of(LINE_A) >= 0 && model.cycle >= t0 + 3) begin
+          release_line(LINE_A);
+          released = 1'b1;
+        end
+        if (model.cycle == t0 + s - 2)
+          redirect(1, PC_A);
+        tick();
+      end
+      drain(name, 400);
+      expect_single(name, LINE_A);
+      expect_lines(name, 0, LINE_A);
+      expect_lines(name, 1, LINE_A);
+    end
+
+    // DR-04: fills of A and B back to back, then with wave 0 unable to read
+    for (int blocked = 0; blocked < 2; blocked++) begin
+      name = $sformatf("model_dr04_back_to_back_fills, reads blocked %0d", blocked);
+      protocol_start(name);
+      if (blocked) begin
+        protocol_hits();
+        t0 = model.cycle + 4;
+      end
+      hold(LINE_A);
+      hold(LINE_B);
+      fill_from = model.fill_log_line.size();
+      redirect_at(t0, 0, PC_A);
+      redirect_at(t0 + 1, 1, PC_B);
+      if (blocked) begin
+        redirect_at(t0 + 2, 2, pc_of(proto_hits[0], 2));
+        redirect_at(t0 + 3, 3, pc_of(proto_hits[1], 2));
+        redirect_at(t0 + 4, 4, pc_of(proto_hits[2], 2));
+        until_cycle(t0 + 3);
+        ib_ready_percent = 0;
+      end
+      wait_until_sent(LINE_A);
+      wait_until_sent(LINE_B);
+      tick(2);
+      release_line(LINE_A);
+      release_line(LINE_B);
+      if (blocked) begin
+        until_cycle(t0 + 38);
+        ib_ready_percent = 100;
+      end
+      drain(name, 400);
+      if (fill_cycle(fill_from, LINE_B) - fill_cycle(fill_from, LINE_A) != 1)
+        bench_fail($sformatf("%s: the fills were not back to back", name));
+      expect_lines(name, 0, LINE_A);
+      expect_lines(name, 1, LINE_B);
+    end
+
+    // a demand for A while A's fill waits behind wave 2, woken on B
+    // The misses are requested before the queue fills, because the block
+    // makes no lookup while the line output queue is full.
+    name = "model_merge_while_fill_waits";
+    protocol_start(name);
+    protocol_hits();
+    hold(LINE_B);
+    hold(LINE_A);
+    redirect(2, PC_B);
+    wait_until_sent(LINE_B);
+    redirect(0, PC_A);
+    wait_until_sent(LINE_A);
+    fill_output_queue(3);
+    release_line(LINE_B);
+    tick(10);
+    fill_from = model.fill_log_line.size();
+    release_line(LINE_A);
+    wait_fill(fill_from, LINE_A);
+    until_cycle(fill_cycle(fill_from, LINE_A) + 2);
+    redirect(1, PC_A);
+    tick(12);
+    ib_ready_percent = 100;
+    drain(name, 400);
+    expect_single(name, LINE_A);
+    expect_lines(name, 0, LINE_A);
+    expect_lines(name, 1, LINE_A);
+    expect_lines(name, 2, LINE_B);
+
+    // a woken wave redirected away while a fill to its slot waits
+    name = "model_redirect_woken_wave";
+    protocol_start(name);
+    protocol_hits();
+    hold(LINE_A);
+    hold(LINE_B);
+    redirect(0, PC_A);
+    wait_until_sent(LINE_A);
+    redirect(1, PC_B);
+    wait_until_sent(LINE_B);
+    fill_output_queue(3);
+    release_line(LINE_A);
+    tick(10);
+    redirect(0, PC_C);
+    tick(4);
+    release_line(LINE_B);
+    tick(20);
+    ib_ready_percent = 100;
+    drain(name, 400);
+    expect_lines(name, 0, LINE_C);
+    expect_lines(name, 1, LINE_B);
+
+    // wave 0 redirected away while its lookup of A is in flight
+    for (int k = 1; k <= 4; k++) begin
+      name = $sformatf("model_redirect_during_lookup, second redirect %0d cycles later", k);
+      protocol_start(name);
+      req_ready_percent = 0;
+      redirect_at(t0, 1, PC_A);
+      redirect_at(t0 + 4, 0, PC_A);
+      redirect_at(t0 + 4 + k, 0, PC_B);
+      until_cycle(t0 + 18);
+      req_ready_percent = 100;
+      drain(name, 400);
+      expect_single(name, LINE_A);
+      expect_lines(name, 0, LINE_B);
+      expect_lines(name, 1, LINE_A);
+    end
+
+    // a candidate and a demand for A in neighbouring cycles
+    for (int j = -4; j <= 1; j++) begin
+      name = $sformatf("model_same_line_back_to_back, fill of B in cycle d%0d", j);
+      protocol_start(name);
+      mem_override[LINE_B] = line_with(LINE_B, 0, ins_jump(LINE_B, 0, PC_A));
+      hold(LINE_B);
+      redirect_at(t0, 0, PC_B);
+      wait_until_sent(LINE_B);
+      while (model.cycle < t0 + 40) begin
+        if (model.cycle == t0 + 20 - 2)
+          redirect(1, PC_A);
+        if (model.cycle == t0 + 20 + j - 2)
+          release_line(LINE_B);
+        tick();
+      end
+      drain(name, 400);
+      expect_single(name, LINE_A);
+      expect_lines(name, 0, LINE_B);
+      expect_lines(name, 1, LINE_A);
+    end
+    mem_override.delete(LINE_B);
+    for (int k = 1; k <= 3; k++) begin
+      name = $sformatf("model_same_line_back_to_back, two demands %0d cycles apart", k);
+      protocol_start(name);
+      redirect_at(t0, 0, PC_A);
+      redirect_at(t0 + k, 1, PC_A);
+      drain(name, 400);
+      expect_single(name, LINE_A);
+      expect_lines(name, 0, LINE_A);
+      expect_lines(name, 1, LINE_A);
+    end
+
+    // two redirects while a stale line is presented; the first pass
+    // measures when the line is presented, the second places the redirects
+    latency = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      name = "model_epoch_two_redirects";
+      protocol_start(name);
+      fetch(1, PC_B);
+      ib_ready_percent = 0;
+      at = model.cycle + 4;
+      stale_before = ib_stale;
+      fresh_before = ib_fresh;
+      redirect_at(at, 0, PC_B);
+      if (pass == 0) begin
+        wait_shown(0);
+        latency = model.wave_presented_at[0] - at;
+        ib_ready_percent = 100;
+        drain(name, 400);
+      end else begin
+        redirect_at(at + latency + 2, 0, PC_A);
+        redirect_at(at + latency + 4, 0, PC_A);
+        until_cycle(at + latency + 5);
+        ib_ready_percent = 100;
+        drain(name, 400);
+        if (!(model.line_shown == 1'b0 && ib_stale - stale_before == 1 && ib_fresh - fresh_before == 1))
+          bench_fail($sformatf("%s: instruction buffer took %0d stale and %0d fresh lines, expected 1 and 1",
+                               name, ib_stale - stale_before, ib_fresh - fresh_before));
+        expect_lines(name, 0, LINE_A);
+      end
+    end
+    name = "model_epoch_two_redirects, redirect in the cycle of the transfer";
+    protocol_start(name);
+    fetch(1, PC_B);
+    ib_ready_percent = 0;
+    stale_before = ib_stale;
+    redirect(0, PC_B);
+    wait_shown(0);
+    tick(2);
+    ib_ready_percent = 100;
+    redirect(0, PC_A);
+    drain(name, 400);
+    if (ib_stale - stale_before != 1)
+      bench_fail($sformatf("%s: the line taken with the redirect was not stale", name));
+    expect_lines(name, 0, LINE_A);
+
+    // stray fills to the queued entry and to a free ID, then a duplicate
+    name = "model_stray_and_duplicate_fills";
+    protocol_start(name);
+    req_ready_percent = 0;
+    tick(2);
+    redirect(0, PC_A);
+    wait_shown_request();
+    id = int'(model.shown_id);
+    stray.id = 4'(id);
+    stray.data = mem_line(LINE_B, mem_gen);
+    stray_fills.push_back(stray);
+    stray.id = 4'(id + 1);
+    stray.data = garbage(7);
+    stray_fills.push_back(stray);
+    wait_strays();
+    read_counter(REG_PROTOCOL_ERRORS, errors);
+    if (errors != 2)
+      bench_fail($sformatf("%s: PROTOCOL_ERRORS %0d after two stray fills, expected 2", name, errors));
+    req_ready_percent = 100;
+    at = model.cycle + 200;
+    while (!(fill_valid === 1'b1 && !stray_showing && int'(fill_id) == id) && model.cycle < at)
+      tick();
+    stray.id = 4'(id);
+    stray.data = garbage(8);
+    stray_fills.push_back(stray);
+    drain(name, 400);
+    read_counter(REG_PROTOCOL_ERRORS, errors);
+    if (errors != 3)
+      bench_fail($sformatf("%s: PROTOCOL_ERRORS %0d after a duplicate fill, expected 3", name, errors));
+    expect_lines(name, 0, LINE_A);
+
+    // invalidate with A outstanding, then with wave 0 woken and unable to read
+    for (int blocked = 0; blocked < 2; blocked++) begin
+      name = $sformatf("model_invalidate_with_outstanding, reads blocked %0d", blocked);
+      protocol_start(name);
+      if (blocked)
+        protocol_hits();
+      hold(LINE_A);
+      redirect(0, PC_A);
+      wait_until_sent(LINE_A);
+      if (blocked) begin
+        fill_output_queue(3);
+        release_line(LINE_A);
+        tick(10);
+      end
+      reg_write_word(REG_INVALIDATE, 32'h1);
+      written = model.cycle;
+      mem_gen++;
+      expect_not_done(name, written, 300);
+      release_line(LINE_A);
+      ib_ready_percent = 100;
+      wait_invalidate(name, written, 128, 1'b0, last_pending);
+      drain(name, 400);
+      expect_lines(name, 0, LINE_A);
+      fetch(1, PC_A);
+      if (!model.was_filled(LINE_A) || model.fill_last_req[LINE_A] <= written)
+        bench_fail($sformatf("%s: after done, line %h came from a request made before the invalidate", name, LINE_A));
+    end
+
+    check_at_rest("protocol");
   endtask
 
 
