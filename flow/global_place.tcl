@@ -19,7 +19,9 @@ proc is_pass_cell {inst} {
     return [expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
 }
 
-# Registers that drive a net, through buffers and up to levels gates.
+# Registers that drive a net, through buffers and up to levels gates, and
+# the gates on the way, such as the reset gating of the valid and ready
+# outputs.
 proc drivers_of {net levels} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -30,6 +32,9 @@ proc drivers_of {net levels} {
         if {[is_register $inst]} {
             lappend found $inst
         } elseif {[is_pass_cell $inst] || $levels > 0} {
+            if {![is_pass_cell $inst]} {
+                lappend found $inst
+            }
             set next [expr {[is_pass_cell $inst] ? $levels : $levels - 1}]
             foreach input [$inst getITerms] {
                 if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
