@@ -1,0 +1,62 @@
+Moonstone-IPF runs
+==================
+
+One row per layout run that decided something. Timing is setup at the slow
+corner in functional mode, with the SDC's derates and uncertainty and an
+ideal clock until the tree exists. Overflow is the global route's, in
+tracks. Cell area leaves out macros, taps and end caps. The netlist is
+named by the first digits of its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - 340d719c
+     - detailed placement
+     - +34.0 (layout SDC)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 7,259
+     - ``place_1.rst``
+   * - P2
+     - 340d719c
+     - detailed placement
+     - +11.6 (layout SDC)
+     - 0
+     - not run
+     - 0
+     - not run
+     - not taken
+     - ``place_1.rst``
+   * - P3
+     - 340d719c
+     - detailed placement
+     - -201.0 (layout SDC)
+     - -358,118
+     - not run
+     - not run
+     - not run
+     - not taken
+     - ``place_1.rst``
+   * - P4
+     - 2fb7d8f5
+     - detailed placement
+     - +89.7
+     - 0
+     - -4.9 (ideal clock)
+     - 0
+     - not run
+     - 7,210
+     - ``place_1.rst``
