@@ -1,12 +1,8 @@
-# Holds a placed DEF and the flow settings to the floorplan and scan targets.
-#   CHECK_DEF=build/pnr/place.def CHECK_REPORT=FILE openroad -exit scripts/check_floorplan.tcl
-# Prints PASS or FAIL a line and exits 1 on any failure, or when a check cannot run.
-
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 # TARGETS
 # The specification's figures, not the flow's: the flow settings are checked
-# against them below.
+# against them below. Any failure, or a layout that cannot be read, exits 1.
 set spec_chain_count 16
 set spec_notch_width_share 0.4
 set spec_notch_height_share 0.5

@@ -1,10 +1,3 @@
-# Pictures of a DEF, drawn in a plain openroad session with QT_QPA_PLATFORM=offscreen:
-#   PICTURE_DEF=F.def PICTURE_OUT=F.png [PICTURE_VIEW=placement|corner] [PICTURE_WIDTH=pixels]
-#   openroad -exit scripts/layout_picture.tcl
-# The corner view is the placement density around the inner corner of the L.
-# Its routing congestion comes from the router's own global route (congestion
-# stage), since a second global route here would only repeat it, slower.
-
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 read_lef $tech_lef
@@ -29,7 +22,9 @@ switch $view {
         lappend options -display_option {{Heat Maps/Placement Density} true}
     }
     corner {
-        # The inner corner is the lowest, westmost point of the notch.
+        # Placement density only: a global route here hung for half an hour
+        # on this outline, and the router's own congestion stage gives the
+        # figures. The inner corner is the lowest, westmost point of the notch.
         set block [ord::get_db_block]
         set corners [[$block getDieAreaPolygon] getPoints]
         set xs {}
