@@ -114,7 +114,7 @@ set feed_length 16.0
 # ROUTING LAYERS
 set min_signal_layer M2
 set max_signal_layer M7
-set min_clock_layer M4
+set min_clock_layer M5             ;# the clock runs on M5 to M7
 set max_clock_layer M7
 
 # SCAN
