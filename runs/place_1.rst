@@ -1,10 +1,10 @@
 First placement of the synthesized netlist
 ==========================================
 
-Runs P1 to P4 of the runs table took the synthesized netlist through
+Runs P1 to P5 of the runs table took the synthesized netlist through
 detailed placement with 8 threads: P1 to P3 on netlist 340d719c (39,585
-cells, 9,103 flops), P4 on netlist 2fb7d8f5 (40,358 cells, 9,121 flops)
-at commit 693ac4a. The floorplan and grid did not change between them.
+cells, 9,103 flops), P4 and P5 on netlist 2fb7d8f5 (40,358 cells, 9,121
+flops), P4 at commit 693ac4a. The floorplan and grid did not change between them.
 
 Port registers far from their pins
 ----------------------------------
@@ -99,6 +99,16 @@ Other figures of P4:
 * ``make check-floorplan``: 22 passed, 0 failed. The early sign-off run
   on ``place.def`` gives SIGNOFF PARTIAL with lock, placement (taps),
   exceptions, constrained and sdc passed.
+
+P5 is P4 with the clock's routing layers set to M5 to M7, as the plan
+gives them (they were M4 to M7). The placement moved a little: setup
+slack is 80.2 ps, on the scanner's target adders
+(``u_scanner.stage_slot[0]`` to ``u_scanner.taken_addr[41]``), then
+91.5 ps on the register read-back and 92.3 ps on ``fill_id`` to the fill
+input's ORT read. Utilization is 53.1%, SLVT 3.1% of 46,381 cells, the
+global route overflows nowhere, and the tightest gcell (121%) is again at
+a line macro's pin edge, at (142.5, 45.6) um. ``runs/ipf_placed.png``,
+``runs/ipf_inner_corner.png`` and ``runs/ipf_pin_order.tsv`` are from P5.
 
 Not checked
 -----------

@@ -60,3 +60,13 @@ named by the first digits of its SHA-256.
      - not run
      - 7,210
      - ``place_1.rst``
+   * - P5
+     - 2fb7d8f5
+     - detailed placement
+     - +80.2
+     - 0
+     - -5.2 (ideal clock)
+     - 0
+     - not run
+     - 7,231
+     - ``place_1.rst``
