@@ -390,6 +390,19 @@ proc reaches_reset {net depth} {
     return 0
 }
 
+proc drives_clock_gate {inst} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match $scan_flop_pattern [[$inst getMaster] getName]]} {
@@ -446,6 +459,9 @@ for {set chain 0} {$chain < $spec_chain_count} {incr chain} {
     }
     if {[llength $last] && [reaches_reset [[$last findITerm D] getNet] 0]} {
         lappend chain_faults "chain $chain ends on the reset synchroniser's first stage"
+    }
+    if {[llength $last] && [drives_clock_gate $last]} {
+        lappend chain_faults "chain $chain ends on a clock gate's enable register"
     }
     lappend lengths $length
 }
