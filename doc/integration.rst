@@ -85,6 +85,7 @@ The fill port runs along the notch floor, the inner edge at half height
 that faces north, with bit 0 of ``fill_data`` nearest the inner corner.
 The request port runs along the notch wall, the inner edge at 60% of the
 width that faces east, with bit 0 of ``req_addr`` nearest the inner
-corner. This is the order we propose to the cache owner. The exact pin
-positions are written by the floorplan stage of the flow and are part of
-the hand-off.
+corner. This is the order we propose to the cache owner. The floorplan stage
+writes the position of every pin, and the table from the last placement
+is kept in ``runs/ipf_pin_order.tsv`` (edge, port bit, layer and position
+along the edge).

@@ -13,4 +13,6 @@ ci: ci-signoff
 	$(MAKE) equiv NETLIST=$(BUILD)/pnr/place.v
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-case
+	$(MAKE) check-constraint-case
 	@echo "ci: all steps passed"
