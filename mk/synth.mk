@@ -33,18 +33,13 @@ FORCE:
 synth: cells
 
 $(SYNTH_DIR)/inputs.key: FORCE
-	$(call update_key,$(SYNTH) --version; echo NUM_WAVES=$(NUM_WAVES); \
-	  sha256sum $(SYNTH_SOURCES) tools/synth.tcl constraints/ipf_func.sdc constraints/ipf_common.sdc)
+	$(call update_key,tools/versions.sh '$(SYNTH)'; echo NUM_WAVES=$(NUM_WAVES); \
+	  sha256sum $(SYNTH_SOURCES) tools/synth.sh tools/synth.tcl constraints/ipf_func.sdc constraints/ipf_common.sdc)
 
-# An SDC line that synthesis cannot run is only a warning there, so it is
-# made an error here.
 $(SYNTH_DIR)/ipf.v: $(SYNTH_DIR)/inputs.key
 	@rm -f $@
-	$(SYNTH) tools/synth.tcl out=$(SYNTH_DIR) $(SYNTH_WORDS) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@if grep -E '\[SDC-[0-9]+\]' $(SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
+	SYNTH='$(SYNTH)' tools/synth.sh out=$(SYNTH_DIR) $(SYNTH_WORDS)
 	@cp $< $(SYNTH_DIR)/reports/inputs.key
-	@grep -E 'FLOW-04[0-2]|PROOF-001' $(SYNTH_DIR)/synth.log
 
 # CELL COUNT AND VT MIX
 
@@ -66,7 +61,7 @@ EQUIV_DIR = $(SYNTH_DIR)/equiv/$(NETLIST_NAME)
 equiv: $(EQUIV_DIR)/pass
 
 $(EQUIV_DIR)/inputs.key: $(SYNTH_DIR)/ipf.v FORCE
-	$(call update_key,$(SYNTH) --version; $(EQUIV) --version; echo NUM_WAVES=$(NUM_WAVES); \
+	$(call update_key,tools/versions.sh '$(SYNTH)' '$(EQUIV)'; echo NUM_WAVES=$(NUM_WAVES); \
 	  sha256sum $(NETLIST) $(SYNTH_DIR)/ipf.v $(SYNTH_SOURCES) tools/equiv.sh scripts/drop_ports.py)
 
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.key
