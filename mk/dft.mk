@@ -1,5 +1,5 @@
-# SCAN SHIFT
-# Runs a stitched netlist in the simulator with the kit's cell models. A run
+# SCAN SHIFT AND FOUR-STATE RESET
+# Both run netlists in the simulator with the kit's cell models. A run
 # passes on exit 0 with its pass line and no error line; a missing input, a
 # build error, a crash or the time-out fails it.
 
@@ -12,7 +12,7 @@ DFT_MODELS = $(sort $(wildcard models/*.v))
 dft_name = $(subst /,_,$(basename $(patsubst $(BUILD)/%,%,$(1))))
 given_netlist = $(filter command line environment,$(origin NETLIST))
 
-.PHONY: scan-shift scan-shift-bad
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
 
 # CELL MODELS
 # The kit has RVT models only. Renamed copies serve the LVT and SLVT cells,
@@ -28,7 +28,7 @@ $(DFT_DIR)/cells.v: mk/dft.mk
 	done | awk '/^module ICGx1_ASAP7_75t_L[ (]/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' > $@.tmp
 	@mv $@.tmp $@
 
-# SHIFT RUN
+# SCAN SHIFT
 # NETLIST names a stitched netlist, the placed one by default. The netlist
 # and the chain table are copied first, because the layout flow may rewrite
 # them during a run.
@@ -80,3 +80,47 @@ scan-shift-bad: $(DFT_DIR)/cells.v
 	  fi; \
 	done; \
 	exit $$failed
+
+# FOUR-STATE RESET
+# NETLIST names one netlist; by default both the synthesized and the placed
+# netlist run.
+RESET_NETLISTS = $(if $(given_netlist),$(NETLIST),$(SYNTH_DIR)/ipf.v $(PNR_DIR)/place.v)
+RESET_BAD_REGISTER := u_wave_table.redir_ready
+
+# netlist, run folder; the exit status is the simulation's
+define reset_x_run
+test -f $(1) || { echo "reset-x: no netlist $(1)"; exit 1; }; \
+rm -rf $(2) && mkdir -p $(2); \
+sha256sum $(1) > $(2)/inputs.txt; \
+printf '%s\n' $(DFT_MODELS) $(DFT_DIR)/cells.v $(1) tb/reset_x_tb.sv > $(2)/files.f; \
+start=$$(date +%s); \
+timeout $(DFT_TIMEOUT) taskset -c $(DFT_CPUS) $(call SIM_NETLIST_RUN,$(2)/files.f,reset_x_tb) > $(2)/sim.log 2>&1; \
+status=$$?; \
+sed -n '/^rst_n low/,/^RESET X/p' $(2)/sim.log; \
+grep -m 8 '^ERROR' $(2)/sim.log; \
+echo "simulation took $$(( $$(date +%s) - start )) s, log $(2)/sim.log"; \
+test $$status -eq 0 && grep -qx 'RESET X PASS' $(2)/sim.log && ! grep -q '^ERROR' $(2)/sim.log
+endef
+
+reset-x: $(DFT_DIR)/cells.v
+	@failed=0; \
+	for netlist in $(RESET_NETLISTS); do \
+	  name=$$(echo $$netlist | sed 's|^$(BUILD)/||; s|\.v$$||; s|/|_|g'); \
+	  echo "== $$netlist"; \
+	  if ( $(call reset_x_run,$$netlist,$(DFT_DIR)/reset_x/$$name) ); then echo "reset-x: PASS on $$netlist"; \
+	  else echo "reset-x: FAIL on $$netlist"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# The check must fail on a copy of the synthesized netlist in which one
+# control register has lost its reset.
+reset-x-bad: $(DFT_DIR)/cells.v
+	@case=$(DFT_DIR)/cases/reset_removed; \
+	mkdir -p $$case; \
+	python3 tests/cases/reset_remove.py $(SYNTH_DIR)/ipf.v $$case/broken.v --register $(RESET_BAD_REGISTER) || exit 1; \
+	( $(call reset_x_run,$$case/broken.v,$$case/run) ) > $$case/check.log 2>&1; \
+	if grep -qx 'RESET X FAIL' $$case/run/sim.log; then \
+	  echo "reset-x fails on the case: $$(grep -m 1 '^ERROR' $$case/run/sim.log)"; \
+	else \
+	  echo "reset-x did not fail on the case ($$case/check.log)"; exit 1; \
+	fi
