@@ -289,7 +289,7 @@ proc build_tree {iterms root_net prefix} {
             set y [expr {[tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / [llength $cluster]}]
             set name "${prefix}_${level}_$index"
             set buffer [add_cell [expr {$level ? $::trunk_buffer : $::leaf_buffer}] $name $x $y]
-            set net [odb::dbNet_create $::block $name]
+            set net [odb::dbNet_create $::block "${name}_out"]
             [$buffer findITerm Y] connect $net
             foreach item $cluster {
                 [lindex $item 0] connect $net
@@ -330,7 +330,7 @@ if {[llength $complement_loads]} {
     lassign [centre_of [lindex $complement_loads 0]] x y
     set inverter [add_cell [$db findMaster $scan_tail_inverter] scan_en_invert $x $y]
     [$inverter findITerm A] connect $enable_net
-    set inverted_net [odb::dbNet_create $block scan_en_invert]
+    set inverted_net [odb::dbNet_create $block scan_en_invert_out]
     [$inverter findITerm Y] connect $inverted_net
     incr tree_buffers [build_tree $complement_loads $inverted_net scan_en_invert_tree]
     $inverted_net setDoNotTouch 1
