@@ -15,4 +15,6 @@ ci: ci-signoff
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case
 	$(MAKE) check-constraint-case
+	$(MAKE) scan-shift reset-x
+	$(MAKE) scan-shift-bad reset-x-bad
 	@echo "ci: all steps passed"
