@@ -294,8 +294,12 @@ module ipf_tb;
     cache_item_t item;
     int          chosen;
     int          eligible [$];
+    bit          gap;
+    int          draw;
 
     cache_cycle++;
+    gap = chance(RNG_CACHE, fill_gap_percent);
+    draw = pick(RNG_CACHE, 1 << 30);
     if (req_valid === 1'b1 && req_ready === 1'b1) begin
       item.id = req_id;
       item.line = req_addr;
@@ -326,8 +330,8 @@ module ipf_tb;
         fill_data <= stray_fills[0].data;
         stray_fills.pop_front();
         stray_showing <= 1'b1;
-      end else if (eligible.size() > 0 && !chance(RNG_CACHE, fill_gap_percent)) begin
-        chosen = cache_in_order ? eligible[0] : eligible[pick(RNG_CACHE, eligible.size())];
+      end else if (eligible.size() > 0 && !gap) begin
+        chosen = cache_in_order ? eligible[0] : eligible[draw % eligible.size()];
         fill_valid <= 1'b1;
         fill_id <= cache_pending[chosen].id;
         fill_data <= mem_line(cache_pending[chosen].line, cache_pending[chosen].gen);
@@ -349,12 +353,14 @@ module ipf_tb;
   longint    redirects_accepted;
 
   always @(posedge clk) begin
+    bit seq_gap;
+    seq_gap = chance(RNG_SEQ, seq_gap_percent);
     if (redir_valid === 1'b1 && redir_ready === 1'b1)
       redirects_accepted++;
     if (seq_flush)
       redir_valid <= 1'b0;
     else if (!(redir_valid === 1'b1 && redir_ready !== 1'b1)) begin
-      if (seq_queue.size() > 0 && !chance(RNG_SEQ, seq_gap_percent)) begin
+      if (seq_queue.size() > 0 && !seq_gap) begin
         redir_valid <= 1'b1;
         redir_wave <= seq_queue[0].wave;
         redir_pc <= seq_queue[0].pc;
@@ -773,12 +779,19 @@ module ipf_tb;
     bit [511:0] data;
     int         k;
     bit [47:0]  target;
+    bit        jump_away;
+    bit        follow;
+    bit [47:0] anywhere;
     line = model.wave_pc[w][47:6];
-    if (!in_random_region(line) || chance(RNG_TEST, 50))
-      return pc_of(random_base + 42'(pick(RNG_TEST, random_lines)), pick(RNG_TEST, 8));
+    jump_away = chance(RNG_TEST, 50);
+    follow = chance(RNG_TEST, 70);
+    anywhere = {random_base + 42'(pick(RNG_TEST, random_lines)), 6'd0};
+    anywhere[5:3] = 3'(pick(RNG_TEST, 8));
+    if (!in_random_region(line) || jump_away)
+      return anywhere;
     data = mem_line(line, mem_gen);
     k = first_transfer(data, int'(model.wave_pc[w][5:3]));
-    if (k >= 0 && chance(RNG_TEST, 70)) begin
+    if (k >= 0 && follow) begin
       target = taken_target(line, k, data[64*k +: 64]);
       if (in_random_region(target[47:6]))
         return target;
@@ -1694,8 +1707,16 @@ module ipf_tb;
     ib_ready_percent = 40;
     for (int t = 0; t < 600; t++) begin
       if (chance(RNG_TEST, 60)) begin
+        bit        to_hit;
+        bit [41:0] hit;
+        bit [41:0] miss;
+        int        slot;
         w = pick(RNG_TEST, NUM_WAVES);
-        redirect(w, pc_of(chance(RNG_TEST, 80) ? hits[pick(RNG_TEST, hits.size())] : fresh_line(pick(RNG_TEST, 4), 72), pick(RNG_TEST, 8)));
+        to_hit = chance(RNG_TEST, 80);
+        hit = hits[pick(RNG_TEST, hits.size())];
+        miss = fresh_line(pick(RNG_TEST, 4), 72);
+        slot = pick(RNG_TEST, 8);
+        redirect(w, pc_of(to_hit ? hit : miss, slot));
       end
       tick();
     end
@@ -2306,6 +2327,9 @@ module ipf_tb;
   // RANDOM
 
   task automatic test_random();
+    bit        prefetch;
+    int        lookahead;
+    int        share;
     bit [31:0] word;
     longint    written;
     longint    last_pending;
@@ -2316,7 +2340,10 @@ module ipf_tb;
       case (pick(RNG_TEST, 8))
         0: begin
           drain("before a CTRL change");
-          set_ctrl(1'b1, chance(RNG_TEST, 85), pick(RNG_TEST, 4), 1 + pick(RNG_TEST, 15));
+          prefetch = chance(RNG_TEST, 85);
+          lookahead = pick(RNG_TEST, 4);
+          share = 1 + pick(RNG_TEST, 15);
+          set_ctrl(1'b1, prefetch, lookahead, share);
           random_pressure();
         end
         1: begin
