@@ -1,0 +1,387 @@
+Moonstone-IPF verification
+==========================
+
+The block is verified by one self-checking testbench, ``ipf_tb``
+(``tb/ipf_tb.sv``), and a reference model, ``ipf_model``
+(``tb/ipf_model.sv``). Both were written from the interface specification
+(Moonstone-IPF interface) and not from the RTL. The bench instantiates the
+block as ``dut`` with the parameters as built (``NUM_WAVES`` = 32), drives
+its five ports from models of its neighbours, and the reference model
+samples every port at each rising edge and checks each transfer. A run
+ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, after a
+summary of the errors found.
+
+The bench runs under Verilator (``--binary --timing``), as the sign-off
+bench check builds it, and in four states under the simulator. It uses no
+DPI, writes no files, reaches nothing inside ``dut`` and overrides no
+parameter.
+
+Bench
+-----
+
+The neighbours of the block are modelled as follows.
+
+* The cache takes requests under ``req_ready`` back-pressure and returns
+  exactly one fill for each, in order or in any order, after a random
+  delay, with gaps in ``fill_valid``. A test can hold the fill of a given
+  line or of every line, and can send stray fills to identifiers that are
+  free or not yet sent. Stray fills are only sent while ``req_ready`` is
+  held low, so that no request can take the same identifier before the
+  stray fill is accepted.
+* Line content comes from a function of the line address and of a
+  generation number that moves at every reset and invalidate, so a line
+  kept past either shows up as wrong data. In the random region each slot
+  is a jump, branch, call, return, indirect jump or other instruction in a
+  set mix (60% other, 8% jump, 10% branch, 6% call, 6% return, 10%
+  indirect), with targets within 12 lines. Other lines are quiet (indirect
+  jumps only) unless a test writes their content.
+* The sequencer presents redirects from a queue, at most one a cycle, with
+  optional gaps.
+* The instruction buffer drives ``line_ready`` from a per-test policy,
+  keeps each wave's epoch by the rule of the specification and counts the
+  lines it takes as fresh or stale. Its counts are compared with the
+  model's.
+* The register driver holds every request field through the acknowledge,
+  and holds ``reg_req`` high for back-to-back transfers.
+
+The drivers draw from their own random streams, seeded by ``+seed``, so
+Verilator and the simulator see the same stimulus.
+
+Reference model
+---------------
+
+The model keeps the state that the specification makes visible: each
+wave's program counter, epoch and outstanding redirect, the identifiers in
+flight with their line addresses, the lines that are resident, the
+candidates of every scanned line, the per-wave return stacks, the control
+register and the counters. Where the specification fixes a cycle the check
+is exact. Where it gives a bound the check uses the bound, and where it
+leaves the order free the check is order-free.
+
+.. list-table:: Checks at each port
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Port
+     - Checks
+   * - line
+     - Payload steady until the transfer. Each newly presented line belongs
+       to the wave's latest redirect, with its line address, its epoch and
+       the data of a fill of that line made after the last reset (after
+       the last invalidate, for a redirect taken once ``INVALIDATE_DONE``
+       was read). At most one line for each redirect. Epochs follow the
+       rule, including a redirect in the cycle of the transfer and two
+       redirects while a stale line is presented.
+   * - redirect
+     - ``redir_ready`` is high in every cycle from the end of the walk that
+       follows a reset to the next reset.
+   * - request
+     - Payload steady until the transfer. Identifiers come in
+       least-recently-freed order (0 to 15 after reset), are never
+       outstanding and are not reused within two cycles of their fill. No
+       second outstanding entry for a line, and no request for a resident
+       line. Every request is asked for by a waiting wave or is a candidate
+       of a scanned line, with its depth, ``LOOKAHEAD``, ``PREFETCH_EN``,
+       entry slot and return stack. Prefetch entries never exceed
+       ``PREFETCH_SHARE`` (12 at most).
+   * - fill
+     - A fill to a sent, unfilled identifier is scanned and makes its line
+       resident. A fill to a free or unsent identifier changes nothing and
+       counts as a protocol error. ``fill_ready`` is high when no fill was
+       taken for 16 cycles and no wave waits for a line.
+   * - register
+     - ``reg_ack`` exactly in the second cycle after the start and in no
+       other cycle, ``reg_rdata`` zero for a write. Exact values for
+       ``CTRL``, ``INVALIDATE``, the reserved word, unmapped addresses, wave
+       program counters and epochs, and the fields of outstanding ORT
+       entries. Counters that count port transfers lie between their
+       counts three cycles before the start and at the acknowledge; the
+       other counters never fall and never pass the events that could
+       cause them. ``STATUS`` bits follow the walk and the invalidate.
+   * - reset
+     - From the cycle after ``rst_n`` is sampled low, every ready, both
+       valids and ``reg_ack`` are low. The readies stay low for at least
+       129 cycles after ``rst_n`` is sampled high, rise together and are
+       up within 136 cycles. Reset is held for at least four edges.
+
+A request is justified by a demand or a candidate only for as long as its
+allocation can still be in flight. Entries leave in allocation order, so
+once an allocation could have happened the request must show within 17
+more requests. A candidate's allocation window closes eight cycles after
+the second fill transfer that follows its own, since by then its fill has
+left the two-entry fill input. A demand stops counting when its line is
+presented, or 17 requests after its wave is redirected.
+
+At rest (no wave waiting, no identifier out, nothing presented) each run
+also reads back ``LINES_DELIVERED``, ``REQUESTS_SENT``, ``LINES_SCANNED``,
+``PROTOCOL_ERRORS`` and ``REDIRECTS_DROPPED``, which must equal the
+model's counts, and every ORT register, which must read zero.
+
+Readings of the specification
+-----------------------------
+
+The specification is silent or open on the points below. The bench takes
+the reading given, and a failure on one of them is reported as a question
+on the specification before it is reported against the RTL.
+
+* The register port takes its first transfer either two or three cycles
+  after ``rst_n`` is sampled high ("the internal reset ends two cycles
+  later" can be read either way). The RTL takes it after two.
+* After a demand joins a prefetch entry, the line may be scanned with the
+  prefetch's depth, entry slot and origin wave or with the demand's. Both
+  are accepted.
+* Of two candidates of one line in one tag bank, the second waits one
+  cycle behind the first. That wait is not a loss, so the case expects no
+  ``CANDIDATES_DROPPED``.
+* Whether the return stacks move while ``PREFETCH_EN`` is 0 is not stated.
+  A call or return scanned then makes that wave's stack unpredictable for
+  the model, which from then on accepts any pushed return address for it.
+* A second write to ``INVALIDATE`` while one is pending keeps
+  ``INVALIDATE_PENDING`` set through both walks, so ``INVALIDATE_DONE``
+  comes no earlier than 256 cycles after the first write.
+* ``INVALIDATE_DONE`` after reset is not stated and is not checked.
+* Fills leave the fill input in the order in which they were taken. The
+  identifier order check depends on this.
+* Whether candidates met while ``ENABLE`` is 0 count in
+  ``PREFETCH_DROPPED`` is not stated and is not checked.
+* "Reads stop once it is full" does not say whether a demand lookup that
+  misses also stops while the line output queue is full. The RTL stops it.
+  The cases that block reads therefore send their misses before the queue
+  fills, which works under either reading.
+
+Runs
+----
+
+The cases are grouped into twelve runs, each selected by ``+test``. Every
+run starts with a reset and ends at rest with the counters read back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Plusargs
+     - Cases
+   * - ``+test=workload``
+     - DR-02, the sustained workload. Four bursts, each of twelve demand
+       misses in bank 0 held at the cache while a stream of hits in banks
+       1 to 3 runs at one redirect a cycle. Released, each miss leads a
+       chain of three prefetches in bank 0 (``LOOKAHEAD`` 3), and branch
+       lines put their fall-through candidate in tag bank 1, where the hits
+       are read. ``line_ready`` is held high. A quiet latency probe
+       follows. Prints the three ``FIGURE`` lines and gives the activity
+       for power.
+   * - ``+test=reset``
+     - Six resets in random traffic (four at the minimum of four edges),
+       each followed in the first cycle after reset by a redirect to a
+       line that was resident before it, a stray fill, both readies high
+       and a register read held through the reset. DR-08. Also a reset
+       during the walk, a reset between the start and the acknowledge of
+       a register write, and a long reset.
+   * - ``+test=merge``
+     - DR-01, a second wave redirected to a line from 11 cycles before to
+       8 cycles after the first wave's fill. A demand before and after the
+       start of a fill that waits in the fill input behind a held slot. A
+       redirect between wake-up and read while a fill to the same slot
+       waits. DR-04, a second fill to a slot with unread woken waves, back
+       to back, with reads free and with reads blocked.
+   * - ``+test=redirect``
+     - DR-06, a redirect while the wave's line is presented and
+       ``line_ready`` is low. Two redirects of one wave while its stale
+       line is presented, apart and back to back. A redirect in the cycle
+       of the line transfer. A waiting wave leaving the waiter list. A wave
+       redirected every cycle. A full line output queue (exactly three
+       lines read), ``line_ready`` held low for 300 cycles, and random
+       ``line_ready``.
+   * - ``+test=ort``
+     - Twenty demands for sixteen entries (retries counted). The prefetch
+       share at 15 (acting as 12) and at 4, with exact drop counts, and
+       four demands beside twelve held prefetches. DR-07, fills to a free
+       identifier, to the queued head, to a queued entry behind it and to
+       a freed identifier, with the ORT registers of a queued entry.
+   * - ``+test=scan``
+     - Each class as the first transfer, with transfers below the entry
+       slot ignored. Entry slots of taken and fall-through candidates.
+       ``LOOKAHEAD`` 0 to 3 and ``PREFETCH_EN`` 0. Two candidates in one tag
+       bank. Latency exactly 6 without contention, 6 or 7 with the demand
+       read in the candidate's bank. Stack overflow and underflow, stacks
+       per wave, stacks moved by lines beyond ``LOOKAHEAD``, and DR-05 (a
+       call at the return point of another call).
+   * - ``+test=regs``
+     - Accesses during the walk after reset, every register, unmapped
+       addresses, writes to read-only registers, ``reg_addr[1:0]``,
+       back-to-back transfers, every wave's registers, DR-09, and
+       ``ENABLE`` at 0.
+   * - ``+test=invalidate``
+     - DR-10, an invalidate with four entries outstanding (no allocation
+       until done, candidates of the drained fills dropped and counted,
+       every line requested again after). An invalidate while a woken wave
+       holds its slot, two writes in a row, a write of zero and invalidates
+       in traffic.
+   * - ``+test=stall``
+     - ``line_ready``, ``req_ready`` and the fills each held for 500
+       cycles in traffic, ``fill_ready`` pushed back by held slots, all
+       ports held at once, and the register port kept busy.
+   * - ``+test=random +seed=1``
+     - Random traffic over a region of 1,536 lines with random
+       back-pressure on every port, random register reads, ``CTRL``
+       changes at rest, invalidates and stray fills.
+   * - ``+test=random +seed=2``
+     - The same with another seed.
+   * - ``+test=protocol``
+     - The counterexamples of the protocol models (Protocol models,
+       Counterexamples), with their lines and timings and one reset for
+       each sweep point: the DR-01 merge window, back-to-back fills to one
+       slot, a merge while a fill waits, a woken wave redirected, a
+       redirect during a lookup, a candidate and a demand for one line, two
+       redirects with a stale line presented, stray and duplicate fills,
+       and an invalidate with a request outstanding or with a woken wave
+       unable to read.
+
+The workload's demand misses are placed before each window and held at
+the cache, because a demand lookup takes the read slot of a cycle. With
+misses inside the window, one redirect a cycle could not deliver one line
+a cycle. Their lines lie in bank 0, so the waves read them after the
+window. Inside a window every fill is a prefetch into bank 0 and every
+read a hit in banks 1 to 3. The scan and delivery figures are the fills and
+the line transfers counted over the four 48-cycle windows, divided by 192.
+The latency figure is the largest fill-to-request time of any chain
+candidate and of the quiet probe.
+
+``make sim`` runs every run under Verilator and in four states,
+``make sim-random`` runs the reset run from three random two-state start
+states of the block, and ``make sim-bug`` runs the bench on a copy of the
+RTL broken by ``tests/cases/bench_bug_line_cancel.patch`` and passes only
+if the bench fails.
+
+DR-09 cannot be exercised as written at 32 waves, since every 5-bit wave
+number is then present. The case checks that waves 24 to 31 work as any
+other wave and that ``REDIRECTS_DROPPED`` stays zero. Its branch for a
+wave at or above ``NUM_WAVES`` only runs in a build below 32.
+
+Results
+-------
+
+The results below are from ``make sim`` (Verilator and four states) and
+``make sim-random`` on the RTL at the commit that added the per-wave
+redirect compare to the line output queue. The two simulators give the
+same cycle counts in every run. The twelve Verilator runs took 0.95 s
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - Run
+     - Cycles
+     - Verilator
+     - Four-state
+     - Notes
+   * - workload
+     - 1,779
+     - pass
+     - pass
+     - figures 1.000, 1.000 and 6
+   * - reset
+     - 9,113
+     - pass
+     - pass
+     - readies up 130 cycles after release
+   * - merge
+     - 3,893
+     - pass
+     - pass
+     - 
+   * - redirect
+     - 1,787
+     - pass
+     - pass
+     - 
+   * - ort
+     - 1,796
+     - pass
+     - pass
+     - 
+   * - scan
+     - 3,091
+     - pass
+     - pass
+     - 
+   * - regs
+     - 2,576
+     - pass
+     - pass
+     - first register transfer 2 cycles after release
+   * - invalidate
+     - 2,995
+     - fail
+     - fail
+     - see below
+   * - stall
+     - 3,788
+     - pass
+     - pass
+     - 
+   * - random, seed 1
+     - 20,845
+     - pass
+     - pass
+     - 
+   * - random, seed 2
+     - 20,977
+     - pass
+     - pass
+     - 
+   * - protocol
+     - 7,476
+     - fail
+     - fail
+     - see below
+
+The reset run also passes from three random two-state start states of the
+block. The sign-off bench check (``--only design,bench``), run earlier
+with the workload as its only run, passed with the figures
+``bench_scan_lines_per_cycle`` = 1, ``bench_delivered_lines_per_cycle`` = 1
+and ``bench_fill_to_request_cycles`` = 6.
+
+In the workload every one of the four 48-cycle windows had 48 fills and 48
+lines delivered, every chain candidate was requested exactly 6 cycles after
+its source line's fill, and 19 fall-through candidates were dropped after
+losing their tag bank twice to the delivery read. In the scan run a
+candidate in the bank of the demand read was requested after 7 cycles,
+within the bound.
+
+Both failing runs fail on one fault. An invalidate written while a woken
+wave cannot read its line (the line output queue is full and
+``line_ready`` is low) finishes anyway: ``STATUS`` reads ``INVALIDATE_DONE``
+set and ``INVALIDATE_PENDING`` clear 130 cycles after the write, while the
+wave has still not read. The specification (Invalidate) starts the walk
+only once the ORT and the fill input are empty and no woken wave is still
+to read its line.
+
+* ``+test=invalidate``, case "invalidate while a woken wave holds its
+  slot": written in cycle 683, done read in cycle 813.
+* ``+test=protocol``, case ``model_invalidate_with_outstanding`` with
+  reads blocked: written in cycle 7043, done read in cycle 7173. When
+  ``line_ready`` rises, the wave's read misses and the line is requested
+  again, so the only sign at the ports is the early done bit.
+
+``make sim-bug`` breaks the first entry's redirect cancel in the line
+output queue. Six runs catch it by their own checks (merge, redirect,
+stall, both random runs and protocol), with a line delivered for the
+wrong redirect or a wave left without its line.
+
+Not checked
+-----------
+
+* The scan ports. ``scan_en`` and ``scan_in`` are held low and
+  ``scan_out`` is not compared.
+* The exact cycle of reads, arbitration order and fairness. Only
+  liveness is checked, through the drains and the watchdog.
+* ``DEMAND_RETRIES`` beyond growth, and ``DEMAND_MERGES``,
+  ``PREFETCH_DROPPED`` and ``CANDIDATES_DROPPED`` beyond growth and an
+  upper bound, except in the directed cases that give exact counts.
+* That every candidate is requested, in random traffic. The directed
+  scanner, stack and share cases check it exactly.
+* ``fill_ready`` except at rest and when held slots must push back.
+* A redirect of a wave at or above ``NUM_WAVES`` (see above).
+* Netlists. The sign-off command runs the bench on them.
