@@ -91,6 +91,7 @@ module ipf #(
   wire [1:0]   hold_query_bank;
   wire [6:0]   hold_query_set;
   wire         hold_hit;
+  wire         hold_any;
   wire         wake_valid;
   wire [NUM_WAVES-1:0] wake_mask;
 
@@ -295,6 +296,7 @@ module ipf #(
     .hold_query_bank      (hold_query_bank),
     .hold_query_set       (hold_query_set),
     .hold_hit             (hold_hit),
+    .hold_any             (hold_any),
     .wave_read_index      (wave_read_index),
     .wave_read_pc         (wave_read_pc),
     .wave_read_state      (wave_read_state),
@@ -412,6 +414,7 @@ module ipf #(
     .walk_start              (walk_start),
     .ort_empty               (ort_empty),
     .ort_count               (ort_count),
+    .hold_any                (hold_any),
     .count_line_scanned      (line_scanned),
     .count_line_delivered    (line_delivered),
     .count_request_sent      (count_request_sent),

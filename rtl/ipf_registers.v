@@ -19,6 +19,7 @@ module ipf_registers #(
   input  wire                 walk_ending,
   output wire                 walk_start,
   input  wire                 ort_empty,
+  input  wire                 hold_any,
   input  wire [4:0]           ort_count,
   input  wire                 count_line_scanned,
   input  wire                 count_line_delivered,
@@ -126,6 +127,8 @@ module ipf_registers #(
 
   // A request that arrives while one is pending or any walk runs sets
   // again, and the walk that ends with again set is followed by one more.
+  // The walk waits for the ORT to drain and for every woken wave to read
+  // its line, so that no wave is woken for a line that the walk removed.
   reg  invalidate_pending;
   reg  invalidate_done;
   reg  invalidate_again;
@@ -134,7 +137,7 @@ module ipf_registers #(
 
   assign invalidate_write = write_access & invalidate_selected & access_wdata[0];
   assign walk_finish = walk_ending & invalidate_pending;
-  assign walk_start = invalidate_pending & ~walk_busy & ort_empty;
+  assign walk_start = invalidate_pending & ~walk_busy & ort_empty & ~hold_any;
   assign allocation_stop = invalidate_pending | ~ctrl_enable;
 
   always @(posedge clk) begin

@@ -37,6 +37,7 @@ module ipf_wave_table #(
   input  wire [1:0]             hold_query_bank,
   input  wire [6:0]             hold_query_set,
   output wire                   hold_hit,
+  output wire                   hold_any,
   input  wire [4:0]             wave_read_index,
   output reg  [47:0]            wave_read_pc,
   output reg  [1:0]             wave_read_state,
@@ -104,6 +105,7 @@ module ipf_wave_table #(
   wire [3*NUM_WAVES-1:0]  state_all;
   wire [NUM_WAVES-1:0]    epoch_all;
   wire [NUM_WAVES-1:0]    hold_match;
+  wire [NUM_WAVES-1:0]    hold_all;
 
   genvar w;
   generate
@@ -192,6 +194,7 @@ module ipf_wave_table #(
       assign fetch[w] = (state == FETCH);
       assign wave_bank[2*w+1:2*w] = pc[7:6];
       assign hold_match[w] = hold & (pc[14:6] == {hold_query_set, hold_query_bank});
+      assign hold_all[w] = hold;
       assign pc_all[48*w+47:48*w] = pc;
       assign state_all[3*w+2:3*w] = state;
       assign epoch_all[w] = epoch;
@@ -199,6 +202,7 @@ module ipf_wave_table #(
   endgenerate
 
   assign hold_hit = |hold_match;
+  assign hold_any = |hold_all;
 
   // CYCLE A ADDRESS
 
