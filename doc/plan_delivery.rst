@@ -168,8 +168,10 @@ An invalidate is sequenced in the register block by three bits:
 
 * INVALIDATE_PENDING is set by a write of 1 to ``INVALIDATE`` and drives
   ``allocation_stop`` together with CTRL.ENABLE = 0.
-* The walk starts when the invalidate is pending, the walker is idle and
-  the ORT is empty.
+* The walk starts when the invalidate is pending, the walker is idle, the
+  ORT is empty and no wave holds a slot (``hold_any`` from the wave
+  table). A line in the fill input keeps its ORT entry valid until its
+  wake, so the empty ORT also means an empty fill input.
 * A write while an invalidate is pending or any walk runs sets a third
   bit, ``again``. A walk that ends while pending clears the pending bit and
   sets INVALIDATE_DONE, unless ``again`` is set, in which case ``again``
