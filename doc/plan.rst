@@ -50,6 +50,12 @@ Units
      - ``ipf_registers``
      - Register port, control, status, counters and read-back.
 
+The resolution path (fill input and resolver) and the delivery path
+(wave table, arbiter, stream buffer, crossbar, line output and registers)
+are described cycle by cycle in their own notes, Resolution path and
+Delivery path. The layout notes derive the floorplan's sizes and margins
+in full.
+
 Clocking and reset
 ------------------
 
@@ -214,8 +220,7 @@ Size
 
 The cell count is taken at the first synthesis, and ``NUM_WAVES`` is then
 set within 24 to 32 to come nearest 48,000 cells. The estimate of the
-architecture plan is below. The measured figures are recorded in the
-runs table.
+architecture plan is below.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +249,43 @@ runs table.
    * - Total
      - 9,200
      - 50,000
+
+Synthesis of the whole RTL gave the counts below (standard cells without
+macros, before scan insertion, at RTL commit 64d0bf3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_WAVES``
+     - Cells
+     - Registers
+     - Standard-cell area (um2)
+     - SLVT share
+   * - 32
+     - 40,337
+     - 9,121
+     - 6,029
+     - 1.5%
+   * - 28
+     - 38,667
+     - 8,842
+     - 5,821
+     - 2.0%
+   * - 24
+     - 37,552
+     - 8,562
+     - 5,647
+     - 1.9%
+
+The wave count moves the size far less than the plan expected, because
+the per-wave state is a small part of the design. The resolver alone
+came to about 21,000 cells, where the plan had 9,000 for it, and the wave
+table and arbiter to far fewer than its 11,000. ``NUM_WAVES`` therefore
+stays at 32, the nearest to 48,000 within the allowed range, and the
+design is about 8,000 cells below the estimate at synthesis. After scan
+insertion and repair at placement it has 46,381 cells (run P5), since
+scan and the ``scan_en`` tree add about 6,000. Nothing was added to reach
+the estimate.
 
 Floorplan
 ---------
