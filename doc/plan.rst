@@ -283,8 +283,9 @@ came to about 21,000 cells, where the plan had 9,000 for it, and the wave
 table and arbiter to far fewer than its 11,000. ``NUM_WAVES`` therefore
 stays at 32, the nearest to 48,000 within the allowed range, and the
 design is about 8,000 cells below the estimate at synthesis. After scan
-insertion and repair at placement it has 46,381 cells (run P5), since
-scan and the ``scan_en`` tree add about 6,000. Nothing was added to reach
+insertion and repair at placement it has 46,381 cells without taps (run
+P5), since the ``scan_en`` tree and the buffers of repair add about
+6,000. Nothing was added to reach
 the estimate.
 
 Floorplan
