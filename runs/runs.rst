@@ -70,3 +70,73 @@ named by the first digits of its SHA-256.
      - not run
      - 7,231
      - ``place_1.rst``
+
+Synthesis runs
+--------------
+
+Standard cells without macros, before scan insertion, with the synthesis
+tool's own layout estimate of the worst setup slack. Each count is of the
+whole RTL at the commit named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - ``NUM_WAVES``
+     - Cells
+     - Registers
+     - Standard-cell area (um2)
+     - SLVT share
+     - Estimated slack (ps)
+   * - S1
+     - 2a666e7
+     - 32
+     - 39,755
+     - not kept
+     - not kept
+     - 2.2%
+     - +7
+   * - S1
+     - 2a666e7
+     - 28
+     - 38,684
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - S1
+     - 2a666e7
+     - 24
+     - 37,528
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - S2
+     - 64d0bf3
+     - 32
+     - 40,337
+     - 9,121
+     - 6,029
+     - 1.5%
+     - +2
+   * - S2
+     - 64d0bf3
+     - 28
+     - 38,667
+     - 8,842
+     - 5,821
+     - 2.0%
+     - +2
+   * - S2
+     - 64d0bf3
+     - 24
+     - 37,552
+     - 8,562
+     - 5,647
+     - 1.9%
+     - +1
+
+At every count the design stays below the estimate of 48,000 cells, and
+32 waves, the top of the allowed range, comes nearest. ``NUM_WAVES`` is 32.
