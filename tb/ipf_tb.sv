@@ -1277,6 +1277,20 @@ module ipf_tb;
     if (after != lost_start)
       bench_fail($sformatf("candidates in one tag bank: CANDIDATES_DROPPED rose by %0d with no other reader", after - lost_start));
 
+    // The fall-through waits behind the taken target in tag bank 2 and must
+    // keep the wave that the return stack is taken from. Wave 0's stack is
+    // left empty here, so a candidate that lost its wave gives no request.
+    target = fresh_line(2, 52);
+    other = call_line(0, 52, target);
+    expected = '{other, target};
+    step_expect("push before a waiting fall-through", 29, other, expected);
+    line = fresh_line(1, 53);
+    target = fresh_line(2, 54);
+    mem_override[line] = line_with(line, 0, ins_branch(line, 0, pc_of(target, 0)));
+    mem_override[line + 42'd1] = line_with(line + 42'd1, 0, ins_return());
+    expected = '{line, target, line + 42'd1, other + 42'd1};
+    step_expect("waiting fall-through pops its own wave's stack", 29, line, expected);
+
     // taken candidate in the demand line's own bank: 6, or 7 after a wait
     line = fresh_line(1, 50);
     target = fresh_line(1, 51);
@@ -1774,6 +1788,89 @@ module ipf_tb;
     end
   endtask
 
+  // a demand line whose only transfer is a jump to a held line, so that the
+  // held line is outstanding as a prefetch entry
+  task automatic held_prefetch(int wave, int bank, int set, bit [41:0] line);
+    bit [41:0] feeder;
+    feeder = fresh_line(bank, set);
+    mem_override[feeder] = line_with(feeder, 0, ins_jump(feeder, 0, pc_of(line, 0)));
+    hold(line);
+    fetch(wave, pc_of(feeder, 0));
+    wait_until_sent(line);
+  endtask
+
+  // Candidates that allocate in the cycle in which a demand joins a prefetch
+  // entry. They come from held prefetch lines, so that no woken wave reads a
+  // tag bank. With two the fall-through is second in the order, and with
+  // three the bank-0 candidate is third. The redirect is moved across the
+  // fills a cycle at a time, because the cycle of the join is not visible.
+  task automatic join_case(int offset, bit three);
+    string     name;
+    bit [41:0] joined;
+    bit [41:0] first;
+    bit [41:0] second;
+    bit [41:0] first_target;
+    bit [41:0] second_target;
+    bit [41:0] expected [$];
+    longint    dropped_before;
+    longint    dropped_after;
+    longint    merges_before;
+    longint    merges_after;
+    int        req_from;
+    name = $sformatf("%s candidates beside a join, redirect at %0d", three ? "three" : "two", offset);
+    begin_case(name);
+
+    // held prefetch lines
+    joined = fresh_line(3, 112);
+    held_prefetch(16, 1, 113, joined);
+    first = fresh_line(0, 114);
+    if (three) begin
+      first_target = fresh_line(1, 115);
+      second = fresh_line(3, 116);
+      second_target = fresh_line(2, 117);
+      mem_override[second] = line_with(second, 0, ins_branch(second, 0, pc_of(second_target, 0)));
+    end else
+      first_target = fresh_line(2, 115);
+    mem_override[first] = line_with(first, 0, ins_branch(first, 0, pc_of(first_target, 0)));
+    held_prefetch(17, 1, 118, first);
+    if (three)
+      held_prefetch(18, 1, 119, second);
+    expected = '{first_target, first + 42'd1};
+    if (three) begin
+      expected.push_back(second_target);
+      expected.push_back(second + 42'd1);
+    end
+    tick(10);
+
+    // fills and the joining redirect
+    read_counter(REG_PREFETCH_DROPPED, dropped_before);
+    read_counter(REG_DEMAND_MERGES, merges_before);
+    req_from = model.req_log_line.size();
+    if (offset < 0) begin
+      redirect(19, pc_of(joined, 0));
+      tick(-offset);
+    end
+    release_line(first);
+    if (three)
+      release_line(second);
+    if (offset > 0) begin
+      tick(offset);
+      redirect(19, pc_of(joined, 0));
+    end else if (offset == 0)
+      redirect(19, pc_of(joined, 0));
+    tick(40);
+
+    expect_requests(name, req_from, expected);
+    read_counter(REG_PREFETCH_DROPPED, dropped_after);
+    if (dropped_after != dropped_before)
+      bench_fail($sformatf("%s: PREFETCH_DROPPED rose by %0d with the share far from full", name, dropped_after - dropped_before));
+    read_counter(REG_DEMAND_MERGES, merges_after);
+    if (merges_after - merges_before != 1)
+      bench_fail($sformatf("%s: DEMAND_MERGES rose by %0d, expected 1", name, merges_after - merges_before));
+    release_line(joined);
+    drain(name);
+  endtask
+
   task automatic test_ort();
     bit [41:0] misses [$];
     bit [41:0] more [$];
@@ -1840,6 +1937,12 @@ module ipf_tb;
     cache_hold_line.delete();
     drain("share of 4");
     set_ctrl(1'b1, 1'b1, 2, 12);
+
+    // candidates allocating beside a demand that joins a prefetch entry
+    for (int offset = -3; offset <= 3; offset++)
+      join_case(offset, 1'b0);
+    for (int offset = -3; offset <= 3; offset++)
+      join_case(offset, 1'b1);
 
     // DR-07: fills to a free ID, to a queued ID and to a freed ID
     begin_case("DR-07 fills to free and unsent IDs");
