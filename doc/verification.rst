@@ -195,15 +195,20 @@ run starts with a reset and ends at rest with the counters read back.
    * - ``+test=ort``
      - Twenty demands for sixteen entries (retries counted). The prefetch
        share at 15 (acting as 12) and at 4, with exact drop counts, and
-       four demands beside twelve held prefetches. DR-07, fills to a free
-       identifier, to the queued head, to a queued entry behind it and to
-       a freed identifier, with the ORT registers of a queued entry.
+       four demands beside twelve held prefetches. Two and three
+       candidates that allocate while a demand joins a prefetch entry, with
+       the redirect moved over seven cycles around the fills. DR-07, fills
+       to a free identifier, to the queued head, to a queued entry behind
+       it and to a freed identifier, with the ORT registers of a queued
+       entry.
    * - ``+test=scan``
      - Each class as the first transfer, with transfers below the entry
        slot ignored. Entry slots of taken and fall-through candidates.
        ``LOOKAHEAD`` 0 to 3 and ``PREFETCH_EN`` 0. Two candidates in one tag
-       bank. Latency exactly 6 without contention, 6 or 7 with the demand
-       read in the candidate's bank. Stack overflow and underflow, stacks
+       bank, and a fall-through that waits behind its taken target in tag
+       bank 2 and then pops its own wave's stack. Latency exactly 6
+       without contention, 6 or 7 with the demand read in the candidate's
+       bank. Stack overflow and underflow, stacks
        per wave, stacks moved by lines beyond ``LOOKAHEAD``, and DR-05 (a
        call at the return point of another call).
    * - ``+test=regs``
@@ -369,6 +374,134 @@ to read its line.
 output queue. Six runs catch it by their own checks (merge, redirect,
 stall, both random runs and protocol), with a line delivered for the
 wrong redirect or a wave left without its line.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, after replacing those that a proof shows to change no
+output and those set aside at the RAMs. Its bars are 26 and 14 caught. The
+first check of this bench (``--only lock,design,bench,coverage,mutants``,
+all twelve runs passing) caught 26 and 19 and left five survivors. Three
+of them are now caught by new cases. The other two change nothing at the
+ports for any stimulus that the specification allows, and they stay
+listed as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 44
+
+   * - Mutant
+     - Change
+     - Run
+     - Case
+   * - 18
+     - ``rtl/ipf_resolver.v:560``, bit 4 of ``prefetch_total + 1`` stuck
+       at 1. In a cycle in which a demand joins a prefetch entry, the
+       second candidate in the allocation order never fits the share.
+     - ort
+     - Two candidates beside a join. The fall-through is dropped and
+       counted in ``PREFETCH_DROPPED`` with two of twelve prefetch entries
+       in use.
+   * - 21
+     - ``rtl/ipf_resolver.v:288``, ``source_wins[6]`` stuck at 0 in the
+       wave pick. A held fall-through that wins tag bank 2 allocates with
+       origin wave 0.
+     - scan
+     - A waiting fall-through pops its own wave's stack. With the mutant
+       the return in the fall-through line pops wave 0's empty stack, and
+       the return point of wave 29's call is never requested.
+   * - 28
+     - ``rtl/ipf_resolver.v:595``, ``share_fits_joined[2]`` stuck at 0 in
+       lane 0. In a join cycle the third candidate in the order never fits
+       when it is in tag bank 0.
+     - ort
+     - Three candidates beside a join. The bank-0 fall-through is dropped.
+   * - 26
+     - ``rtl/ipf_return_stack.v:115``, wave 15's stack pointer resets to 4
+       instead of 0.
+     - 
+     - Equivalent at the ports.
+   * - 98
+     - ``rtl/ipf_scanner.v:96``, the reset of ``stage_valid`` is lost.
+     - 
+     - Equivalent for every reset that the specification allows.
+
+The join cases keep one line outstanding as a prefetch entry, release one
+or two held prefetch lines whose branches give two or three candidates in
+one allocation cycle, and redirect a wave to the outstanding line. The
+share is far from full, so the cases need no reading of whether a joined
+entry still counts as a prefetch in its own cycle. Neither the
+join nor the allocation is visible at the ports, so the redirect is moved
+from three cycles before to three cycles after the release. A print in a
+scratch copy of the resolver placed the join in the allocation cycle at
+offset 0, and also at 1 with three candidates. A change to the lookup
+pipeline can move that cycle out of the window, and the cases would then
+pass without reaching these mutants, so the window must be checked again
+after such a change.
+
+Mutant 26 is equivalent. The pointer only selects a row among wave 15's
+own eight rows of the stack macro and feeds its own next value, and every
+access uses it the same way, so the whole stack moves four rows round the
+wave's rows. A row is read only when the depth is above one, that is,
+after a spill since reset wrote it at the same moved row. No register
+shows the pointer. The check's proof cuts the macro out and leaves its
+read data free, which is why it could not close.
+
+Mutant 98 is equivalent under the reset rule. ``stage_valid`` feeds only
+``line_scanned``, the increment of ``LINES_SCANNED``, which keeps its own
+reset. The candidate and stack bits of the same stage keep theirs, so a
+line in the scanner at reset gives no candidate or stack operation with
+or without the mutant. During reset ``stage_valid`` follows the fill
+input's write valid, which the same reset clears at its first edge, so
+``stage_valid`` is 0 from the second reset edge on. The internal reset
+lasts as many cycles as ``rst_n`` is sampled low, which must be at least
+four. Only a reset of a single edge, which the specification does not
+allow, would let the stale bit reach ``LINES_SCANNED``, and the bench
+does not drive one.
+
+Each mutant was also written into a scratch copy of the RTL, and the copy
+was run with the runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 18 56
+
+   * - Mutant
+     - Run
+     - Without
+     - With the mutant
+   * - 18
+     - ort
+     - pass
+     - fail in both simulators, cycle 1913: the fall-through of "two
+       candidates beside a join, redirect at 0" requested 0 times
+   * - 21
+     - scan
+     - pass
+     - fail in both simulators, cycle 948: the return point requested
+       0 times
+   * - 28
+     - ort
+     - pass
+     - fail in both simulators, cycle 2916: the bank-0 fall-through of
+       "three candidates beside a join, redirect at 0" requested 0 times,
+       and again at offset 1
+   * - 26
+     - all twelve
+     - pass
+     - pass in four states, and in Verilator in the sign-off check
+   * - 98
+     - all twelve
+     - pass
+     - pass in four states, and in Verilator in the sign-off check
+
+With the new cases ``make sim`` passes every run in both simulators with
+the same cycle counts. The ort run now takes 3,772 cycles and the scan run
+3,178, and the twelve Verilator runs took 1.46 s. The sign-off check
+``--only bench,mutants`` then caught 29 of 30 over all modules and 19 of
+20 in control logic, with 26 and 98 as the survivors, and its bench check
+passed with the runs taking 1.09 s. The coverage check was not run again.
 
 Not checked
 -----------
