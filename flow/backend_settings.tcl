@@ -1,0 +1,64 @@
+# MODES AND CORNERS
+# Setup at SS and hold at SS and FF, in both modes, in one session. The
+# functional mode also has TT, for the clock slew limit. Shift mode needs no
+# setup repair at 10 ns, but its scan paths need hold repair, which the
+# functional mode does not time.
+set backend_scenes {
+    func  constraints/ipf_func.sdc  {ss tt ff}
+    shift constraints/ipf_shift.sdc {ss ff}
+}
+
+# PINS AND NOTCH
+set notch_setback 0.1              ;# um between the notch edges and its obstructions
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_max_skew 30.0             ;# ps, at SS, the tree's own and the routing reserve
+set clock_max_slew 50.0             ;# ps at SS, so that TT stays under 60 at the clock pins
+set clock_sink_cluster 20
+set clock_buffer_distance 60.0      ;# um, longest wire between two tree cells
+set clock_ndr CLOCK_2S
+set clock_ndr_layers M5:M7
+
+set macro_clock_delay BUFx4_ASAP7_75t_L      ;# root and delay stages of the macro branch
+set macro_delay_stages_max 12
+
+# REPAIR AFTER THE TREE
+# The kit bars its fractional sizes, the delay cells among them. Hold repair
+# after the tree may use these, which brought its cells at the tree from
+# 7,351 to 5,050, most of them on the scan paths.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set cts_hold_margin 5.0             ;# ps, for the extraction to come
+set cts_max_utilization 70
+
+# GLOBAL ROUTE
+# No capacity is held back: with 5 to 10% held back on M2 and M3 the mouths
+# of the channels between the bank groups overflowed.
+set route_hold_margin 5.0           ;# ps
+set layer_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
+set route_congestion_iterations 150
+
+# FILL AND DECAP
+# Each flavour has its own, since a gap takes the implant of its neighbours.
+set decap_cells {}
+set filler_cells {}
+foreach flavour {L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend decap_cells DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# DETAILED ROUTE
+set route_seed 1
+
+# ECO FIX
+set eco_hold_margin 2.0             ;# ps
+set eco_rounds 2
+
+# CLOCKS CHECK
+# Registers on port paths must clock within 5% of the period or 30 ps of
+# the mean arrival. The report judges the stricter 30 ps.
+set port_register_window 30.0       ;# ps
