@@ -1,0 +1,95 @@
+source [file join [file dirname [info script]] backend_load.tcl]
+
+load_backend_stage [stage_database cts]
+run_hook global_route_start
+set block [ord::get_db_block]
+
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc inner_corner_box {reach} {
+    set xs {}
+    set ys {}
+    foreach point [[$::block getDieAreaPolygon] getPoints] {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    set x [ord::dbu_to_microns [lindex [lsort -integer -unique $xs] 1]]
+    set y [ord::dbu_to_microns [lindex [lsort -integer -unique $ys] 1]]
+    return [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+}
+
+# Routes the whole block, which may end with overflow, and counts the
+# overflowing gcell edges in the block and at the inner corner.
+proc route_and_count {name} {
+    set markers $::report_dir/${name}_congestion.rpt
+    file delete $markers
+    global_route -allow_congestion -verbose -congestion_iterations $::route_congestion_iterations \
+        -congestion_report_file $markers
+    lassign [inner_corner_box $::corner_reach] cx1 cy1 cx2 cy2
+    set counts {all 0 corner 0}
+    if {[file exists $markers]} {
+        set channel [open $markers]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x1 y1 x2 y2]} {
+                dict incr counts all
+                if {$x2 > $cx1 && $x1 < $cx2 && $y2 > $cy1 && $y1 < $cy2} {
+                    dict incr counts corner
+                }
+            }
+        }
+        close $channel
+    }
+    set channel [open $::report_dir/${name}_overflow.txt w]
+    puts $channel [format "inner corner box %.1f %.1f %.1f %.1f um" $cx1 $cy1 $cx2 $cy2]
+    puts $channel "overflowing gcell edges, whole block [dict get $counts all]"
+    puts $channel "overflowing gcell edges, inner corner [dict get $counts corner]"
+    close $channel
+    return [dict get $counts all]
+}
+
+# FIRST ROUTE
+route_and_count groute_first
+estimate_parasitics -global_routing
+stage_figures groute_before_repair
+
+# REPAIR ON GLOBAL ROUTES
+# The macro branch runs far over the bank field, and its routed wires are
+# slower than their estimate at placement, so it is balanced again here.
+balance_macro_branch global_routing $report_dir/groute_macro_clocks.txt
+estimate_parasitics -global_routing
+repair_design -max_utilization $cts_max_utilization
+estimate_parasitics -global_routing
+repair_timing -setup -few_cells -max_utilization $cts_max_utilization
+estimate_parasitics -global_routing
+repair_hold $route_hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# FINAL ROUTE
+# The repairs add thousands of cells, and an incremental update rerouted
+# none of their nets, so the block is routed again in full. Detailed
+# routing starts only from a route without overflow; a trial may allow
+# some by ROUTE_OVERFLOW_LIMIT, and the report then says so.
+set overflow [route_and_count groute]
+set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
+if {$overflow > $overflow_limit} {
+    error "global route overflows on $overflow gcell edges, see $report_dir/groute_congestion.rpt"
+}
+if {$overflow} {
+    set channel [open $report_dir/groute_overflow.txt a]
+    puts $channel "overflow allowed up to $overflow_limit edges for this run (ROUTE_OVERFLOW_LIMIT)"
+    close $channel
+}
+
+# REPORTS
+estimate_parasitics -global_routing
+report_clock_skew -digits 1 > $report_dir/groute_skew.txt
+stage_figures groute
+stage_paths groute
+port_register_report groute
+
+run_hook global_route_end
+save_stage groute
