@@ -1,0 +1,131 @@
+# CLOCK TREE THROUGH HAND-OFF
+# The stages after detailed placement, each one session of the router that
+# reads the database before it. Keys hold the hashes of a stage's inputs as
+# in the placement stages, so a stage reruns exactly when its script, the
+# settings, the constraints or the database before it changed.
+
+BACKEND_DIR ?= $(BUILD)/backend
+BACKEND_REPORTS := $(BACKEND_DIR)/reports
+BACKEND_ENV = PNR_DIR=$(BACKEND_DIR) PLACE_DB=$(PNR_DIR)/place.odb PNR_HOOKS=$(PNR_HOOKS) \
+  $(if $(ROUTE_OVERFLOW_LIMIT),ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT))
+BACKEND_COMMON = flow/load.tcl flow/settings.tcl flow/backend_load.tcl flow/backend_settings.tcl \
+  $(wildcard constraints/*.sdc) $(wildcard $(PNR_HOOKS)/*.tcl)
+
+cts_SCRIPT := flow/cts.tcl
+cts_INPUTS = $(PNR_DIR)/place.odb
+groute_SCRIPT := flow/global_route.tcl
+groute_INPUTS := $(BACKEND_DIR)/cts.odb
+route_SCRIPT := flow/detail_route.tcl
+route_INPUTS := $(BACKEND_DIR)/groute.odb
+final_SCRIPT := flow/eco_fix.tcl
+final_INPUTS := $(BACKEND_DIR)/route.odb
+
+BACKEND_STAGES := cts groute route final
+
+.SECONDEXPANSION:
+
+.PHONY: cts route eco_fix gds views backend-picture ir-sources ir timing-check signoff
+
+cts: $(BACKEND_DIR)/cts.odb
+route: $(BACKEND_DIR)/route.odb
+eco_fix: $(BACKEND_DIR)/final.odb
+
+# STAGE KEYS AND RUNS
+# Each run's wall time and peak memory go to its .time file.
+$(addprefix $(BACKEND_DIR)/,$(addsuffix .key,$(BACKEND_STAGES))): $(BACKEND_DIR)/%.key: $$($$*_SCRIPT) $$($$*_INPUTS) $(BACKEND_COMMON) FORCE
+	@mkdir -p $(@D)
+	@{ $(firstword $(PNR)) -version 2>&1 | head -1; echo "ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT)"; \
+	  sha256sum $($*_SCRIPT) $($*_INPUTS) $(BACKEND_COMMON); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(addprefix $(BACKEND_DIR)/,$(addsuffix .odb,$(BACKEND_STAGES))): $(BACKEND_DIR)/%.odb: $(BACKEND_DIR)/%.key
+	@echo "$*: $($*_SCRIPT) on $(THREADS) threads"
+	@$(BACKEND_ENV) /usr/bin/time -f "wall_s %e peak_kb %M" -o $(BACKEND_DIR)/$*.time \
+	  $(PNR) $($*_SCRIPT) > $(BACKEND_DIR)/$*.log 2>&1 \
+	  || { tail -30 $(BACKEND_DIR)/$*.log; rm -f $@; exit 1; }
+	@if grep -i "not found" $(BACKEND_DIR)/$*.log; then echo "$*: a constraint matches nothing"; rm -f $@; exit 1; fi
+	@echo "$*: $$(cat $(BACKEND_DIR)/$*.time)"
+
+$(BACKEND_DIR)/route.spef: $(BACKEND_DIR)/route.odb
+$(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.spef: $(BACKEND_DIR)/final.odb
+
+# GDS
+# KLayout streams the final DEF with the kit's layer map and reads the cells'
+# layouts under it. The macros have no layout and stay empty cells.
+KIT := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(addprefix $(KIT)/lef/,fakeram7_64x256.lef fakeregfile_128x64.lef fakeram_256x64.lef)
+GDS_CELLS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+gds: $(BACKEND_DIR)/final.gds
+
+$(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(KIT)/KLayout/asap7.lyt --top ipf --out $@ \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) > $(BACKEND_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(BACKEND_DIR)/gds.log
+
+# HAND-OFF VIEWS
+# Each corner's timing view and SPEF comes from a session with that corner
+# alone. The abstract, netlist, mode SDCs and pin table come from one more.
+VIEWS_DIR := $(BACKEND_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ipf_$(corner).lib) $(VIEWS_DIR)/ipf.lef
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/ipf_%.lib: $(BACKEND_DIR)/final.odb flow/views_timing.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	$(BACKEND_ENV) VIEW_CORNER=$* $(PNR) flow/views_timing.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/timing_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS_DIR)/ipf.lef: $(BACKEND_DIR)/final.odb flow/views.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	$(BACKEND_ENV) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views.log; rm -f $@; exit 1; }
+
+# PICTURE AND REPORT EXCERPTS
+ROUTED_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/routed_picture.tcl
+
+backend-picture: runs/ipf_routed.png runs/ipf_final_reports.txt
+
+runs/ipf_routed.png: $(BACKEND_DIR)/final.def scripts/routed_picture.tcl
+	PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=480 $(ROUTED_PICTURE) > $(BACKEND_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/picture.log; exit 1; }
+
+runs/ipf_final_reports.txt: $(BACKEND_DIR)/final.odb scripts/report_excerpt.sh
+	scripts/report_excerpt.sh $(BACKEND_REPORTS) > $@
+
+# IR DROP
+# The feed points that the grid stage wrote are the supply sources of the
+# sign-off configuration; this prints them in its form.
+FEED_LENGTH = $(shell sed -n "s/^set feed_length \([0-9.]*\).*/\1/p" flow/settings.tcl)
+
+ir-sources:
+	python3 scripts/feed_sources.py $(PNR_DIR)/reports/feed_points.tsv --length $(FEED_LENGTH)
+
+ir: $(BACKEND_DIR)/final.def
+	signoff run signoff/ipf.toml --only power,ir --out $(BACKEND_DIR)/ir
+
+# The sign-off command's timing groups alone, between layouts.
+timing-check: $(BACKEND_DIR)/final.def
+	signoff run signoff/ipf.toml --only slack,electrical,clocks --out $(BACKEND_DIR)/timing_check
+
+# SIGN-OFF
+# Everything from a clean checkout to GDS and views, then the sign-off
+# command and the project's own checks, each of which runs even when an
+# earlier one failed. Any failure fails the target.
+# The checks that take a netlist get the final one.
+OWN_CHECKS := check-floorplan cells scan-shift reset-x
+DEFINED_TARGETS := $(shell sed -n 's/^\([a-z0-9-]*\):.*/\1/p' $(wildcard mk/*.mk))
+SIGNOFF_OWN_CHECKS = $(filter $(DEFINED_TARGETS),$(OWN_CHECKS))
+
+signoff: $(BACKEND_DIR)/final.gds views
+	@failed=""; \
+	signoff run signoff/ipf.toml --out $(BUILD)/signoff/ipf || failed="$$failed sign-off"; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(BACKEND_DIR)/final.v || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and $(words $(SIGNOFF_OWN_CHECKS)) own checks passed"
