@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/ipf.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "build/backend/final.def"
+gds = "build/backend/final.gds"
 
 # MODES
 
@@ -41,3 +41,31 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 
 [power]
 workload = "test=workload"
+# Feed points of the grid stage, one at each end and the middle of each
+# bump's feed pin; printed by make ir-sources.
+sources.VDD = [
+    ["M9", 33.200, 17.000], ["M9", 33.200, 25.000], ["M9", 33.200, 33.000],
+    ["M9", 33.200, 117.000], ["M9", 33.200, 125.000], ["M9", 33.200, 133.000],
+    ["M9", 81.200, 67.000], ["M9", 81.200, 75.000], ["M9", 81.200, 83.000],
+    ["M9", 81.200, 167.000], ["M9", 81.200, 175.000], ["M9", 81.200, 183.000],
+    ["M9", 129.200, 17.000], ["M9", 129.200, 25.000], ["M9", 129.200, 33.000],
+    ["M9", 129.200, 117.000], ["M9", 129.200, 125.000], ["M9", 129.200, 133.000],
+    ["M9", 177.200, 67.000], ["M9", 177.200, 75.000], ["M9", 177.200, 83.000],
+    ["M9", 177.200, 167.000], ["M9", 177.200, 175.000], ["M9", 177.200, 183.000],
+    ["M9", 225.200, 17.000], ["M9", 225.200, 25.000], ["M9", 225.200, 33.000],
+    ["M9", 273.200, 67.000], ["M9", 273.200, 75.000], ["M9", 273.200, 83.000],
+]
+sources.VSS = [
+    ["M9", 30.000, 67.000], ["M9", 30.000, 75.000], ["M9", 30.000, 83.000],
+    ["M9", 30.000, 167.000], ["M9", 30.000, 175.000], ["M9", 30.000, 183.000],
+    ["M9", 78.000, 17.000], ["M9", 78.000, 25.000], ["M9", 78.000, 33.000],
+    ["M9", 78.000, 117.000], ["M9", 78.000, 125.000], ["M9", 78.000, 133.000],
+    ["M9", 78.000, 217.000], ["M9", 78.000, 225.000], ["M9", 78.000, 233.000],
+    ["M9", 126.000, 67.000], ["M9", 126.000, 75.000], ["M9", 126.000, 83.000],
+    ["M9", 126.000, 167.000], ["M9", 126.000, 175.000], ["M9", 126.000, 183.000],
+    ["M9", 174.000, 17.000], ["M9", 174.000, 25.000], ["M9", 174.000, 33.000],
+    ["M9", 174.000, 117.000], ["M9", 174.000, 125.000], ["M9", 174.000, 133.000],
+    ["M9", 174.000, 217.000], ["M9", 174.000, 225.000], ["M9", 174.000, 233.000],
+    ["M9", 222.000, 67.000], ["M9", 222.000, 75.000], ["M9", 222.000, 83.000],
+    ["M9", 270.000, 17.000], ["M9", 270.000, 25.000], ["M9", 270.000, 33.000],
+]
