@@ -52,11 +52,15 @@ foreach flavour {L SL} {
 }
 
 # DETAILED ROUTE
+# A route that does not close stops at these limits with its markers left,
+# so that the stage ends and reports them.
 set route_seed 1
+set route_time_limit 2400           ;# s, each detailed route of the route stage
 
 # ECO FIX
 set eco_hold_margin 2.0             ;# ps
-set eco_rounds 2
+set eco_rounds 1
+set eco_route_time_limit 1200       ;# s, each detailed route of an ECO round
 
 # CLOCKS CHECK
 # Registers on port paths must clock within 5% of the period or 30 ps of

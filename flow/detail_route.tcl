@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # DETAILED ROUTE
 # Pins may still be reached on M1; wires run on M2 to M7, clocks included.
 set violations $report_dir/route_drc.rpt
-detailed_route -output_drc $violations -or_seed $route_seed \
+detailed_route -output_drc $violations -or_seed $route_seed -droute_time_limit $route_time_limit \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 
 # DECAP AND FILL
@@ -18,7 +18,7 @@ detailed_route -output_drc $violations -or_seed $route_seed \
 filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
 global_connect
 check_placement -verbose
-detailed_route -output_drc $violations -or_seed $route_seed \
+detailed_route -output_drc $violations -or_seed $route_seed -droute_time_limit $route_time_limit \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 
 # ANTENNAS

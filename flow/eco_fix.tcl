@@ -68,11 +68,11 @@ while {$rounds < $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical 
     }
     puts "eco round $rounds: [dict size $touched] nets rerouted"
     global_route -end_incremental
-    detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $route_seed \
+    detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $route_seed -droute_time_limit $eco_route_time_limit \
         -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
     filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
     global_connect
-    detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $route_seed \
+    detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $route_seed -droute_time_limit $eco_route_time_limit \
         -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
     set markers [count_markers $report_dir/eco_drc.rpt]
     set setup_wns [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -max -scene $scene}]]
@@ -84,7 +84,7 @@ while {$rounds < $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical 
 # A route left with markers and nothing else to mend is routed once more,
 # which reworks only the marked places.
 if {$markers > 0 && $rounds == 0} {
-    detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $route_seed \
+    detailed_route -output_drc $report_dir/eco_drc.rpt -or_seed $route_seed -droute_time_limit $eco_route_time_limit \
         -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
     set markers [count_markers $report_dir/eco_drc.rpt]
 }
