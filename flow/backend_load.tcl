@@ -22,8 +22,11 @@ proc corner_libraries {corner} {
 
 # MODES AND SCENES
 # Both modes are timed in one session, each in the scenes of its table
-# entry. Behind the clock tree each SDC takes its port budgets from the mean
-# clock arrival, so it is read again once the tree stands.
+# entry. Behind the clock tree the port budgets count from the register
+# nearest the mean clock arrival, which is chosen as the SDC is read, so a
+# stage reads the SDCs again whenever its parasitics change. Read ahead of
+# the extracted parasitics, the budgets of one trial counted from a register
+# 128 ps past the mean, and its worst input path read 102 ps worse for it.
 proc read_modes {} {
     foreach {mode sdc corners} $::backend_scenes {
         read_sdc -mode $mode $sdc
@@ -58,9 +61,9 @@ proc load_backend_stage {database {tree_built 1}} {
 }
 
 # Hold repair alone may take the kit's delay cells.
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
     unset_dont_use $::hold_delay_cells
-    repair_timing -hold -hold_margin $margin -max_utilization $::cts_max_utilization
+    repair_timing -hold -hold_margin $margin -max_utilization $::cts_max_utilization {*}$args
     set_dont_use $::hold_delay_cells
 }
 
@@ -331,6 +334,55 @@ proc port_register_report {stage} {
         set worst [lsort -real -decreasing -index 0 [lmap entry $offsets {list [expr {abs([lindex $entry 0])}] {*}$entry}]]
         foreach entry [lrange $worst 0 4] {
             puts $channel [format "  %7.1f %s" [lindex $entry 1] [lindex $entry 2]]
+        }
+    }
+    close $channel
+}
+
+# CLOCK SLEW
+# The largest slew at the clock pins of registers and macros, where the
+# specification's limit applies, and at the inputs of the tree's own cells
+# and clock gates, in every functional scene.
+proc clock_slew_report {stage} {
+    set groups {sinks {} tree {}}
+    foreach net_name [dict keys [clock_network]] {
+        foreach iterm [[$::block findNet $net_name] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set group [expr {[is_register $inst] || [[$inst getMaster] isBlock] ? "sinks" : "tree"}]
+            dict lappend groups $group [sta::db_to_sta_pin $iterm]
+        }
+    }
+    set channel [open $::report_dir/${stage}_clock_slew.txt w]
+    puts $channel [format "clock pins %d, tree and gate inputs %d, limit at the clock pins %.0f ps at TT" \
+        [llength [dict get $groups sinks]] [llength [dict get $groups tree]] $::clock_slew_limit_tt]
+    foreach scene [scene_names] {
+        if {![string match func_* $scene]} {
+            continue
+        }
+        foreach {group pins} $groups {
+            set slews {}
+            foreach pin $pins {
+                sta::with_output_to_variable text {report_slews -scenes $scene $pin}
+                if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+                    error "no slew at [get_full_name $pin] in $scene"
+                }
+                lappend slews [list [expr {max($rise, $fall)}] [get_full_name $pin]]
+            }
+            set slews [lsort -real -decreasing -index 0 $slews]
+            set over 0
+            foreach entry $slews {
+                if {[lindex $entry 0] > $::clock_slew_limit_tt} {
+                    incr over
+                }
+            }
+            puts $channel [format "%s %s largest %.1f ps, %d over %.0f ps" $scene $group [lindex $slews 0 0] \
+                $over $::clock_slew_limit_tt]
+            foreach entry [lrange $slews 0 2] {
+                puts $channel [format "  %6.1f %s" {*}$entry]
+            }
         }
     }
     close $channel

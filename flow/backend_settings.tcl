@@ -17,6 +17,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_wire_layer M5
 set clock_max_skew 30.0             ;# ps, at SS, the tree's own and the routing reserve
 set clock_max_slew 50.0             ;# ps at SS, so that TT stays under 60 at the clock pins
+set clock_slew_limit_tt 60.0        ;# ps, the specification's limit at the clock pins
 set clock_sink_cluster 20
 set clock_buffer_distance 60.0      ;# um, longest wire between two tree cells
 set clock_ndr CLOCK_2S
@@ -58,7 +59,10 @@ set route_seed 1
 set route_time_limit 2400           ;# s, each detailed route of the route stage
 
 # ECO FIX
-set eco_hold_margin 2.0             ;# ps
+# An ECO round pads only the ends that miss hold, with no margin, so that
+# it touches as few nets as it can: one that padded every end within 2 ps
+# added 2,768 cells, rerouted 4,626 nets and left 1,714 markers.
+set eco_hold_margin 0.0             ;# ps
 set eco_rounds 1
 set eco_route_time_limit 1200       ;# s, each detailed route of an ECO round
 

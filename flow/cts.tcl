@@ -159,8 +159,8 @@ puts "clock trunk nets with $clock_ndr: $trunk_nets"
 
 # PORT BUDGETS FROM THE TREE
 set ::clock_tree_built 1
-read_modes
 estimate_parasitics -placement
+read_modes
 report_clock_skew -digits 1 > $report_dir/cts_skew_before_repair.txt
 timing_summary $report_dir/cts_timing_before_repair.txt
 
@@ -178,11 +178,13 @@ global_connect
 
 # REPORTS
 estimate_parasitics -placement
+read_modes
 report_clock_skew -digits 1 > $report_dir/cts_skew.txt
 report_cts -out_file $report_dir/cts_tree.txt
 stage_figures cts
 stage_paths cts
 port_register_report cts
+clock_slew_report cts
 
 run_hook cts_end
 save_stage cts

@@ -37,6 +37,7 @@ save_stage route
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $build_dir/route.spef
 read_spef $build_dir/route.spef
+read_modes
 
 # REPORTS
 report_clock_skew -digits 1 > $report_dir/route_skew.txt

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # The routed stage's own extraction is read, so that no extraction runs in
 # this session before the database is written.
 read_spef $build_dir/route.spef
+read_modes
 stage_figures eco_before
 set setup_wns [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -max -scene $scene}]]
 set hold_wns [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -min -scene $scene}]]
@@ -39,7 +40,7 @@ while {$rounds < $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical 
     global_route -start_incremental
     repair_design -max_utilization $cts_max_utilization
     repair_timing -setup -few_cells -max_utilization $cts_max_utilization
-    repair_hold $eco_hold_margin
+    repair_hold $eco_hold_margin -hold_missed_only
     detailed_placement
 
     set touched {}
@@ -99,6 +100,7 @@ write_verilog -remove_cells [concat $decap_cells $filler_cells [list $tap_master
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+read_modes
 report_clock_skew -digits 1 > $report_dir/final_skew.txt
 stage_figures final
 set channel [open $report_dir/final_figures.txt a]
@@ -107,3 +109,4 @@ figure $channel drc_violations $markers
 close $channel
 stage_paths final
 port_register_report final
+clock_slew_report final

@@ -52,6 +52,7 @@ proc route_and_count {name} {
 # FIRST ROUTE
 route_and_count groute_first
 estimate_parasitics -global_routing
+read_modes
 stage_figures groute_before_repair
 
 # REPAIR ON GLOBAL ROUTES
@@ -68,11 +69,23 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# FINAL ROUTE
+# SECOND ROUTE
 # The repairs add thousands of cells, and an incremental update rerouted
-# none of their nets, so the block is routed again in full. Detailed
-# routing starts only from a route without overflow; a trial may allow
-# some by ROUTE_OVERFLOW_LIMIT, and the report then says so.
+# none of their nets, so the block is routed again in full. Hold is
+# repaired once more on those routes: after a repair on the first route's
+# estimates it still missed by 62 ps on the second's and by 54 ps once
+# extracted, which an ECO on the routed block then had to find room for.
+route_and_count groute_second
+estimate_parasitics -global_routing
+read_modes
+repair_hold $route_hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# FINAL ROUTE
+# Detailed routing starts only from a route without overflow; a trial may
+# allow some by ROUTE_OVERFLOW_LIMIT, and the report then says so.
 set overflow [route_and_count groute]
 set overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 0}]
 if {$overflow > $overflow_limit} {
@@ -86,10 +99,12 @@ if {$overflow} {
 
 # REPORTS
 estimate_parasitics -global_routing
+read_modes
 report_clock_skew -digits 1 > $report_dir/groute_skew.txt
 stage_figures groute
 stage_paths groute
 port_register_report groute
+clock_slew_report groute
 
 run_hook global_route_end
 save_stage groute

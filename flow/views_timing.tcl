@@ -38,4 +38,5 @@ source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $views_dir/ipf_$corner.spef
 read_spef $views_dir/ipf_$corner.spef
+read_sdc $sdc_dir/ipf_func.sdc
 write_timing_model -library_name ipf_$corner -cell_name ipf $views_dir/ipf_$corner.lib
