@@ -1,10 +1,14 @@
 include = "signoff/ipf.limits.toml"
 design = "design.json"
 
+# The layout folder can be pointed at a kept copy of a run (-D layout=...).
+[vars]
+layout = "build/backend"
+
 [files]
 synth = "build/synth/ipf.v"
-def = "build/backend/final.def"
-gds = "build/backend/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 
