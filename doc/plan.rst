@@ -351,6 +351,39 @@ with the macros counted at 1.5 mW (line), 0.8 mW (tag) and 1.0 mW
 (stack). The feed points are where the chip grid would meet the block, not
 every strap. The clock runs on M5 to M7 with double width and spacing.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b4cb1b7. From here an RTL change needs a
+reason from a report, a review row or a failing test, given in its commit
+message.
+
+The outline is fixed from the netlist of that RTL after scan insertion,
+at the scan stage of run R1, the first routed pass (netlist b6d8c71c,
+the synthesis of b4cb1b7 at 32 waves). Its
+standard cells cover 6,653 um2 and the macros 26,723 um2, so 52%
+starting utilization asks for an L of 64,185 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 322.002 x 248.4 um (79,985 um2)
+   * - Notch (north-east)
+     - from x = 193.158 um and y = 124.335 um to the corner, 128.844 x
+       124.065 um (40.0% of the width, 49.9% of the height)
+   * - Area of the L
+     - 64,000 um2
+   * - Starting utilization
+     - 52.2% (cells and macros over the L)
+
+The width is the one that the bank field needs, and the height is the
+nearest above the field's 247.2 um on the 2.16 um grid that puts every
+pin of a macro flush with the top edge on an M4 track. The layout notes
+give the snapping in full.
+
 Hierarchy
 ---------
 

@@ -1,12 +1,12 @@
 # CONTINUOUS INTEGRATION
-# The sign-off command's lock, design, bench and mutant checks, the flow through global
+# The sign-off command's lock, design, bench, coverage and mutant checks, the flow through global
 # placement, equivalence of the placed netlist, the early sign-off and the
 # floorplan check. Each step stops the run on failure.
 
 .PHONY: ci ci-signoff
 
 ci-signoff:
-	signoff run signoff/ipf.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/ci/signoff
+	signoff run signoff/ipf.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/signoff
 
 ci: ci-signoff
 	$(MAKE) place THREADS=$(THREADS)
