@@ -79,6 +79,10 @@ proc stage_database {stage} {
 }
 
 # CELL QUERIES
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc is_register {inst} {
     set master [$inst getMaster]
     return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
