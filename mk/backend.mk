@@ -24,7 +24,7 @@ BACKEND_STAGES := cts groute route final
 
 .SECONDEXPANSION:
 
-.PHONY: cts route eco_fix gds views backend-picture ir-sources ir timing-check signoff
+.PHONY: cts route eco_fix gds gds-case views backend-picture ir-sources ir timing-check signoff
 
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
@@ -65,6 +65,16 @@ $(BACKEND_DIR)/final.gds: $(BACKEND_DIR)/final.def flow/gds.py
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) > $(BACKEND_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(BACKEND_DIR)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(BACKEND_DIR)/gds.log
+
+# The merge must refuse a layout that places cells it has no layout for:
+# this DEF places two LVT cells and is given the SLVT layouts alone.
+gds-case:
+	@mkdir -p $(BACKEND_DIR)/cases
+	$(PYTHON_EXE) flow/gds.py --def tests/cases/gds_missing_cell.def --tech $(KIT)/KLayout/asap7.lyt \
+	  --top ipf --out $(BACKEND_DIR)/cases/gds_missing_cell.gds \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef --lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds > $(BACKEND_DIR)/cases/gds_missing_cell.log 2>&1; \
+	  test $$? -eq 1 && grep -q "cells without a layout" $(BACKEND_DIR)/cases/gds_missing_cell.log
 
 # HAND-OFF VIEWS
 # Each corner's timing view and SPEF comes from a session with that corner
