@@ -35,6 +35,13 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.v"]
 
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port is 32 bits wide, but no register takes write data above bit 7, and addresses are of whole words, so reg_addr[1:0] is ignored (interface specification, Register port)"
+
 # SCAN
 
 [[inserted]]
