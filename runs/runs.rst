@@ -140,3 +140,48 @@ whole RTL at the commit named.
 
 At every count the design stays below the estimate of 48,000 cells, and
 32 waves, the top of the allowed range, comes nearest. ``NUM_WAVES`` is 32.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Router markers
+     - Deck markers
+     - Excerpt
+   * - R2
+     - second routed pass of netlist b6d8c71c
+     - FAIL, 22 checks passed
+     - +17.6 (func, SS)
+     - +7.5 (func, FF)
+     - 179, 96 shorts
+     - 182
+     - ``signoff_r2.txt``
+
+R2 was the first whole run. Timing, clocks, constraints, the bench with
+its coverage and mutants, gate-level simulation and both equivalence
+checks passed. The failures, each listed in ``signoff/pending``, are:
+
+* Routing and LVS. Of the router markers, 57 are spacing between the
+  fill and request pins' wires and the routing obstruction that covers the
+  notch, along its floor and wall. The rest, and most shorts, lie in the
+  pin channels beside banks 0 and 1, where each line macro brings its 521
+  pins into a 15 um gap.
+* DRC. 146 M6.W.2 markers (M6 wider than 640 nm), 34 V7.M7.EN.1 and two
+  M6.S.2.
+* IR drop, 12.8% on VDD and 14.7% on VSS, worst at the tag macros against
+  the east edge. The power behind it, 109.8 mW, is 95.9 mW of macros, far
+  above the 28.2 mW that the specification's macro figures add up to, so
+  how the command counts macro power is checked next.
+* Electrical. The ``scan_en`` tree's upper nets broke the slew limit by up
+  to 335 ps, and 358 ports met logic without a buffer. The clock tree stage
+  repairs both since commit e26d2ff, which has not been routed yet.
+* Structure. The register port's write-data bits above 7 and
+  ``reg_addr[1:0]`` are unread by design; they are now listed as allowed.
+* Record. The run was made without ``--record``.
