@@ -171,7 +171,7 @@ checks passed. The failures, each listed in ``signoff/pending``, are:
 * Routing and LVS. Of the router markers, 57 are spacing between the
   fill and request pins' wires and the routing obstruction that covers the
   notch, along its floor and wall. The rest, and most shorts, lie in the
-  pin channels beside banks 0 and 1, where each line macro brings its 521
+  pin channels of banks 2 and 3 (near x = 49 and 129 um, y = 100 um), where each line macro brings its 521
   pins into a 15 um gap.
 * DRC. 146 M6.W.2 markers (M6 wider than 640 nm), 34 V7.M7.EN.1 and two
   M6.S.2.
