@@ -266,114 +266,37 @@ wave at or above ``NUM_WAVES`` only runs in a build below 32.
 Results
 -------
 
-The results below are from ``make sim`` (Verilator and four states) and
-``make sim-random`` on the RTL at the commit that added the per-wave
-redirect compare to the line output queue. The two simulators give the
-same cycle counts in every run. The twelve Verilator runs took 0.95 s
-together.
+The latest results are those of the whole sign-off run R2, on the RTL
+frozen at commit b4cb1b7 and the bench of commit 40b010d. All twelve runs
+passed under Verilator (15 of 15 items), on the synthesized and the final
+netlist from three random starts and from all ones (gate-level
+simulation, 24 of 24 items), and ``make sim`` passes them in four states
+with the same cycle counts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 12 12 42
 
-   * - Run
-     - Cycles
-     - Verilator
-     - Four-state
-     - Notes
-   * - workload
-     - 1,779
-     - pass
-     - pass
-     - figures 1.000, 1.000 and 6
-   * - reset
-     - 9,113
-     - pass
-     - pass
-     - readies up 130 cycles after release
-   * - merge
-     - 3,893
-     - pass
-     - pass
-     - 
-   * - redirect
-     - 1,787
-     - pass
-     - pass
-     - 
-   * - ort
-     - 1,796
-     - pass
-     - pass
-     - 
-   * - scan
-     - 3,091
-     - pass
-     - pass
-     - 
-   * - regs
-     - 2,576
-     - pass
-     - pass
-     - first register transfer 2 cycles after release
-   * - invalidate
-     - 2,995
-     - fail
-     - fail
-     - see below
-   * - stall
-     - 3,788
-     - pass
-     - pass
-     - 
-   * - random, seed 1
-     - 20,845
-     - pass
-     - pass
-     - 
-   * - random, seed 2
-     - 20,977
-     - pass
-     - pass
-     - 
-   * - protocol
-     - 7,476
-     - fail
-     - fail
-     - see below
+   * - Figure
+     - Value
+   * - Lines scanned per cycle (workload)
+     - 1.0
+   * - Lines delivered per cycle (workload)
+     - 1.0
+   * - Fill to request (workload)
+     - 6 cycles
+   * - RTL lines covered
+     - 99.7%
+   * - RTL branches covered
+     - 97.9%
+   * - Mutants caught, all modules
+     - 29 of 30 (96.7%)
+   * - Mutants caught, control logic
+     - 19 of 20 (95.0%)
 
-The reset run also passes from three random two-state start states of the
-block. The sign-off bench check (``--only design,bench``), run earlier
-with the workload as its only run, passed with the figures
-``bench_scan_lines_per_cycle`` = 1, ``bench_delivered_lines_per_cycle`` = 1
-and ``bench_fill_to_request_cycles`` = 6.
-
-In the workload every one of the four 48-cycle windows had 48 fills and 48
-lines delivered, every chain candidate was requested exactly 6 cycles after
-its source line's fill, and 19 fall-through candidates were dropped after
-losing their tag bank twice to the delivery read. In the scan run a
-candidate in the bank of the demand read was requested after 7 cycles,
-within the bound.
-
-Both failing runs fail on one fault. An invalidate written while a woken
-wave cannot read its line (the line output queue is full and
-``line_ready`` is low) finishes anyway: ``STATUS`` reads ``INVALIDATE_DONE``
-set and ``INVALIDATE_PENDING`` clear 130 cycles after the write, while the
-wave has still not read. The specification (Invalidate) starts the walk
-only once the ORT and the fill input are empty and no woken wave is still
-to read its line.
-
-* ``+test=invalidate``, case "invalidate while a woken wave holds its
-  slot": written in cycle 683, done read in cycle 813.
-* ``+test=protocol``, case ``model_invalidate_with_outstanding`` with
-  reads blocked: written in cycle 7043, done read in cycle 7173. When
-  ``line_ready`` rises, the wave's read misses and the line is requested
-  again, so the only sign at the ports is the early done bit.
-
-``make sim-bug`` breaks the first entry's redirect cancel in the line
-output queue. Six runs catch it by their own checks (merge, redirect,
-stall, both random runs and protocol), with a line delivered for the
-wrong redirect or a wave left without its line.
+The two runs that failed on an earlier commit, ``invalidate`` and
+``protocol``, failed on one fault: an invalidate written while a woken
+wave could not read its line finished without waiting for that read. The
+walk now waits for every woken wave (commit b4cb1b7), and both runs pass.
 
 Mutants
 -------
