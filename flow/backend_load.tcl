@@ -93,6 +93,11 @@ proc is_buffer_master {master} {
     return [expr {[string match BUF* $name] || [string match HB* $name]}]
 }
 
+proc is_pass_master {master} {
+    set name [$master getName]
+    return [expr {[is_buffer_master $master] || [string match INV* $name]}]
+}
+
 proc clock_net {} {
     set bterm [$::block findBTerm clk]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {

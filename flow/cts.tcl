@@ -58,9 +58,12 @@ puts "pins moved onto tracks: $moved"
 
 # NOTCH KEEP-OUT
 # The obstructions over the notch start on its edges and so touch the pins
-# of the notch floor and wall, which the checker marks as shorts that no
-# wire mends. They are set back from those two edges; the L outline keeps
-# wires out of the strip between.
+# of the notch floor and wall, which the router's checker marks as shorts
+# that no wire mends. Each is set back from the edge whose pins are on its
+# layer (the floor on M5, the wall on M4) and stays on the other edge. Set
+# back from both edges on every layer, they let wires run along the edges
+# closer than the sign-off checker allows, which takes the notch itself for
+# an obstruction.
 set xs {}
 set ys {}
 foreach point [[$block getDieAreaPolygon] getPoints] {
@@ -75,73 +78,18 @@ foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box xMin] == $notch_x && [$box yMin] == $notch_y} {
         set layer [$box getTechLayer]
-        set x2 [$box xMax]
-        set y2 [$box yMax]
-        odb::dbObstruction_destroy $obstruction
-        odb::dbObstruction_create $block $layer [expr {$notch_x + $setback}] [expr {$notch_y + $setback}] $x2 $y2
-        incr reshaped
+        set x1 [expr {[$layer getName] eq $pin_layer_vertical_edge ? $notch_x + $setback : $notch_x}]
+        set y1 [expr {[$layer getName] eq $pin_layer_horizontal_edge ? $notch_y + $setback : $notch_y}]
+        if {$x1 != $notch_x || $y1 != $notch_y} {
+            set x2 [$box xMax]
+            set y2 [$box yMax]
+            odb::dbObstruction_destroy $obstruction
+            odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+            incr reshaped
+        }
     }
 }
 puts "notch obstructions set back: $reshaped"
-
-# PORT BUFFERS
-# The sign-off command wants a buffer between each port that switches and
-# its logic, and 358 ports met a gate straight. A port whose net reaches any
-# cell but a buffer, an inverter or a delay cell gets a buffer beside its
-# pin. scan_en has its own tree below.
-proc is_pass_master {master} {
-    set name [$master getName]
-    return [expr {[is_buffer_master $master] || [string match INV* $name]}]
-}
-
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in {clk scan_en}} {
-        continue
-    }
-    set gates 0
-    foreach iterm [$net getITerms] {
-        if {![is_pass_master [[$iterm getInst] getMaster]]} {
-            incr gates
-        }
-    }
-    if {!$gates} {
-        continue
-    }
-    lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    if {[$bterm getIoType] eq "INPUT"} {
-        insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
-            -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
-    } else {
-        insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -location $location \
-            -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
-    }
-    incr port_buffers
-}
-puts "port buffers: $port_buffers"
-
-# SCAN ENABLE TREE
-# The stitch stage keeps the scan_en tree from repair. Its upper nets run
-# far, and once routed they broke the slew limit by up to 335 ps, so slew
-# repair may now buffer them. Neither mode times a path through scan_en,
-# so setup and hold repair leave the tree as it is. A buffer at the port
-# takes over the port's own net, which slew repair would leave alone.
-set enable_nets 0
-foreach net [$block getNets] {
-    if {[string match scan_en* [$net getName]] && [$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        incr enable_nets
-    }
-}
-lassign [centre [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]] x y
-insert_buffer -buffer_cell $scan_enable_port_buffer -net scan_en \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name scan_en_port_buffer -net_name scan_en_port
-puts "scan_en nets opened to slew repair: $enable_nets"
-detailed_placement
 
 # MACRO CLOCK PINS
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks

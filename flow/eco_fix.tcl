@@ -32,12 +32,80 @@ proc cell_state {} {
     return $state
 }
 
+# PORT BUFFERS
+# The sign-off command wants a buffer between each port that switches and
+# its logic. Ports whose net reaches any cell but a buffer, an inverter or a
+# delay cell get one beside the pin. This and the scan_en change below are
+# made here rather than before the tree: made there, they left the router
+# with 10,396 markers in the bank channels after six passes, against 1,089
+# without them.
+proc unbuffered_ports {} {
+    set ports {}
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk scan_en}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![is_pass_master [[$iterm getInst] getMaster]]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
+proc buffer_open_ports {ports} {
+    set index 0
+    foreach bterm $ports {
+        lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        if {[$bterm getIoType] eq "INPUT"} {
+            insert_buffer -buffer_cell $::port_buffer -net [[$bterm getNet] getName] -location $location \
+                -buffer_name port_buffer_$index -net_name port_net_$index
+        } else {
+            insert_buffer -buffer_cell $::port_buffer -load_pins [get_ports [$bterm getName]] -location $location \
+                -buffer_name port_buffer_$index -net_name port_net_$index
+        }
+        incr index
+    }
+}
+
+# SCAN ENABLE TREE
+# The stitch stage keeps the scan_en tree from repair. Its upper nets run
+# far, and once routed they broke the slew limit by up to 335 ps, so slew
+# repair may buffer them here. Neither mode times a path through scan_en,
+# so setup and hold repair leave the tree as it is. A buffer at the port
+# takes over the port's own net, which slew repair would leave alone.
+proc open_enable_tree {} {
+    set opened 0
+    foreach net [$::block getNets] {
+        if {[string match scan_en* [$net getName]] && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            incr opened
+        }
+    }
+    if {[$::block findInst scan_en_port_buffer] eq "NULL"} {
+        lassign [centre [[lindex [[$::block findBTerm scan_en] getBPins] 0] getBBox]] x y
+        insert_buffer -buffer_cell $::scan_enable_port_buffer -net scan_en \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name scan_en_port_buffer -net_name scan_en_port
+    }
+    return $opened
+}
+
+set ports [unbuffered_ports]
+puts "ports without a buffer: [llength $ports]"
+
 set rounds 0
-while {$rounds < $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0)} {
+while {$rounds < $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || [llength $ports])} {
     incr rounds
     set before [cell_state]
     remove_fillers
     global_route -start_incremental
+    buffer_open_ports $ports
+    puts "scan_en nets opened to slew repair: [open_enable_tree]"
     repair_design -max_utilization $cts_max_utilization
     repair_timing -setup -few_cells -max_utilization $cts_max_utilization
     repair_hold $eco_hold_margin -hold_missed_only
@@ -79,6 +147,7 @@ while {$rounds < $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical 
     set setup_wns [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -max -scene $scene}]]
     set hold_wns [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -min -scene $scene}]]
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set ports [unbuffered_ports]
 }
 
 # ROUTER MARKERS
