@@ -180,8 +180,9 @@ checks passed. The failures, each listed in ``signoff/pending``, are:
   above the 28.2 mW that the specification's macro figures add up to, so
   how the command counts macro power is checked next.
 * Electrical. The ``scan_en`` tree's upper nets broke the slew limit by up
-  to 335 ps, and 358 ports met logic without a buffer. The clock tree stage
-  repairs both since commit e26d2ff, which has not been routed yet.
+  to 335 ps, and 358 ports met logic without a buffer. The flow repairs both
+  in its ECO round since commit aac9277, which has not been run through
+  routing yet.
 * Structure. The register port's write-data bits above 7 and
   ``reg_addr[1:0]`` are unread by design; they are now listed as allowed.
 * Record. The run was made without ``--record``.
