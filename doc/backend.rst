@@ -1,0 +1,282 @@
+Moonstone-IPF clock tree, routing and hand-off
+==============================================
+
+The back end takes the placed block (``build/pnr/place.odb``) through the
+clock tree, global routing with timing repair, detailed routing with decap
+and fill, one ECO round on the routed database, and the GDS and hand-off
+views. Each stage is one script under ``flow/``, run by the place and
+route tool in a session of its own, and saves its database and DEF under
+``build/backend``. The settings of these stages are in
+``flow/backend_settings.tcl``, next to the placement settings they reuse.
+Which tool runs each step is written in ``tools/``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Stage
+     - Script
+     - Work
+   * - ``cts``
+     - ``cts``
+     - ``cts.tcl``
+     - pins onto tracks, notch keep-out, register tree, SRAM branch,
+       clock routing rule, port budgets from the tree, repair
+   * - ``route``
+     - ``groute``
+     - ``global_route.tcl``
+     - global route, repair on global routes, routed again in full,
+       hold repair, final route judged for overflow
+   * - ``route``
+     - ``route``
+     - ``detail_route.tcl``
+     - detailed route, decap and fill, a second detailed route, antenna
+       check, extraction
+   * - ``eco_fix``
+     - ``final``
+     - ``eco_fix.tcl``
+     - port buffers, ``scan_en`` slew, repair on the extracted timing of
+       the routed block, reroute of the touched nets, ``final.odb``,
+       ``final.def``, ``final.v``
+   * - ``gds``
+     - 
+     - ``gds.py``
+     - ``final.gds`` merged by KLayout
+   * - ``views``
+     - 
+     - ``views_timing.tcl``, ``views.tcl``
+     - Liberty and SPEF per corner, abstract, netlist, SDC per mode, pin
+       table
+
+A stage reruns when the hashes of its inputs change, as in the placement
+stages. ``make signoff`` builds all of these from a clean checkout and then
+runs the sign-off command and the project's own checks (the floorplan
+check, the Vt mix of the final netlist, the scan shift and four-state
+reset simulations of the final netlist), and fails if any of them fails.
+``make ir`` and ``make timing-check`` run the sign-off command's IR and
+timing groups alone on the final layout.
+
+Timing set-up
+-------------
+
+Every stage times both modes in one session, in five scenes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - Corners
+     - Repaired for
+   * - ``func``
+     - ``constraints/ipf_func.sdc``
+     - SS, TT, FF
+     - setup at SS, hold at SS and FF
+   * - ``shift``
+     - ``constraints/ipf_shift.sdc``
+     - SS, FF
+     - hold at SS and FF
+
+The macros have one typical view, which each corner reads with the SDC's
+10% derate. We do not use the layout SDC that leaves ``scan_en`` free.
+It covers the shift paths for hold, but it also times a 520 ps budget from
+``scan_en`` into every ``SE`` pin, clock gate and SRAM enable, which no
+mode has. After the tree those paths read 448 ps short, and setup repair
+spent itself on them without effect, since the ``scan_en`` tree is kept
+from repair. The shift SDC holds ``scan_en`` high and times the same scan
+paths, the gated registers included.
+
+Behind the tree, each SDC counts its port budgets from the register nearest
+the mean clock arrival, which it picks as it is read. Each stage therefore
+reads the SDCs again once its parasitics are in place. Read before the
+extraction, the budgets of the first routed pass counted from a register
+128 ps past the mean.
+
+Estimates follow the kit's extraction rules (``tools/hooks``). Setup
+repair changes the cells of failing paths alone: sizing all cells
+together, the tool's default before routing, resized 8,769 cells after the
+tree and took the router's first pass from 26,761 markers to 164,510.
+
+Clock tree
+----------
+
+The tree is built from LVT buffers (``BUFx4`` to ``BUFx12f``, a
+``BUFx16f`` root), without inverters, with the clock's wire values taken
+from M5. Its limits come from the sign-off command's clocks check:
+
+* Registers on port paths must clock within 5% of the period (52 ps) or
+  30 ps of the mean arrival. We take the stricter 30 ps, and bound the
+  tree's skew by it (``-max_skew 30`` at SS).
+* Clock pin slew at TT must stay under 60 ps. The tree aims at 50 ps at
+  SS, and the clock pins read 34 ps at TT after the tree and 41 ps on
+  global routes.
+* No wire between two tree cells is longer than 60 um. The line output
+  queue's three clock gates each drive 512 registers along the south edge.
+  Without the limit one trunk of such a gated tree read 20 ps at placement
+  and 230 ps on global routes, and the register latencies spread over
+  270 ps.
+
+Clock gates' branches are balanced against the free tree by the tree
+builder. The clock gates therefore sit early (about 150 ps at SS against a
+mean of 335 ps), which every enable path pays for.
+
+The 21 SRAMs (25 clock pins) are taken off the clock before the tree is
+built, because the tree builder gives them an early tree of their own. The
+bank field holds no registers, so the register tree has no buffer within
+100 um of most line macros, and a macro hung on its nearest tree buffer
+pulled that trunk's slew to 390 ps. The SRAMs therefore get a branch of
+their own from the clock root, built by the tree builder on that net, and
+its root is sized (and delayed, if it were early) until the mean SRAM
+arrival is nearest the mean register arrival. The global route stage
+balances it again on routed estimates.
+
+.. list-table:: Mean clock arrival at SS
+   :header-rows: 1
+
+   * - Wires estimated from
+     - Registers (ps)
+     - SRAM clock pins (ps)
+   * - placement
+     - 353.5
+     - 368.2
+   * - global routes
+     - 361.2
+     - 377.3
+
+Trunk nets (clock nets that reach no clock pin) route on M5 to M7 with
+double spacing. The kit's width tables allow 24 nm and then 120 nm on M5,
+and 32 nm and then 160 nm on M6 and M7, so a double width cannot be drawn:
+a rule of double width and spacing was written by the router at the least
+width and without its spacing. Leaf nets keep the default rule, so that
+they reach the clock pins on the lower layers.
+
+Hold
+----
+
+Hold is repaired after the tree with a 5 ps margin, on each global route
+with a 5 ps margin, and in the ECO round only at ends that miss, with no
+margin. Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay
+cells, which the placement settings bar with the other fractional sizes.
+They brought the hold cells after the tree from 7,351 to 5,050. Most hold
+cells sit on the scan paths, where neighbours on a chain hang on different
+leaves of the tree, and on the SRAM inputs, whose hold is 50 ps.
+
+Ports and scan_en
+-----------------
+
+The sign-off command wants a buffer between each port that switches and
+its logic. The ECO round gives every port whose net reaches a cell other
+than a buffer, an inverter or a delay cell a ``BUFx4`` beside its pin (358
+ports on the second routed pass).
+
+The stitch stage builds the ``scan_en`` tree and keeps it from repair. Once
+routed, its upper nets broke the slew limit by up to 335 ps, so the ECO
+round opens them to slew repair and puts a ``BUFx12f`` at the port, whose
+own net slew repair would otherwise leave as it is. Neither mode times a
+path through ``scan_en``, so setup and hold repair leave the tree alone,
+and the stage reports count its cells.
+
+Both changes were first made ahead of the tree. There they added 638
+buffers and the repairs behind them, and the router still had 10,396
+markers in the bank channels after six passes, against 1,089 without them,
+so they wait for the routed block.
+
+Floorplan faults mended here
+----------------------------
+
+Two faults of the floorplan are mended at the start of the tree stage,
+until the floorplan takes them over:
+
+* The pins sit on the layer's LEF offset, 12 nm off the kit's routing
+  tracks, and every wire into a pin was off its grid. Each signal pin is
+  moved onto the nearest track along its edge.
+* The obstructions over the notch start on its edges and touch the pins of
+  the notch floor and wall, which the checker marked as 2,264 shorts and
+  spacing faults that no wire mends. Each layer's obstruction is set back
+  by 0.1 um from the edge whose pins are on that layer (the floor's on M5,
+  the wall's on M4) and stays on the other edge. Set back from both edges,
+  it let wires run along them closer than the sign-off checker allows,
+  since that checker takes the notch itself for an obstruction (57 markers
+  on the second routed pass).
+
+Routing
+-------
+
+Signals route on M2 to M7 (pins are reached on M1), trunks of the clock on
+M5 to M7, and M8 and M9 carry only the grid. No global routing capacity is
+held back: with 5 to 10% held back on M2 and M3 the mouths of the channels
+between the bank groups overflowed. Detailed routing starts only from a
+global route without overflow; the overflow is counted over the block and
+in an 80 um box at the inner corner of the L.
+
+After detailed routing every gap of every row is closed, with decap cells
+(``DECAPx1`` to ``x10``) where they fit and fillers elsewhere, in each row's
+Vt flavour, and the router runs again to mend the places where a decap's
+M1 comes too near a wire. The taps stay. The kit's technology LEF states no
+antenna rule, so the antenna check has nothing to count. Each detailed
+route stops after 40 minutes (20 in the ECO round) with its markers left,
+so that a route that does not close still ends its stage and reports them.
+
+ECO round
+---------
+
+``eco_fix.tcl`` reads the routed database with its own extraction, puts
+in the port buffers and opens the ``scan_en`` tree, and repairs what still
+fails: slew and load, setup on failing paths, hold at missing ends. Every cell keeps its place except new and resized ones, and
+each net whose pins were added, removed or moved loses its wires, so that
+the router redraws those nets alone. Decap and fill are taken out for the
+repair and put back behind it, and the database and DEF are written before
+the final extraction, which drops the router's patches. The result is
+``build/backend/final.odb`` and ``final.def``, the files that the sign-off
+configuration names.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/backend``
+     - Notes
+   * - GDS
+     - ``final.gds``
+     - KLayout, the kit's layer map, cells kept as instances, the SRAMs
+       as empty cells; pin shapes on the pin datatype and copied to the
+       drawn metal
+   * - Abstract
+     - ``views/ipf.lef``
+     - each layer in use blocked over the two arms of the L; the notch is
+       free
+   * - Timing views
+     - ``views/ipf_ss.lib``, ``ipf_tt.lib``, ``ipf_ff.lib``
+     - one session per corner, functional SDC without driving cells
+   * - Parasitics
+     - ``views/ipf_ss.spef``, ``ipf_tt.spef``, ``ipf_ff.spef``
+     - one set of extraction rules, so the three files hold the same RC
+   * - Netlist
+     - ``final.v``, ``views/ipf.v``
+     - without taps, decap and fill
+   * - SDC
+     - ``views/ipf_func.sdc``, ``ipf_shift.sdc``
+     - as timed on the final layout
+   * - Pin table
+     - ``views/ipf_pins.tsv``
+     - every pin shape with its layer and centre
+
+The kit's technology LEF has no overlap layer, so the abstract's outline
+is the bounding box. A top that puts the cache into the notch must allow
+that overlap.
+
+IR drop
+-------
+
+The grid's supply pins stand where the chip's bumps would land, one 16 um
+pin on an M9 strap every 50 um, VDD and VSS alternating. The sign-off
+configuration feeds each rail at both ends and the middle of each of its
+pins (``make ir-sources`` prints them). The macros count with the
+specification's powers (1.5 mW a line macro, 0.8 mW a tag macro, 1.0 mW
+the stack), and the limit is 3% per rail.
