@@ -60,14 +60,11 @@ proc load_backend_stage {database {tree_built 1}} {
     set_layers
 }
 
-# Hold repair alone may take the kit's delay cells. These drive little, and
-# one left on a long net broke the slew limit by 210 ps at SS, so slew and
-# load are repaired again behind them.
+# Hold repair alone may take the kit's delay cells.
 proc repair_hold {margin args} {
     unset_dont_use $::hold_delay_cells
     repair_timing -hold -hold_margin $margin -max_utilization $::cts_max_utilization {*}$args
     set_dont_use $::hold_delay_cells
-    repair_design -max_utilization $::cts_max_utilization
 }
 
 proc scene_names {} {

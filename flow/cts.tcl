@@ -58,12 +58,9 @@ puts "pins moved onto tracks: $moved"
 
 # NOTCH KEEP-OUT
 # The obstructions over the notch start on its edges and so touch the pins
-# of the notch floor and wall, which the router's checker marks as shorts
-# that no wire mends. Each is set back from the edge whose pins are on its
-# layer (the floor on M5, the wall on M4) and stays on the other edge. Set
-# back from both edges on every layer, they let wires run along the edges
-# closer than the sign-off checker allows, which takes the notch itself for
-# an obstruction.
+# of the notch floor and wall, which the checker marks as shorts that no
+# wire mends. They are set back from those two edges; the L outline keeps
+# wires out of the strip between.
 set xs {}
 set ys {}
 foreach point [[$block getDieAreaPolygon] getPoints] {
@@ -78,15 +75,11 @@ foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     if {[$box xMin] == $notch_x && [$box yMin] == $notch_y} {
         set layer [$box getTechLayer]
-        set x1 [expr {[$layer getName] eq $pin_layer_vertical_edge ? $notch_x + $setback : $notch_x}]
-        set y1 [expr {[$layer getName] eq $pin_layer_horizontal_edge ? $notch_y + $setback : $notch_y}]
-        if {$x1 != $notch_x || $y1 != $notch_y} {
-            set x2 [$box xMax]
-            set y2 [$box yMax]
-            odb::dbObstruction_destroy $obstruction
-            odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
-            incr reshaped
-        }
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        odb::dbObstruction_destroy $obstruction
+        odb::dbObstruction_create $block $layer [expr {$notch_x + $setback}] [expr {$notch_y + $setback}] $x2 $y2
+        incr reshaped
     }
 }
 puts "notch obstructions set back: $reshaped"

@@ -98,8 +98,41 @@ proc open_enable_tree {} {
 set ports [unbuffered_ports]
 puts "ports without a buffer: [llength $ports]"
 
+# NOTCH KEEP-OUT
+# The tree stage sets the notch obstructions back from both edges, so that
+# they keep clear of the pins. The sign-off checker takes the notch itself
+# for an obstruction, and wires that ran along the edges in that strip broke
+# its spacing (57 markers on the second routed pass). Each layer's
+# obstruction goes back to the edge that has no pins on that layer (the
+# floor's pins are on M5, the wall's on M4), and the router moves the wires
+# near it. It is done here, on the routed block, where it moves only those.
+set xs {}
+set ys {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+}
+set notch_x [lindex [lsort -integer -unique $xs] 1]
+set notch_y [lindex [lsort -integer -unique $ys] 1]
+set setback [um $notch_setback]
+set notch_moved 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] == $notch_x + $setback && [$box yMin] == $notch_y + $setback} {
+        set layer [$box getTechLayer]
+        set x1 [expr {[$layer getName] eq $pin_layer_vertical_edge ? $notch_x + $setback : $notch_x}]
+        set y1 [expr {[$layer getName] eq $pin_layer_horizontal_edge ? $notch_y + $setback : $notch_y}]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        odb::dbObstruction_destroy $obstruction
+        odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+        incr notch_moved
+    }
+}
+puts "notch obstructions brought back to an edge: $notch_moved"
+
 set rounds 0
-while {$rounds < $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || [llength $ports])} {
+while {$rounds < $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || [llength $ports] || $notch_moved)} {
     incr rounds
     set before [cell_state]
     remove_fillers
@@ -109,6 +142,10 @@ while {$rounds < $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical 
     repair_design -max_utilization $cts_max_utilization
     repair_timing -setup -few_cells -max_utilization $cts_max_utilization
     repair_hold $eco_hold_margin -hold_missed_only
+
+    # Delay cells drive little, and one left on a long net broke the slew
+    # limit by 210 ps at SS, so slew and load are repaired behind them.
+    repair_design -max_utilization $cts_max_utilization
     detailed_placement
 
     set touched {}
