@@ -37,7 +37,7 @@ proc cell_state {} {
 # its logic. Ports whose net reaches any cell but a buffer, an inverter or a
 # delay cell get one beside the pin. This and the scan_en change below are
 # made here rather than before the tree: made there, they left the router
-# with 10,396 markers in the bank channels after six passes, against 1,089
+# with 10,396 markers in the bank channels after six passes, against 613
 # without them.
 proc unbuffered_ports {} {
     set ports {}
