@@ -181,7 +181,7 @@ and the stage reports count its cells.
 
 Both changes were first made ahead of the tree. There they added 638
 buffers and the repairs behind them, and the router still had 10,396
-markers in the bank channels after six passes, against 1,089 without them,
+markers in the bank channels after six passes, against 613 without them,
 so they wait for the routed block.
 
 Floorplan faults mended here
@@ -195,22 +195,13 @@ until the floorplan takes them over:
   moved onto the nearest track along its edge.
 * The obstructions over the notch start on its edges and touch the pins of
   the notch floor and wall, which the checker marked as 2,264 shorts and
-  spacing faults that no wire mends. Each layer's obstruction is set back
-  by 0.1 um from the edge whose pins are on that layer (the floor's on M5,
-  the wall's on M4) and stays on the other edge. Set back from both edges,
-  it let wires run along them closer than the sign-off checker allows,
-  since that checker takes the notch itself for an obstruction (57 markers
-  on the second routed pass).
-
-Routing
--------
-
-Signals route on M2 to M7 (pins are reached on M1), trunks of the clock on
-M5 to M7, and M8 and M9 carry only the grid. No global routing capacity is
-held back: with 5 to 10% held back on M2 and M3 the mouths of the channels
-between the bank groups overflowed. Detailed routing starts only from a
-global route without overflow; the overflow is counted over the block and
-in an 80 um box at the inner corner of the L.
+  spacing faults that no wire mends. They are set back by 0.1 um from both
+  edges. The sign-off checker, though, takes the notch itself for an
+  obstruction, and wires that ran along the edges in that strip broke its
+  spacing (57 markers on the second routed pass). The ECO round therefore
+  brings each layer's obstruction back to the edge that has no pins on
+  that layer (the floor's pins are on M5, the wall's on M4), and the router
+  moves the wires near it.
 
 After detailed routing every gap of every row is closed, with decap cells
 (``DECAPx1`` to ``x10``) where they fit and fillers elsewhere, in each row's
@@ -224,8 +215,10 @@ ECO round
 ---------
 
 ``eco_fix.tcl`` reads the routed database with its own extraction, puts
-in the port buffers and opens the ``scan_en`` tree, and repairs what still
-fails: slew and load, setup on failing paths, hold at missing ends. Every cell keeps its place except new and resized ones, and
+in the port buffers, opens the ``scan_en`` tree, brings the notch
+obstructions back to their edges, and repairs what still fails: slew and
+load, setup on failing paths, hold at missing ends, and slew again behind
+the hold cells. Every cell keeps its place except new and resized ones, and
 each net whose pins were added, removed or moved loses its wires, so that
 the router redraws those nets alone. Decap and fill are taken out for the
 repair and put back behind it, and the database and DEF are written before
@@ -280,3 +273,87 @@ configuration feeds each rail at both ends and the middle of each of its
 pins (``make ir-sources`` prints them). The macros count with the
 specification's powers (1.5 mW a line macro, 0.8 mW a tag macro, 1.0 mW
 the stack), and the limit is 3% per rail.
+
+Results
+-------
+
+Run R5 (commit dcdc440) on the placement of netlist b6d8c71c, from the
+stage reports; the run record ``runs/route_1.rst`` has the runs before it.
+Setup is at SS and hold at FF in functional mode. Up to the global route
+the wires are estimated, then extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router markers
+     - Cells
+     - Cell area (um2)
+     - Wall time
+   * - Clock tree
+     - -4.2
+     - -4.2
+     - +5.1
+     - 
+     - 
+     - 52,156
+     - 7,713
+     - 47 s
+   * - Global route
+     - -61.0
+     - -244
+     - +8.0
+     - 0
+     - 
+     - 58,461
+     - 8,103
+     - 80 s
+   * - Detailed route
+     - -24.1
+     - -83
+     - +7.6
+     - 
+     - 79
+     - 58,461
+     - 8,103
+     - 22 min
+   * - ECO round
+     - -1.0
+     - -1.5
+     - +7.5
+     - 
+     - 122
+     - 58,883
+     - 8,145
+     - 13 min
+
+Cells leave out taps, decap and fill, and the area leaves out the macros
+too. Each stage peaked at 2.3 to 4.3 GB. On the final layout the registers
+on port paths clock within 16.6 ps of the mean arrival at SS (13.5 ps at
+TT, 12.1 ps at FF), and the clock pins see at most 37.3 ps of slew at TT.
+
+Open items
+----------
+
+* The router leaves markers in the pin channels of bank groups 2 and 3,
+  mostly shorts on M6. Over the macros M6 is the only horizontal layer,
+  and the grid's strap pairs take part of it. Bank 2's line outputs cross
+  its east column to the crossbar cells in the channel between the groups,
+  and bank 2's fill data crosses all of group 3. Repairs ahead of routing
+  push these channels past what the router closes, by an amount that
+  varies from run to run (79 markers in R2, over 10,000 in R3 and R4).
+  Keeping the crossbar and the line output queue in the south strip, as the
+  plan places them, or wider channels, would take this load off.
+* The grid's stacks from M5 to M8 land 1.536 um pads on M6 (M6.W.2) and
+  leave V7 short of M7 enclosure along y = 29 um (V7.M7.EN.1).
+* Static IR drop is over its limit (12.8% on VDD, 14.7% on VSS in R1 and
+  R2). The sign-off command adds the specification's macro powers to the
+  macros' own Liberty power, so the macros count 95.9 mW where the
+  specification gives 28.2 mW.
+* The enable paths of the clock gates pay for gates that sit about 180 ps
+  ahead of the mean arrival; ``line_ready`` into the line output queue's
+  gates had 18 ps to spare in R1.

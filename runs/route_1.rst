@@ -1,11 +1,16 @@
 First routed passes
 ===================
 
-Runs R1 and R2 took the same placement of netlist b6d8c71c (9,121 flops,
+Runs R1 to R5 took the same placement of netlist b6d8c71c (9,121 flops,
 46,032 standard cells after placement, taps left out) through the clock
-tree, routing and one ECO round, on 8 threads. R1 ran the back-end scripts as they stood during the
-first pass, R2 those of commit 01b801d, with the hold stage change of
-23f3c9d in its ECO round. Figures are setup at SS and hold at FF in
+tree, routing and one ECO round, on 8 threads. R1 ran the back-end scripts
+as they stood during the first pass, R2 those of commit 01b801d, with the
+hold stage change of 23f3c9d in its ECO round. R3 and R4 changed the
+stages before routing and were stopped in detailed routing. R5 (commit
+dcdc440) runs R2's stages up to detailed routing, which came out the same
+figure for figure, and an ECO round that also buffers the ports, repairs
+the ``scan_en`` slew and brings the notch keep-out back to its edges.
+Figures are setup at SS and hold at FF in
 functional mode, from the stage reports under ``build/backend/reports``
 unless a line names the sign-off command.
 
@@ -149,6 +154,58 @@ east to west does it on M6, which the grid's strap pairs also use every
 crossbar cells in the channel between the groups, and the fill data for
 bank 2 crosses the whole of group 3. ``finish_route`` on R2's final
 database left the same 117 markers.
+
+Changes before routing that did not route
+-----------------------------------------
+
+R3 put the port buffers (638) and the ``scan_en`` slew repair in the tree
+stage. R4 instead set the notch keep-out back from one edge only in the
+tree stage and repaired slew behind every hold repair. Both passed the
+global route without overflow, but the router's markers fell far slower
+than in R2 and stayed in the bank channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pass 1
+     - Pass 3
+     - Pass 6
+     - Pass 7
+   * - R2 and R5
+     - 27,962
+     - 2,997
+     - 613
+     - 511
+   * - R3
+     - 33,224
+     - 12,204
+     - 10,396
+     - stopped
+   * - R4
+     - 144,903
+     - 91,444
+     - 21,276
+     - 16,068, stopped
+
+The same tree stage database routed globally and detailed for two passes
+alone went from 26,484 to 1,797 markers, so it is the repairs on global
+routes, thousands of hold cells among them, that put the channels past
+what the router can close, and by how much varies from run to run. R5
+keeps R2's stages up to routing and makes the later changes in the ECO
+round, on the routed block.
+
+Whole sign-off of R2
+--------------------
+
+A whole sign-off run on a kept copy of R2 met setup (+17.6 ps) and hold
+(+7.5 ps) in both modes at every corner. Open were routing (96 shorts and
+179 markers, 57 of them spacing to the notch along its floor and wall),
+LVS (78 shorts at the same places), DRC (146 M6.W.2 and 34 V7.M7.EN.1 at
+the grid's stacked vias between M5 and M8, 2 M6.S.2 in bank 3's channel),
+IR drop, and electrical (30 pins of the ``scan_en`` tree over the slew
+limit, 358 ports without a buffer). The M6.W.2 shapes are 1.536 um tall
+pads under the M8 straps, where the stack from M5 to M8 lands on M6.
 
 Not run or not met
 ------------------
