@@ -78,6 +78,59 @@ proc buffer_open_ports {ports} {
 # repair may buffer them here. Neither mode times a path through scan_en,
 # so setup and hold repair leave the tree as it is. A buffer at the port
 # takes over the port's own net, which slew repair would leave alone.
+# Its upper nets span the die, and one of 334 um still read 386 ps after
+# slew repair had buffered it once, since the timer estimates no slew on a
+# net under case analysis. Such a net gets a repeater halfway to its far
+# loads, and again on the new net, until no load is further than the limit
+# from its driver.
+set enable_wire_limit 100.0         ;# um, longest reach of a scan_en driver
+
+proc iterm_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [centre [[$iterm getInst] getBBox]] x y
+    }
+    return [list $x $y]
+}
+
+proc split_long_net {net depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $depth > 4} {
+        return 0
+    }
+    lassign [iterm_point $driver] x0 y0
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [iterm_point $iterm] x y
+        if {abs($x - $x0) + abs($y - $y0) > [um $::enable_wire_limit]} {
+            lappend far [sta::db_to_sta_pin $iterm]
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {![llength $far]} {
+        return 0
+    }
+    set mid_x [expr {($x0 + $sum_x / [llength $far]) / 2}]
+    set mid_y [expr {($y0 + $sum_y / [llength $far]) / 2}]
+    set name "scan_en_repeater_[incr ::enable_repeaters]"
+    insert_buffer -buffer_cell $::scan_enable_port_buffer -load_pins $far \
+        -location [list [ord::dbu_to_microns $mid_x] [ord::dbu_to_microns $mid_y]] \
+        -buffer_name $name -net_name ${name}_net
+    set added 1
+    foreach inst [$::block getInsts] {
+        if {[string match ${name}* [$inst getName]]} {
+            incr added [split_long_net [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $added
+}
+
 proc open_enable_tree {} {
     set opened 0
     foreach net [$::block getNets] {
@@ -92,6 +145,14 @@ proc open_enable_tree {} {
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name scan_en_port_buffer -net_name scan_en_port
     }
+    set ::enable_repeaters 0
+    set repeaters 0
+    foreach net [$::block getNets] {
+        if {[string match scan_en* [$net getName]]} {
+            incr repeaters [split_long_net $net 0]
+        }
+    }
+    puts "scan_en repeaters: $repeaters"
     return $opened
 }
 
@@ -130,6 +191,56 @@ foreach obstruction [$block getObstructions] {
     }
 }
 puts "notch obstructions brought back to an edge: $notch_moved"
+
+# On each edge's pin layer the obstruction stays set back, and a strip
+# between the edge and it, broken around each pin, keeps the wires between
+# the pins off the edge.
+set pin_clearance [um 0.1]
+proc edge_strips {layer_name axis edge low high} {
+    set layer [$::tech findLayer $layer_name]
+    set spans {}
+    foreach bterm [$::block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] ne $layer} {
+                    continue
+                }
+                set touches [expr {$axis eq "x" ? [$box yMax] == $edge : [$box xMax] == $edge}]
+                if {$touches} {
+                    lappend spans [expr {$axis eq "x" ? [list [$box xMin] [$box xMax]] : [list [$box yMin] [$box yMax]]}]
+                }
+            }
+        }
+    }
+    set start $low
+    set strips 0
+    foreach span [lsort -integer -index 0 $spans] {
+        set stop [expr {[lindex $span 0] - $::pin_clearance}]
+        if {$stop > $start} {
+            if {$axis eq "x"} {
+                odb::dbObstruction_create $::block $layer $start $edge $stop [expr {$edge + $::setback}]
+            } else {
+                odb::dbObstruction_create $::block $layer $edge $start [expr {$edge + $::setback}] $stop
+            }
+            incr strips
+        }
+        set start [expr {max($start, [lindex $span 1] + $::pin_clearance)}]
+    }
+    if {$high > $start} {
+        if {$axis eq "x"} {
+            odb::dbObstruction_create $::block $layer $start $edge $high [expr {$edge + $::setback}]
+        } else {
+            odb::dbObstruction_create $::block $layer $edge $start [expr {$edge + $::setback}] $high
+        }
+        incr strips
+    }
+    return $strips
+}
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set strips [edge_strips $pin_layer_horizontal_edge x $notch_y $notch_x [$die xMax]]
+incr strips [edge_strips $pin_layer_vertical_edge y $notch_x $notch_y [$die yMax]]
+puts "notch edge strips between pins: $strips"
 
 set rounds 0
 while {$rounds < $eco_rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || [llength $ports] || $notch_moved)} {
