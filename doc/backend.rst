@@ -173,11 +173,14 @@ than a buffer, an inverter or a delay cell a ``BUFx4`` beside its pin (358
 ports on the second routed pass).
 
 The stitch stage builds the ``scan_en`` tree and keeps it from repair. Once
-routed, its upper nets broke the slew limit by up to 335 ps, so the ECO
-round opens them to slew repair and puts a ``BUFx12f`` at the port, whose
-own net slew repair would otherwise leave as it is. Neither mode times a
-path through ``scan_en``, so setup and hold repair leave the tree alone,
-and the stage reports count its cells.
+routed, its upper nets broke the slew limit by up to 335 ps. The ECO round
+opens them to slew repair and puts a ``BUFx12f`` at the port. The timer
+estimates no slew on a net under case analysis, so slew repair alone left
+a 334 um net at 386 ps; the round therefore also puts a ``BUFx12f``
+repeater halfway to the loads of any ``scan_en`` driver that reaches
+further than 100 um, and again on the new net (11 repeaters on R5).
+Neither mode times a path through ``scan_en``, so setup and hold repair
+leave the tree alone, and the stage reports count its cells.
 
 Both changes were first made ahead of the tree. There they added 638
 buffers and the repairs behind them, and the router still had 10,396
@@ -200,8 +203,10 @@ until the floorplan takes them over:
   obstruction, and wires that ran along the edges in that strip broke its
   spacing (57 markers on the second routed pass). The ECO round therefore
   brings each layer's obstruction back to the edge that has no pins on
-  that layer (the floor's pins are on M5, the wall's on M4), and the router
-  moves the wires near it.
+  that layer (the floor's pins are on M5, the wall's on M4). On the pin
+  layer a strip between the edge and the set-back obstruction, broken
+  0.1 um either side of each pin, keeps the wires between the pins off the
+  edge, and the router moves the wires near them.
 
 After detailed routing every gap of every row is closed, with decap cells
 (``DECAPx1`` to ``x10``) where they fit and fillers elsewhere, in each row's
@@ -277,8 +282,10 @@ the stack), and the limit is 3% per rail.
 Results
 -------
 
-Run R5 (commit dcdc440) on the placement of netlist b6d8c71c, from the
-stage reports; the run record ``runs/route_1.rst`` has the runs before it.
+Runs R5 (commit dcdc440) and R6 (its ECO round again at commit ebc6ef0)
+on the placement of netlist b6d8c71c, from the stage reports; the run
+record ``runs/route_1.rst`` has the runs before them. The sign-off
+command's slack and clocks groups pass on R6's layout.
 Setup is at SS and hold at FF in functional mode. Up to the global route
 the wires are estimated, then extracted.
 
@@ -322,25 +329,28 @@ the wires are estimated, then extracted.
      - 8,103
      - 22 min
    * - ECO round
-     - -1.0
-     - -1.5
-     - +7.5
+     - -5.6
+     - -6.9
+     - +7.4
      - 
-     - 122
-     - 58,883
-     - 8,145
-     - 13 min
+     - 135
+     - 58,887
+     - 8,148
+     - 11 min
 
 Cells leave out taps, decap and fill, and the area leaves out the macros
 too. Each stage peaked at 2.3 to 4.3 GB. On the final layout the registers
 on port paths clock within 16.6 ps of the mean arrival at SS (13.5 ps at
-TT, 12.1 ps at FF), and the clock pins see at most 37.3 ps of slew at TT.
+TT, 12.1 ps at FF), and the clock pins see at most 37.6 ps of slew at TT.
+Four pins, none of the clock, stay over the slew limit at SS (the worst
+0.473 ns against 0.32).
 
 Open items
 ----------
 
 * The router leaves markers in the pin channels of bank groups 2 and 3,
-  mostly shorts on M6. Over the macros M6 is the only horizontal layer,
+  mostly shorts on M6 (109 shorts in the sign-off check of R6), and 15 M5
+  wires at the notch floor keep too close to the notch. Over the macros M6 is the only horizontal layer,
   and the grid's strap pairs take part of it. Bank 2's line outputs cross
   its east column to the crossbar cells in the channel between the groups,
   and bank 2's fill data crosses all of group 3. Repairs ahead of routing

@@ -9,7 +9,10 @@ hold stage change of 23f3c9d in its ECO round. R3 and R4 changed the
 stages before routing and were stopped in detailed routing. R5 (commit
 dcdc440) runs R2's stages up to detailed routing, which came out the same
 figure for figure, and an ECO round that also buffers the ports, repairs
-the ``scan_en`` slew and brings the notch keep-out back to its edges.
+the ``scan_en`` slew and brings the notch keep-out back to its edges. R6
+(commit ebc6ef0) reran that ECO round alone on R5's routed block, with
+repeaters on the long ``scan_en`` nets and strips that keep wires off the
+notch edges between the pins.
 Figures are setup at SS and hold at FF in
 functional mode, from the stage reports under ``build/backend/reports``
 unless a line names the sign-off command.
@@ -98,6 +101,24 @@ unless a line names the sign-off command.
      - 117
      - 58,472
      - 8,103
+   * - R5
+     - ECO round, extracted
+     - -1.0
+     - -1.5
+     - +7.5
+     - 
+     - 122
+     - 58,883
+     - 8,145
+   * - R6
+     - ECO round, extracted
+     - -5.6
+     - -6.9
+     - +7.4
+     - 
+     - 135
+     - 58,887
+     - 8,148
 
 Cells leave out taps, decap and fill; area leaves out macros as well.
 
@@ -206,6 +227,47 @@ the grid's stacked vias between M5 and M8, 2 M6.S.2 in bank 3's channel),
 IR drop, and electrical (30 pins of the ``scan_en`` tree over the slew
 limit, 358 ports without a buffer). The M6.W.2 shapes are 1.536 um tall
 pads under the M8 straps, where the stack from M5 to M8 lands on M6.
+
+Sign-off checks of R5 and R6
+----------------------------
+
+The sign-off command's ``slack``, ``electrical``, ``clocks`` and
+``routing`` groups on each final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - R5
+     - R6
+   * - slack
+     - passed, 36 of 36
+     - passed, 36 of 36
+   * - clocks
+     - passed
+     - passed
+   * - electrical, slew at SS
+     - 18 pins over, worst 0.595 ns (a repair buffer on a ``scan_en``
+       net), ``scan_en_tree_2_1/A`` 0.522 ns
+     - 4 pins over, worst ``load_slew16043/A`` 0.473 ns
+   * - electrical, port buffers
+     - passed
+     - passed
+   * - routing, shorts
+     - 95
+     - 109
+   * - routing, metal spacing
+     - 15 on M4 (notch wall and macro edges), 18 on M5 (notch floor)
+     - 10 on M4 (macro edges), 15 on M5 (notch floor)
+   * - routing, M6 shorts in the bank channels
+     - 103
+     - 115
+
+R6's repeaters took the ``scan_en`` tree off the slew list, and its strips
+took the wall's M4 wires off the notch, but the floor's M5 markers stay at
+the fill pins and the port buffers' nets beside them. R6 is the final
+layout in ``build/backend``. The shorts stay in
+bank 2's and bank 3's channels, near (49, 100) and (129, 100) um.
 
 Not run or not met
 ------------------
