@@ -186,3 +186,8 @@ checks passed. The failures, each listed in ``signoff/pending``, are:
 * Structure. The register port's write-data bits above 7 and
   ``reg_addr[1:0]`` are unread by design; they are now listed as allowed.
 * Record. The run was made without ``--record``.
+
+Later passes R3 to R6 are recorded in ``route_1.rst``. R6, the ECO round
+on R5's routing, was checked with ``--only slack,electrical,clocks,routing``
+alone: setup +5.4 ps at SS, clocks passed, four pins over the slew limit,
+109 shorts. No whole run was made on it.

@@ -9,7 +9,7 @@ returns, so that the lines the waves will need next are requested early.
 It is built flat on ASAP7 at 960 MHz with 21 SRAM macros, in an L-shaped
 outline whose north-east corner is left to the instruction cache.
 
-![Routed layout, run R2](runs/ipf_routed.png)
+![Routed layout, run R6](runs/ipf_routed.png)
 
 **Status: not signed off.** The RTL is frozen at commit b4cb1b7. The
 first whole run of the sign-off command (run R2, on the second routed
@@ -20,6 +20,10 @@ netlist and the RTL, clocks, constraints and power. It failed routing,
 LVS, DRC, IR drop, electrical, structure and record. Every open item
 stands in `signoff/pending` with its figure. The late change (ECO) has
 not been started.
+A later ECO round on the same routing (run R6) passes the sign-off
+command's slack (+5.4 ps) and clocks checks and all but four slew pins,
+with 109 shorts left; DRC, LVS and IR were not rerun on it
+(`runs/route_1.rst`).
 
 ## Targets and results
 
