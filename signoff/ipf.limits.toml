@@ -119,3 +119,10 @@ min = 1.0
 [[goal]]
 figure = "bench_fill_to_request_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 322.002 x 248.4 um bounding box of the L,
+# whose 64,000 um2 the 52% starting utilization gives. The notch is
+# measured by the project's own floorplan check.
+[[goal]]
+figure = "die_area_um2"
+max = 79986
