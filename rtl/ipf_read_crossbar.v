@@ -15,7 +15,7 @@ module ipf_read_crossbar (
   input  wire [4095:0] line_read_data,
   input  wire [135:0]  tag_read_data,
   output wire          capture_valid,
-  output reg  [511:0]  capture_data,
+  output wire [511:0]  capture_data,
   output reg           read_hit,
   output reg           demand_valid,
   output reg  [4:0]    demand_wave,
@@ -27,7 +27,6 @@ module ipf_read_crossbar (
 
   reg  [7:0] read_select;             // bank b, depth d at [2b+d]
   wire [7:0] pick_select;
-  integer    k;
 
   assign pick_select = 8'd1 << {pick_bank, pick_depth};
 
@@ -60,11 +59,18 @@ module ipf_read_crossbar (
   assign cancel = redirect_apply & (redirect_wave == read_wave);
   assign capture_valid = read_valid & hit & ~cancel;
 
-  always @* begin
-    capture_data = 512'd0;
-    for (k = 0; k < 8; k = k + 1)
-      capture_data = capture_data | ({512{read_select[k]}} & line_read_data[512*k +: 512]);
-  end
+  // Each bank's depth select stays a net of its own, so that placement can
+  // keep it in the bank's channel. Merged across banks by synthesis, it
+  // pulled read data from opposite corners of the bank field into one cell.
+  (* keep *) wire [2047:0] bank_data;  // bank b at [512b +: 512]
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : gen_bank_data
+      assign bank_data[512*b +: 512] = ({512{read_select[2*b]}} & line_read_data[1024*b +: 512]) | ({512{read_select[2*b+1]}} & line_read_data[1024*b+512 +: 512]);
+    end
+  endgenerate
+
+  assign capture_data = bank_data[511:0] | bank_data[1023:512] | bank_data[1535:1024] | bank_data[2047:1536];
 
   // CYCLE C
 
