@@ -8,9 +8,7 @@ set backend_scenes {
     shift constraints/ipf_shift.sdc {ss ff}
 }
 
-# PINS, PORT BUFFERS AND NOTCH
-set notch_setback 0.1              ;# um between the notch edges and its obstructions
-set port_buffer BUFx4_ASAP7_75t_L
+# PORT BUFFERS
 set scan_enable_port_buffer BUFx12f_ASAP7_75t_L
 
 # CLOCK TREE

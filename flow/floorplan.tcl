@@ -29,13 +29,6 @@ source $platform/openRoad/make_tracks.tcl
 set_layers
 puts [format "outline %.3f x %.3f um, notch from (%.3f, %.3f)" $width $height $notch_x $notch_y]
 
-# No wire of the block may enter the notch, whatever a tool makes of the polygon.
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING"} {
-        odb::dbObstruction_create $block $layer \
-            [um $notch_x] [um $notch_y] [um $width] [um $height]
-    }
-}
 
 # MACRO QUERIES
 proc macros_of {master_name} {
@@ -88,7 +81,7 @@ set stack_height [ord::dbu_to_microns [$stack_master getHeight]]
 set group_width [expr {2 * $line_width + $pin_channel}]
 set group_height [expr {2 * $line_height}]
 set group_gap [snap_up $macro_spacing $macro_y_grid]
-set field_width [expr {2 * $group_width + $macro_spacing}]
+set field_width [expr {2 * $group_width + $group_column_gap}]
 set field_bottom [expr {$height - 2 * $group_height - $group_gap}]
 puts [format "bank field %.3f x %.3f um, bottom at %.3f um" $field_width \
     [expr {$height - $field_bottom}] $field_bottom]
@@ -102,7 +95,7 @@ foreach inst $line_macros {
     if {![regexp $line_macro_pattern [plain_name $inst] -> bank half depth]} {
         error "line macro [$inst getName] does not match $line_macro_pattern"
     }
-    set group_x [expr {[lindex $bank_group_column $bank] * ($group_width + $macro_spacing)}]
+    set group_x [expr {[lindex $bank_group_column $bank] * ($group_width + $group_column_gap)}]
     set group_top [expr {$height - [lindex $bank_group_row $bank] * ($group_height + $group_gap)}]
     if {$half == 0} {
         set x $group_x
@@ -114,6 +107,22 @@ foreach inst $line_macros {
     set y [expr {$group_top - (2 - $depth) * $line_height}]
     place_fixed $inst $x $y $orient
 }
+
+# FIELD GAPS
+# Global placement keeps out of the gap between the two group rows, and of
+# the gap between the two group columns where there is one. The rows' gap is the fill bus's path west
+# to the channels, and cells there, such as the wave table, which the
+# placer drew in from the resolver, cost it tracks and put long wires on
+# the redirect paths.
+set row_gap_y [expr {$field_bottom + $group_height}]
+if {$group_column_gap > 0} {
+    set gap [odb::dbBlockage_create $block [um $group_width] [um $field_bottom] \
+        [um [expr {$group_width + $group_column_gap}]] [um $height]]
+    $gap setSoft
+}
+set gap [odb::dbBlockage_create $block 0 [um $row_gap_y] \
+    [um $field_width] [um [expr {$row_gap_y + $group_gap}]]]
+$gap setSoft
 
 # RESOLVER REGION
 # The tag macros stand as two facing pairs against the east edge, the upper
@@ -186,8 +195,14 @@ proc strap_free {layer_name along} {
 }
 proc place_edge {edge buses layer_name coordinate start end inward} {
     set layer [$::tech findLayer $layer_name]
-    set pitch [ord::dbu_to_microns [$layer getPitch]]
-    set offset [ord::dbu_to_microns [$layer getOffset]]
+    set grid [$::block findTrackGrid $layer]
+    if {$edge in {south floor}} {
+        lassign [$grid getGridPatternX 0] origin count step
+    } else {
+        lassign [$grid getGridPatternY 0] origin count step
+    }
+    set pitch [ord::dbu_to_microns $step]
+    set offset [ord::dbu_to_microns $origin]
     set pin_width [ord::dbu_to_microns [$layer getWidth]]
     set pin_depth [expr {4 * $pitch}]
     set pins {}
@@ -227,10 +242,14 @@ proc place_edge {edge buses layer_name coordinate start end inward} {
 }
 
 set margin $pin_corner_margin
+# The line port's bits gather from both bank channels, so its pins stand
+# between them, and the redirect port takes the rest of the edge.
 place_edge south {
     line_data line_addr line_wave line_epoch line_valid line_ready
+} $pin_layer_horizontal_edge 0 [lindex $line_pin_span 0] [lindex $line_pin_span 1] 1
+place_edge south {
     redir_valid redir_ready redir_wave redir_pc
-} $pin_layer_horizontal_edge 0 $margin [expr {$width - $margin}] 1
+} $pin_layer_horizontal_edge 0 [expr {[lindex $line_pin_span 1] + $margin}] [expr {$width - $margin}] 1
 place_edge west {
     reg_rdata reg_wdata reg_addr reg_req reg_write reg_ack
     clk rst_n scan_en scan_in scan_out
@@ -252,6 +271,71 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
     error "ports without a pin: $unplaced"
 }
+
+# NOTCH KEEP-OUT
+# No wire of the block may enter the notch, whatever a tool makes of the
+# polygon, so every routing layer gets an obstruction over it. On the layer
+# of each notch edge's pins, an obstruction on the edge would touch the pins
+# and break its spacing to the wires into them. There it is set back, and
+# strips between the pins, clear of each by the setback, keep wires off the
+# edge.
+proc edge_strips {layer axis edge low high} {
+    set setback [um $::notch_setback]
+    set spans {}
+    foreach bterm [$::block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] ne $layer} {
+                    continue
+                }
+                if {$axis eq "x" && [$box yMax] == $edge} {
+                    lappend spans [list [$box xMin] [$box xMax]]
+                } elseif {$axis eq "y" && [$box xMax] == $edge} {
+                    lappend spans [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    set starts [list $low]
+    set stops {}
+    foreach span [lsort -integer -index 0 $spans] {
+        lappend stops [expr {[lindex $span 0] - $setback}]
+        lappend starts [expr {[lindex $span 1] + $setback}]
+    }
+    lappend stops $high
+    set strips 0
+    foreach start $starts stop $stops {
+        if {$stop <= $start} {
+            continue
+        }
+        if {$axis eq "x"} {
+            odb::dbObstruction_create $::block $layer $start $edge $stop [expr {$edge + $setback}]
+        } else {
+            odb::dbObstruction_create $::block $layer $edge $start [expr {$edge + $setback}] $stop
+        }
+        incr strips
+    }
+    return $strips
+}
+
+set strips 0
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    set x1 [um $notch_x]
+    set y1 [um $notch_y]
+    if {[$layer getName] eq $pin_layer_horizontal_edge} {
+        incr y1 [um $notch_setback]
+        incr strips [edge_strips $layer x [um $notch_y] [um $notch_x] [um $width]]
+    }
+    if {[$layer getName] eq $pin_layer_vertical_edge} {
+        incr x1 [um $notch_setback]
+        incr strips [edge_strips $layer y [um $notch_x] [um $notch_y] [um $height]]
+    }
+    odb::dbObstruction_create $block $layer $x1 $y1 [um $width] [um $height]
+}
+puts "notch keep-out strips between pins: $strips"
 
 # Pin order for integration, one row per pin from each edge's starting
 # corner: west to east on the south edge and the notch floor, south to north

@@ -67,6 +67,25 @@ proc loads_of {net} {
     return $found
 }
 
+# PORT BUFFERS
+# The sign-off command wants a buffer between each port and its logic. They
+# go in before placement, so that the placer puts each beside its pin, in
+# its edge's band. Repair would take them out again, so they are kept from
+# it. The clock gets its tree later, and the scan ports their buffers once
+# the chains are stitched.
+set port_buffer_master [[ord::get_db] findMaster $port_buffer]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name eq "clk" || [string match scan_* $name] || ![needs_port_buffer $bterm]} {
+        continue
+    }
+    set buffer [buffer_port $bterm $port_buffer_master port_buffer_[dict size $port_buffers]]
+    $buffer setDoNotTouch 1
+    dict set port_buffers $name $buffer
+}
+puts "port buffers: [dict size $port_buffers]"
+
 set xs {}
 set ys {}
 foreach point [[$block getDieAreaPolygon] getPoints] {
@@ -97,6 +116,11 @@ foreach {edge patterns box} $port_regions {
             lappend registers {*}[loads_of $net]
         }
     }
+    dict for {name buffer} $port_buffers {
+        if {1 in [lmap pattern $patterns {string match $pattern $name}]} {
+            lappend registers $buffer
+        }
+    }
     set registers [lsort -unique $registers]
     set region [odb::dbRegion_create $block ${edge}_ports]
     $region setRegionType INCLUSIVE
@@ -108,8 +132,56 @@ foreach {edge patterns box} $port_regions {
     puts "port registers on the $edge edge: [llength $registers]"
 }
 
+# LINE OUTPUT QUEUE
+# The queue's registers feed the line port, so they are held to the south
+# strip below the bank field. Left free, the placer put them in the bank
+# channels among the macro pins. The region stays clear of the port bands,
+# since the detailed placer takes no cell into a region of another group.
+set strip_top [um $south_strip_height]
+set region [odb::dbRegion_create $block line_output_queue]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $band $band $right $strip_top
+set group [odb::dbGroup_create $region line_output_queue]
+set queue 0
+foreach inst [$block getInsts] {
+    if {[string match u_line_output.* [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr queue
+    }
+}
+puts "line output queue cells in the south strip: $queue"
+
+# The gates that join the four banks' read data sit in the strip too. Left
+# free, they gathered in bank 2's channel, the middle of their inputs, and
+# drew the other banks' data across the macros on M6.
+set joins 0
+foreach net [$block getNets] {
+    if {![string match $bank_data_nets [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr joins
+        }
+    }
+}
+puts "bank join gates in the south strip: $joins"
+if {!$joins} {
+    error "no load on the bank read data nets $bank_data_nets"
+}
+
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
+
+# The placer leaves a port buffer between its pin and its logic. Moved onto
+# its pin, it drives the port's load from there, and legalization puts it
+# on the nearest free site.
+dict for {name buffer} $port_buffers {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
 estimate_parasitics -placement
 report_design_area

@@ -89,3 +89,42 @@ proc timing_summary {file} {
     puts $channel "tns_ps [format %.1f [sta::total_negative_slack -max]]"
     close $channel
 }
+
+# A buffer beside a port's pin, between the port and every cell on its net.
+proc buffer_port {bterm master name} {
+    set net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    set inner [odb::dbNet_create $::block ${name}_net]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $inner
+    } else {
+        [$inst findITerm A] connect $inner
+        [$inst findITerm Y] connect $net
+    }
+    return $inst
+}
+
+# Whether a port's net reaches a cell other than a buffer, an inverter or a
+# delay cell.
+proc needs_port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]] \
+            && ![string match {HB*} [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}

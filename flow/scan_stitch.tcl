@@ -200,6 +200,17 @@ foreach members $chains {
     incr chain
 }
 close $table
+
+# Each chain's input gets its port buffer here, now that it has loads.
+set port_buffer_master [$db findMaster $port_buffer]
+set scan_port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] && [needs_port_buffer $bterm]} {
+        buffer_port $bterm $port_buffer_master scan_in_buffer_$scan_port_buffers
+        incr scan_port_buffers
+    }
+}
+puts "scan input port buffers: $scan_port_buffers"
 global_connect
 
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -335,13 +346,89 @@ if {[llength $complement_loads]} {
     incr tree_buffers [build_tree $complement_loads $inverted_net scan_en_invert_tree]
     $inverted_net setDoNotTouch 1
 }
-$enable_net setDoNotTouch 1
+
+# PORT BUFFER AND REPEATERS
+# The sign-off command wants a buffer at the port, and the timer sees no
+# wire on a net under case analysis, so repair would not find the slew of
+# the upper levels, which span the die. Each net of the tree whose driver
+# is further than scan_enable_reach from some loads gets a repeater halfway
+# to them, and so on down the new net.
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set port_buffer [add_cell $trunk_buffer scan_en_port_buffer $x $y]
+set port_net [odb::dbNet_create $block scan_en_port]
+foreach iterm [$enable_net getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+}
+[$port_buffer findITerm A] connect $enable_net
+[$port_buffer findITerm Y] connect $port_net
+
+proc driver_point {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [centre_of $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "net [$net getName] has no driver"
+}
+
+proc add_repeaters {net depth} {
+    lassign [driver_point $net] x0 y0
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [centre_of $iterm] x y
+        if {abs($x - $x0) + abs($y - $y0) > [um $::scan_enable_reach]} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    if {![llength $far] || $depth > 4} {
+        return 0
+    }
+    set x [expr {($x0 + [tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / [llength $far]) / 2}]
+    set y [expr {($y0 + [tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / [llength $far]) / 2}]
+    set name "scan_en_repeater_[incr ::enable_repeaters]"
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set repeater [add_cell $::trunk_buffer $name $x $y]
+    set repeated [odb::dbNet_create $::block ${name}_out]
+    foreach item $far {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $repeated
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated
+    $net setDoNotTouch $held
+    $repeated setDoNotTouch 1
+    return [expr {1 + [add_repeaters $repeated [expr {$depth + 1}]]}]
+}
+
+set enable_repeaters 0
+set repeaters 0
+foreach net [$block getNets] {
+    if {[string match scan_en* [$net getName]]} {
+        incr repeaters [add_repeaters $net 0]
+    }
+}
+puts "scan_en repeaters: $repeaters"
+foreach net [list $enable_net $port_net] {
+    $net setDoNotTouch 1
+}
 global_connect
 
 set channel [open $report_dir/scan_stitch.txt a]
 puts $channel "scan_en_loads [llength $true_loads]"
 puts $channel "scan_en_complement_loads [llength $complement_loads]"
 puts $channel "scan_en_buffers $tree_buffers"
+puts $channel "scan_en_repeaters $repeaters"
 close $channel
 
 run_hook scan_stitch_end

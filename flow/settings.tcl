@@ -53,7 +53,11 @@ set site_width 0.054
 set macro_y_grid 0.048
 
 set macro_spacing 15.0          ;# channels between macro groups and to edges
-set pin_channel 15.0            ;# between the facing columns of a bank group
+# The two columns of a group face each other with their pins, every M4 track
+# of a pin span holding a pin on each side, so the channel between them is
+# wide. The groups stand back to back, macro edges without pins abutting.
+set pin_channel 22.5            ;# between the facing columns of a bank group
+set group_column_gap 0.0        ;# between the two group columns
 set tag_channel 15.0            ;# between the facing tag macros of a pair
 set stack_offset_x 20.0         ;# stack macro's west edge from the notch wall
 set stack_keepout 5.0           ;# ring around the stack macro kept free for the ECO
@@ -84,6 +88,8 @@ set pin_layer_vertical_edge M4
 set pin_corner_margin 3.0
 set west_pin_top 42.0           ;# west pins stay below the bank field
 set request_pin_span 40.0       ;# request pins bunch at the inner corner, by the ORT
+set line_pin_span {10.0 180.0}  ;# um along the south edge, under the bank field
+set notch_setback 0.1            ;# um from a notch edge to its obstruction on the edge's pin layer
 
 # POWER GRID
 set rail_width 0.018
@@ -132,9 +138,13 @@ set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_fanout 24
 set scan_enable_span 40.0       ;# widest leaf cluster of the scan_en tree
+set scan_enable_reach 100.0     ;# um, furthest load of a scan_en driver
 
 # GLOBAL PLACEMENT
 set port_band 10.0              ;# depth of the band that holds each edge's port registers
+set port_buffer BUFx4_ASAP7_75t_L
+set south_strip_height 44.0     ;# um, the line output queue's region below the bank field
+set bank_data_nets {u_read_crossbar.bank_data*}  ;# each bank's selected read data
 set port_register_levels 1      ;# gates between an output port and its register
 set place_density 0.55
 set place_seed 1

@@ -89,7 +89,8 @@ check-floorplan: $(PNR_DIR)/place.odb
 	CHECK_DEF=$(PNR_DIR)/place.def CHECK_REPORT=$(PNR_DIR)/reports/check_floorplan.txt $(CHECK_FLOORPLAN)
 
 # The check must refuse a layout that breaks the floorplan: this one has a
-# macro turned, a cell and a pin in the notch, and fill pins out of order.
+# macro turned, a cell and a pin in the notch, fill pins out of order and
+# pins off their tracks.
 check-floorplan-case:
 	@mkdir -p $(PNR_DIR)/cases
 	CHECK_DEF=tests/cases/floorplan_bad.def CHECK_REPORT=$(PNR_DIR)/cases/check_floorplan_bad.txt \

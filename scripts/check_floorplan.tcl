@@ -257,6 +257,38 @@ foreach bterm [$block getBTerms] {
 result [expr {![llength $unplaced]}] pins.placed "[llength $unplaced] ports without a pin [lrange $unplaced 0 4]"
 result [expr {![llength $misplaced]}] pins.sides "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
 
+# Each signal pin's centre line on a routing track of its layer.
+proc on_track {grid axis coordinate} {
+    set count [expr {$axis eq "x" ? [$grid getNumGridPatternsX] : [$grid getNumGridPatternsY]}]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [expr {$axis eq "x" ? [$grid getGridPatternX $index] : [$grid getGridPatternY $index]}] origin lines step
+        set offset [expr {$coordinate - $origin}]
+        if {$offset >= 0 && $offset % $step == 0 && $offset / $step < $lines} {
+            return 1
+        }
+    }
+    return 0
+}
+set off_track {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} {
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [$box getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        lappend off_track "[$bterm getName] (no tracks on [$layer getName])"
+    } elseif {[$layer getDirection] eq "VERTICAL"} {
+        if {![on_track $grid x [expr {([$box xMin] + [$box xMax]) / 2}]]} {
+            lappend off_track [$bterm getName]
+        }
+    } elseif {![on_track $grid y [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+        lappend off_track [$bterm getName]
+    }
+}
+result [expr {![llength $off_track]}] pins.tracks "[llength $off_track] pins off their layer's tracks [lrange $off_track 0 4]"
+
 set disorder {}
 foreach bus [lsort [array names bus_bits]] {
     set previous -1

@@ -4,6 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN ipf ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 0 248400 ) ( 193158 248400 ) ( 193158 124335 ) ( 322002 124335 ) ( 322002 0 ) ;
+TRACKS X 12 DO 6708 STEP 48 LAYER M5 ;
+TRACKS Y 12 DO 6708 STEP 48 LAYER M5 ;
 COMPONENTS 3 ;
 - u_line_turned fakeram7_64x256 + FIXED ( 0 201600 ) S ;
 - u_line_close fakeram7_64x256 + FIXED ( 40000 201600 ) N ;
