@@ -24,7 +24,7 @@ BACKEND_STAGES := cts groute route final
 
 .SECONDEXPANSION:
 
-.PHONY: cts route eco_fix gds gds-case views backend-picture ir-sources ir timing-check signoff
+.PHONY: cts route eco_fix gds gds-case views backend-picture ir-sources ir timing-check signoff check-floorplan-routed
 
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
@@ -107,6 +107,11 @@ runs/ipf_routed.png: $(BACKEND_DIR)/final.def scripts/routed_picture.tcl
 runs/ipf_final_reports.txt: $(BACKEND_DIR)/final.odb scripts/report_excerpt.sh
 	scripts/report_excerpt.sh $(BACKEND_REPORTS) > $@
 
+# The floorplan check on the routed block: pins on their tracks and edges,
+# nothing in the notch, macros and chains as placed.
+check-floorplan-routed: $(BACKEND_DIR)/final.def
+	CHECK_DEF=$< CHECK_REPORT=$(BACKEND_REPORTS)/check_floorplan_routed.txt $(CHECK_FLOORPLAN)
+
 # IR DROP
 # The feed points that the grid stage wrote are the supply sources of the
 # sign-off configuration; this prints them in its form.
@@ -126,10 +131,9 @@ timing-check: $(BACKEND_DIR)/final.def
 # Everything from a clean checkout to GDS and views, then the sign-off
 # command and the project's own checks, each of which runs even when an
 # earlier one failed. Any failure fails the target.
-# The checks that take a netlist get the final one.
-OWN_CHECKS := check-floorplan cells scan-shift reset-x
-DEFINED_TARGETS := $(shell sed -n 's/^\([a-z0-9-]*\):.*/\1/p' $(wildcard mk/*.mk))
-SIGNOFF_OWN_CHECKS = $(filter $(DEFINED_TARGETS),$(OWN_CHECKS))
+# The checks that take a netlist get the final one. A check whose target is
+# missing fails like any other.
+SIGNOFF_OWN_CHECKS := check-floorplan check-floorplan-routed cells scan-shift reset-x
 
 signoff: $(BACKEND_DIR)/final.gds views
 	@failed=""; \

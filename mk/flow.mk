@@ -89,7 +89,7 @@ check-floorplan: $(PNR_DIR)/place.odb
 	CHECK_DEF=$(PNR_DIR)/place.def CHECK_REPORT=$(PNR_DIR)/reports/check_floorplan.txt $(CHECK_FLOORPLAN)
 
 # The check must refuse a layout that breaks the floorplan: this one has a
-# macro turned, a cell and a pin in the notch, fill pins out of order and
+# macro turned, a cell, a pin and a wire in the notch, fill pins out of order and
 # pins off their tracks.
 check-floorplan-case:
 	@mkdir -p $(PNR_DIR)/cases

@@ -167,6 +167,7 @@ result [expr {![llength $notch_pins]}] notch.pins "[llength $notch_pins] pins in
 
 set notch_wires 0
 set signal_wires_high 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     foreach swire [$net getSWires] {
@@ -179,14 +180,27 @@ foreach net [$block getNets] {
             }
         }
     }
+    # A routed wire is read as its path points and layers. The notch is a
+    # corner of the die, so a straight segment can only reach into it from
+    # a point inside it.
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
-            if {[in_notch $x1 $y1 $x2 $y2]} {
-                incr notch_wires
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set layer [$decoder getLayer]
+            } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+                set layer [[$decoder getTechVia] getTopLayer]
+            } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                lassign [$decoder getPoint] x y
+                if {$x > $notch_x && $y > $notch_y} {
+                    incr notch_wires
+                }
+                continue
+            } else {
+                continue
             }
-            if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $spec_top_signal_layer} {
+            if {[$layer getRoutingLevel] > $spec_top_signal_layer} {
                 incr signal_wires_high
             }
         }

@@ -28,6 +28,6 @@ NETS 5 ;
 - fill_data[1] ( PIN fill_data[1] ) ;
 - req_valid ( PIN req_valid ) ( u_buffer_in_notch Y ) ;
 - reg_ack ( PIN reg_ack ) ;
-- fill_valid ( PIN fill_valid ) ;
+- fill_valid ( PIN fill_valid ) + ROUTED M5 ( 300000 200000 ) ( * 210000 ) ;
 END NETS
 END DESIGN
