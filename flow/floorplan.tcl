@@ -109,8 +109,9 @@ foreach inst $line_macros {
 }
 
 # FIELD GAPS
-# Global placement keeps out of the gap between the two group rows, and of
-# the gap between the two group columns where there is one. The rows' gap is the fill bus's path west
+# Global placement keeps out of the gap between the two group rows but for
+# the channels' mouths, which take the write data buffers, and out of the
+# gap between the two group columns where there is one. The rows' gap is the fill bus's path west
 # to the channels, and cells there, such as the wave table, which the
 # placer drew in from the resolver, cost it tracks and put long wires on
 # the redirect paths.
@@ -120,9 +121,16 @@ if {$group_column_gap > 0} {
         [um [expr {$group_width + $group_column_gap}]] [um $height]]
     $gap setSoft
 }
-set gap [odb::dbBlockage_create $block 0 [um $row_gap_y] \
-    [um $field_width] [um [expr {$row_gap_y + $group_gap}]]]
-$gap setSoft
+set gap_x 0
+foreach column {0 1} {
+    set group_x [expr {$column * ($group_width + $group_column_gap)}]
+    set mouth_x [expr {$group_x + $line_width}]
+    foreach {x1 x2} [list $gap_x $mouth_x [expr {$mouth_x + $pin_channel}] [expr {$group_x + $group_width}]] {
+        set gap [odb::dbBlockage_create $block [um $x1] [um $row_gap_y] [um $x2] [um [expr {$row_gap_y + $group_gap}]]]
+        $gap setSoft
+    }
+    set gap_x [expr {$group_x + $group_width}]
+}
 
 # RESOLVER REGION
 # The tag macros stand as two facing pairs against the east edge, the upper

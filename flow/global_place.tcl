@@ -132,15 +132,95 @@ foreach {edge patterns box} $port_regions {
     puts "port registers on the $edge edge: [llength $registers]"
 }
 
+# BANK READ DATA
+# Each bank's selected read data, which placement follows below.
+set bank_data {}
+foreach net [$block getNets] {
+    if {[regexp "^[string map {. \\.} $bank_data_bus]\\\[(\\d+)\\\]\$" [string map {\\ ""} [$net getName]] -> bit]} {
+        dict set bank_data $bit $net
+    }
+}
+if {[dict size $bank_data] != 4 * $bank_data_width} {
+    error "found [dict size $bank_data] bits of $bank_data_bus, expected [expr {4 * $bank_data_width}]"
+}
+
+# WRITE DATA
+# Each fill data bit writes one macro column in each of the four banks.
+# Left to repair, one buffer drove all eight pins, and the nets crossed the
+# lower bank groups on M6, the only east-west layer over the macros, level
+# with the write pins, where they shorted among the pins' vias. Each bit
+# gets a buffer for each channel instead, in the gap between the group rows
+# at the channel's mouth, so that the bus runs west in that gap and down
+# and up the channels. The buffers and their nets are kept from repair.
+set line_boxes {}
+foreach inst [$block getInsts] {
+    if {[regexp $line_macro_pattern [string map {\\ ""} [$inst getName]] -> bank half depth]} {
+        dict lappend line_boxes [lindex $bank_group_column $bank] [$inst getBBox]
+        dict lappend line_boxes row[lindex $bank_group_row $bank] [$inst getBBox]
+    }
+}
+set gap_bottom [tcl::mathfunc::max {*}[lmap box [dict get $line_boxes row1] {$box yMax}]]
+set gap_top [tcl::mathfunc::min {*}[lmap box [dict get $line_boxes row0] {$box yMin}]]
+set write_master [[ord::get_db] findMaster $write_buffer]
+set write_groups {}
+foreach column {0 1} {
+    set boxes [dict get $line_boxes $column]
+    set xs [lsort -integer [concat [lmap box $boxes {$box xMin}] [lmap box $boxes {$box xMax}]]]
+    # The channel lies between the west column's east edge and the east column's west edge.
+    set west [tcl::mathfunc::max {*}[lmap box $boxes {expr {[$box xMin] < [lindex $xs 0] + [um 1] ? [$box xMax] : 0}}]]
+    set east [tcl::mathfunc::min {*}[lmap box $boxes {expr {[$box xMin] > $west - [um 1] ? [$box xMin] : 1e12}}]]
+    set region [odb::dbRegion_create $block write_column$column]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $west $gap_bottom $east $gap_top
+    dict set write_groups $column [odb::dbGroup_create $region write_column$column]
+    dict set write_places $column [list [expr {($west + $east) / 2}] [expr {($gap_bottom + $gap_top) / 2}]]
+}
+
+set write_buffers 0
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match wd_in* [[$iterm getMTerm] getName]] \
+            && [regexp $line_macro_pattern [string map {\\ ""} [$inst getName]] -> bank half depth]} {
+            dict lappend pins [lindex $bank_group_column $bank] $iterm
+        }
+    }
+    dict for {column iterms} $pins {
+        set name write_buffer_[incr write_buffers]
+        set buffer [odb::dbInst_create $block $write_master $name]
+        $buffer setLocation {*}[dict get $write_places $column]
+        $buffer setPlacementStatus PLACED
+        set column_net [odb::dbNet_create $block ${name}_net]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $column_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $column_net
+        [dict get $write_groups $column] addInst $buffer
+        $buffer setDoNotTouch 1
+        $column_net setDoNotTouch 1
+    }
+}
+puts "write data buffers at the channel mouths: $write_buffers"
+if {$write_buffers != 2 * $bank_data_width} {
+    error "expected [expr {2 * $bank_data_width}] write data buffers"
+}
+
 # LINE OUTPUT QUEUE
 # The queue's registers feed the line port, so they are held to the south
-# strip below the bank field. Left free, the placer put them in the bank
-# channels among the macro pins. The region stays clear of the port bands,
-# since the detailed placer takes no cell into a region of another group.
+# strip below the bank field, between the two bank channels whose read data
+# they take. Left free, the placer put them in the bank channels among the
+# macro pins, and held to the whole strip, it packed them under one channel
+# and drew the other channel's data across the macros. The region stays
+# clear of the port bands, since the detailed placer takes no cell into a
+# region of another group.
 set strip_top [um $south_strip_height]
 set region [odb::dbRegion_create $block line_output_queue]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $band $band $right $strip_top
+set channel_xs [lsort -integer [lmap place [dict values $write_places] {lindex $place 0}]]
+odb::dbBox_create $region [lindex $channel_xs 0] $band [lindex $channel_xs end] $strip_top
 set group [odb::dbGroup_create $region line_output_queue]
 set queue 0
 foreach inst [$block getInsts] {
@@ -155,10 +235,7 @@ puts "line output queue cells in the south strip: $queue"
 # free, they gathered in bank 2's channel, the middle of their inputs, and
 # drew the other banks' data across the macros on M6.
 set joins 0
-foreach net [$block getNets] {
-    if {![string match $bank_data_nets [$net getName]]} {
-        continue
-    }
+foreach net [dict values $bank_data] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [$inst getGroup] eq "NULL"} {
@@ -169,11 +246,60 @@ foreach net [$block getNets] {
 }
 puts "bank join gates in the south strip: $joins"
 if {!$joins} {
-    error "no load on the bank read data nets $bank_data_nets"
+    error "no load on the bank read data nets $bank_data_bus"
 }
 
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
+
+# Each bank's select gate for a bit goes beside the two read pins that it
+# takes, in the bank's channel. The placer drew many toward the queue in the
+# south strip and across the macros, and their read data with them. A fence
+# around the channel would keep them there, but the detailed placer then
+# takes no other cell into it, and the buffers behind the gates landed far
+# away.
+set moved_selects 0
+set select_gates {}
+foreach net [dict values $bank_data] {
+    set gate [[$net getFirstOutput] getInst]
+    set xs {}
+    set ys {}
+    set sides {}
+    foreach input [$gate getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+            continue
+        }
+        foreach pin [[$input getNet] getITerms] {
+            set macro [$pin getInst]
+            if {[[$macro getMaster] isBlock]} {
+                set box [$pin getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend xs $x
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                set macro_box [$macro getBBox]
+                lappend sides [expr {$x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
+            }
+        }
+    }
+    if {[llength $xs] != 2} {
+        error "select gate [$gate getName] reads [llength $xs] macro pins, expected 2"
+    }
+    set x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2 + [lindex $sides 0] * [um $select_setback]}]
+    set y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    lappend select_gates $gate
+    incr moved_selects
+}
+puts "select gates moved beside their read pins: $moved_selects"
+
+# The rest of the placement follows them, and legalization then takes them
+# to the nearest free sites.
+global_placement -incremental -timing_driven -routability_driven \
+    -density $place_density -random_seed $place_seed
+foreach gate $select_gates {
+    $gate setPlacementStatus PLACED
+}
 
 # The placer leaves a port buffer between its pin and its logic. Moved onto
 # its pin, it drives the port's load from there, and legalization puts it

@@ -144,9 +144,12 @@ set scan_enable_reach 100.0     ;# um, furthest load of a scan_en driver
 set port_band 10.0              ;# depth of the band that holds each edge's port registers
 set port_buffer BUFx4_ASAP7_75t_L
 set south_strip_height 44.0     ;# um, the line output queue's region below the bank field
-set bank_data_nets {u_read_crossbar.bank_data*}  ;# each bank's selected read data
+set bank_data_bus u_read_crossbar.bank_data  ;# each bank's selected read data
+set bank_data_width 512
+set write_buffer BUFx4_ASAP7_75t_L  ;# drives one fill data bit down and up a channel
+set select_setback 3.0          ;# um from a macro's pin edge to the select gates of its read data
 set port_register_levels 1      ;# gates between an output port and its register
-set place_density 0.55
+set place_density 0.65
 set place_seed 1
 
 # CONGESTION REVIEW
