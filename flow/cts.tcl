@@ -62,6 +62,65 @@ balance_macro_branch placement $report_dir/cts_macro_clocks.txt
 global_connect
 detailed_placement
 
+# SCAN ORDER BY CLOCK LEAF
+# A scan hop has no logic between its flops, so it misses hold wherever the
+# two flops hang on different leaves of the tree: on the first routed pass
+# 7,000 of 10,700 hold cells sat on scan inputs. Each chain keeps its flops,
+# its length and its last flop, and visits each leaf's flops in one run,
+# the leaves in the order that stitching by location gave them.
+set chain_table [file join [file dirname $::env(PLACE_DB)] reports scan_chains.tsv]
+set channel [open $chain_table]
+gets $channel
+set chains {}
+while {[gets $channel line] >= 0} {
+    lassign [split $line \t] chain position name
+    dict lappend chains $chain $name
+}
+close $channel
+
+set channel [open $report_dir/scan_chains.tsv w]
+puts $channel "chain\tposition\tinstance\tinverted"
+set leaf_runs 0
+dict for {chain names} $chains {
+    set flops [lmap name $names {$block findInst $name}]
+    if {"NULL" in $flops} {
+        error "chain $chain names a flop that the design does not hold"
+    }
+    set scan_in [[[lindex $flops 0] findITerm SI] getNet]
+    set tail [lindex $flops end]
+    set leaves {}
+    set index 0
+    foreach flop [lrange $flops 0 end-1] {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $index $flop]
+        incr index
+    }
+    set groups {}
+    dict for {leaf members} $leaves {
+        set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+        lappend groups [list $mean [lmap member $members {lindex $member 1}]]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $groups] {
+        lappend order {*}[lindex $group 1]
+    }
+    lappend order $tail
+    incr leaf_runs [llength $groups]
+
+    foreach flop $order {
+        [$flop findITerm SI] disconnect
+    }
+    set previous $scan_in
+    set position 0
+    foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        puts $channel [format "%d\t%d\t%s\t%d" $chain $position [$flop getName] [expr {$position % 2}]]
+        set previous [[$flop findITerm QN] getNet]
+        incr position
+    }
+}
+close $channel
+puts "scan chains reordered by clock leaf: $leaf_runs leaf runs over [dict size $chains] chains"
+
 # CLOCK ROUTING RULE
 # The trunk, every clock net that reaches no register or macro, is routed on
 # M5 to M7 at double spacing. The kit's width tables allow 24 nm and then

@@ -139,7 +139,7 @@ signoff: $(BACKEND_DIR)/final.gds views
 	@failed=""; \
 	signoff run signoff/ipf.toml --out $(BUILD)/signoff/ipf || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check NETLIST=$(BACKEND_DIR)/final.v || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(BACKEND_DIR)/final.v SCAN_TABLE=$(BACKEND_REPORTS)/scan_chains.tsv || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and $(words $(SIGNOFF_OWN_CHECKS)) own checks passed"
