@@ -92,24 +92,31 @@ set m5_strap_width 0.120
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.400
 set m5_strap_offset 0.300
-set m6_strap_width 0.288
-set m6_strap_spacing 0.096
-set m6_strap_pitch 5.400
-set m6_strap_offset 0.513
-set mesh_width 1.600
-set mesh_spacing 1.600
-set mesh_pitch 24.0
-set mesh_offset 6.0
-set macro_grid_halo 0.4             ;# inside the row halo, which pdngen requires
+set m8_width 1.600              ;# widest that takes a single cut from below
+set m8_spacing 1.024            ;# 1 um for wide wires, rounded to the M6 track pitch
+set m8_pitch 5.248
+set m8_offset 0.976             ;# strap centres on M6 tracks
+set m9_width 0.480              ;# under 0.5 um, so 40 nm apart
+set m9_spacing 0.040
+set m9_pitch 1.040
+set m9_offset 1.000
+set macro_grid_halo 0.4         ;# inside the row halo, which pdngen requires
+
+# Dense M5 over the tag and stack macros
+set tag_strap_width 0.120
+set tag_strap_spacing 0.072
+set tag_strap_pitch 1.080
+set tag_strap_offset 0.300
+set stack_strap_pitch 2.160
+set tag_stack_rows 5
 
 # pdngen's default via arrays break the kit's spacing rules above M5.
-set m5_m8_cut_pitch 0.078
+set stack_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
-# Feed points stand where the chip's bump grid meets the block: each supply
-# gets a point every bump_pitch um along the M9 straps, 16 um long.
+# Bumps of the chip grid over the block, VDD and VSS alternating
 set bump_pitch 50.0
-set feed_length 16.0
+set bump_pad 16.0
 
 # ROUTING LAYERS
 set min_signal_layer M2

@@ -110,10 +110,8 @@ runs/ipf_final_reports.txt: $(BACKEND_DIR)/final.odb scripts/report_excerpt.sh
 # IR DROP
 # The feed points that the grid stage wrote are the supply sources of the
 # sign-off configuration; this prints them in its form.
-FEED_LENGTH = $(shell sed -n "s/^set feed_length \([0-9.]*\).*/\1/p" flow/settings.tcl)
-
 ir-sources:
-	python3 scripts/feed_sources.py $(PNR_DIR)/reports/feed_points.tsv --length $(FEED_LENGTH)
+	python3 scripts/feed_sources.py $(PNR_DIR)/reports/feed_points.tsv
 
 ir: $(BACKEND_DIR)/final.def
 	signoff run signoff/ipf.toml --only power,ir --out $(BACKEND_DIR)/ir

@@ -1,20 +1,21 @@
-"""Print the grid stage's feed points as supply sources of the sign-off configuration."""
+"""Print the grid stage's feed pins as supply sources of the sign-off configuration."""
 import argparse
 import csv
 import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("table", help="feed_points.tsv of the grid stage")
-parser.add_argument("--length", type=float, required=True, help="length of each feed pin along its strap, um")
 args = parser.parse_args()
 
-# A bump's pad covers its feed pin, so each pin is fed at both ends and in
-# the middle rather than at one point.
+# A bump's pad covers each of its feed pins, so a pin is fed at both ends
+# and in the middle. The end points stand half a source square (0.8 um)
+# inside the pin, so that each square lies on the strap.
 pins = {}
 with open(args.table) as table:
     for row in csv.DictReader(table, delimiter="\t"):
-        x, y = float(row["x_um"]), float(row["y_um"])
-        points = [(row["layer"], x, y + offset) for offset in (-args.length / 2, 0.0, args.length / 2)]
+        x = float(row["x_um"])
+        bottom, top = float(row["y_min_um"]) + 0.8, float(row["y_max_um"]) - 0.8
+        points = [(row["layer"], x, y) for y in (bottom, (bottom + top) / 2, top)]
         pins.setdefault(row["net"], []).append(points)
 if not pins:
     sys.exit(f"feed_sources: no feed points in {args.table}")
