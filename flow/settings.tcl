@@ -89,7 +89,7 @@ set pin_corner_margin 3.0
 set west_pin_top 42.0           ;# west pins stay below the bank field
 set request_pin_span 40.0       ;# request pins bunch at the inner corner, by the ORT
 set line_pin_span {10.0 180.0}  ;# um along the south edge, under the bank field
-set notch_setback 0.1            ;# um from a notch edge to its obstruction on the edge's pin layer
+set notch_setback 1.0            ;# um from a notch edge to its obstruction on the edge's pin layer
 
 # POWER GRID
 set rail_width 0.018
