@@ -68,9 +68,13 @@ kit's grids:
 The die is the L itself (six corners), so no row is made in the notch and
 the grid stops at its edges. Routing obstructions on every layer cover the
 notch as well, so that no wire can enter it whatever a later tool makes
-of the polygon. The router warns that the pins on the notch floor and wall
-touch those obstructions; this is to be checked at detailed routing. The
-L's core area is 64,000 um2.
+of the polygon. On the notch pins' layers (M5 at the floor, M4 at the
+wall) the obstruction starts 1 um inside the notch. The router's checker
+marked every pin that ends on an edge against an obstruction there: 1,042
+markers with 0.1 um of setback and strips between the pins (run R7),
+none with 1 um. The checker counts the notch itself as an obstruction, so
+wires keep off the edge between the pins without a strip. The L's core
+area is 64,000 um2.
 
 Macros
 ------
@@ -87,32 +91,107 @@ the settings.
      - Place (um, lower left)
      - Orientation
    * - Bank 0 and 1 groups (upper row), bank 2 and 3 (lower row)
-     - group columns at x = 0 and 96.5, rows from y = 154.8 and 46.176
+     - group columns at x = 0 and 89, rows from y = 154.8 and 46.176
      - FN west column (bit half 0), N east column (bit half 1)
    * - Depth halves
      - depth 0 below depth 1 in each column
      -
    * - Tag pairs, banks 0 and 1 above, 2 and 3 below
-     - x = 290.282 (FN) and 313.642 (N), y = 75.6 and 42.0
+     - x = 290.282 (FN) and 313.642 (N), y = 75.696 and 42.096
      - FN west, N east, pins facing the 15 um pair channel
    * - Stack
-     - (213.158, 67.2)
+     - (213.158, 67.296)
      - N, pins west toward the inner corner
 
 The bank field is 178 x 202.224 um. It leaves 15.158 um to the notch wall,
-and its bottom is at 46.176 um. The gap between the two group rows is
-15.024 um, the 15 um rounded up to the M4 pitch. The upper tag pair ends
-15.135 um below the notch floor, since a macro must be flush with an edge
-or at least 15 um from it, and flush with the floor would put it under the
-fill pins. The lower pair therefore starts at 42 um, 3 um inside the
-nominal 45 um of the south strip, at its east end. A soft blockage keeps global placement
-out of a 5 um ring around the stack macro, which is the room for the late
-change.
+and its bottom is at 46.176 um. The two columns of a group face each other
+across a 22.5 um pin channel, and the two groups of a row stand back to
+back, the macro edges without pins abutting. The gap between the two group
+rows is 15.024 um, the 15 um rounded up to the M4 pitch. The upper tag pair
+ends 15.135 um below the notch floor, since a macro must be flush with an
+edge or at least 15 um from it, and flush with the floor would put it under
+the fill pins. The lower pair therefore starts at 42.1 um, inside the
+nominal 45 um of the south strip, at its east end. A soft blockage keeps
+global placement out of a 5 um ring around the stack macro, which is the
+room for the late change.
 
 Rows stop 0.432 um beside and 0.54 um above and below a macro, so each
-15 um channel keeps rows of about 14.1 um, which still get taps (rows
-under 14 um beside a macro get none). Taps stand every 25 um, in a
+pin channel keeps rows of 21.6 um and each other 15 um gap rows of about
+14.1 um, which still get taps (rows under 14 um beside a macro get none). Taps stand every 25 um, in a
 checkerboard, with an end cap at each row end.
+
+Bank field
+----------
+
+Each line macro has its 522 signal pins on one edge, on M4: ``rd_out``
+on every M4 track of the lowest 12.3 um, ``wd_in`` on every track from
+19.5 to 31.8 um, then the address, enables and clock. The macros block M1
+to M4, so over a macro only M5 and M7 run north-south and M6 alone runs
+east-west. In a pin channel both columns have a pin on each M4 track of a
+pin span, so the M4 tracks there hold the pins' own stubs and nothing
+else crosses the channel on M4 at those heights.
+
+The data flow of one bank, and where it runs:
+
+* Write data. Each fill data bit writes one column in each of the four
+  banks (bit half 0 the west columns, half 1 the east), both depth halves.
+  The fill registers stand along the notch floor. Each bit gets one buffer
+  for each of the two pin channels, in the gap between the group rows at
+  the channel's mouth, kept from repair. The bus runs from the floor up
+  the 15 um channel by the notch wall and west along the row gap, and
+  each buffer drives its column's four pins, two up the channel and two
+  down. Left to repair, one buffer drove all eight pins, and the nets
+  crossed the lower groups on M6 level with the write pins, where they
+  shorted among the pins' vias (run R6: 106 of its 109 shorts).
+* Read data. Each bank's 512 select gates (a depth half and the bank's
+  select, kept as one net per bit by the RTL) stand 3 um into the channel
+  beside the two read pins they take, and the four banks' results are
+  joined in the south strip, between the two channel centres, beside the
+  line output queue. The lower channels carry their own bank's 512 bits
+  and the upper bank's 512 south. In the first synthesis half of these
+  gates took inputs from two banks, and placement put them between
+  opposite groups.
+* Address and enables. Six address bits, the enable and the write enable
+  of each macro come from the stream buffer's registers, which placement
+  sets in the channels; they are 32 nets a bank.
+
+Tracks that the flow offers and needs (pitches 0.036 um on M2 and M3,
+0.048 um on M4 and M5, 0.064 um on M6 and M7; the grid takes no M6 or M7
+track for straps and one track for each via stack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Direction, layers
+     - Offered
+     - Needed
+   * - Pin channel, 22.5 um
+     - north-south, M3, M5, M7
+     - about 1,400
+     - 1,536 at the lower channels' middle (1,024 read, 512 write); the
+       rest runs over the macros, which offer about 1,150 a column on M5
+       and M7
+   * - Row gap, 15.0 um
+     - east-west, M2, M4, M6
+     - about 930
+     - 512 write bits west to the far channel
+   * - Over one lower group, 93.6 um
+     - east-west, M6
+     - about 1,460
+     - 500 to 600 nets at each cut across the group on the placement's
+       global route (840 before the write buffers and the queue's region)
+   * - South strip between the channels, 46.2 um
+     - east-west, M4, M6
+     - about 1,680
+     - 1,024 read bits from the two channels to the joins
+
+The stage that sets the write buffers, the select gates and the queue's
+region is the global placement (``flow/global_place.tcl``). The select
+gates are set beside their pins after a first placement, held there while
+the rest is placed again, and then legalized; a fence round each channel
+would have held them too, but the detailed placer then takes no other
+cell into it, and the buffers behind the gates landed 80 um away.
 
 Pins
 ----
@@ -127,9 +206,12 @@ Pins
    * - South, west to east
      - M5
      - ``line_data``, ``line_addr``, ``line_wave``, ``line_epoch``,
-       ``line_valid``, ``line_ready``, ``redir_valid``, ``redir_ready``,
-       ``redir_wave``, ``redir_pc``
-     - 3 um from each corner
+       ``line_valid``, ``line_ready``
+     - 10 to 180 um, under the bank field
+   * - South, west to east
+     - M5
+     - ``redir_valid``, ``redir_ready``, ``redir_wave``, ``redir_pc``
+     - 183 um to 3 um from the east corner
    * - West, south to north
      - M4
      - ``reg_rdata``, ``reg_wdata``, ``reg_addr``, ``reg_req``,
@@ -146,7 +228,14 @@ Pins
      - 40 um from the corner, beside the ORT
 
 Each bus runs from bit 0. Pins are spread evenly over the span on the
-layer's tracks, and M5 pins skip the tracks under the M5 strap pairs. The
+routing tracks of their layer, and M5 pins skip the tracks under the M5
+strap pairs. The line port's pins stand under the bank field, between and
+round the two channels whose read data they take; spread over the whole
+edge, they drew the queue away from one channel and that channel's data
+across the macros. Each port but the clock and the scan ports gets a
+buffer before global placement, kept from repair and moved onto its pin
+after it; the scan inputs get theirs once the chains are stitched, and
+``scan_en`` its port buffer and repeaters with its tree. The
 floorplan stage writes every pin's edge, layer and position, and
 ``make pin-order`` copies that table to ``runs/ipf_pin_order.tsv`` for
 the integration notes.
@@ -258,8 +347,8 @@ read.
    * - Layers
      - no signal pin or wire above M7
    * - Pins
-     - every port on its edge; ``fill_`` and ``req_`` buses in bit order
-       from the inner corner
+     - every port on its edge and on a routing track of its layer;
+       ``fill_`` and ``req_`` buses in bit order from the inner corner
    * - Macros
      - 21, at N or FN, on the manufacturing grid, abutting or at least
        15 um from every edge of the L and from each other
@@ -270,10 +359,12 @@ read.
      - chain count, notch shares, starting utilization, spacings and top
        layers as the specification gives them
 
+``make check-floorplan-routed`` holds the routed block to the same items,
+reading each routed wire by its path points and layers.
 ``make check-floorplan-case`` shows it refusing ``tests/cases/floorplan_bad.def``
-(a turned macro, a macro too close to another, a cell and a pin in the
-notch, a pin off its edge, fill bits out of order, a signal pin on M8, no
-chains). ``make check-constraint-case`` shows the floorplan stage
+(a turned macro, a macro too close to another, a cell, a pin and a wire in
+the notch, a pin off its edge, pins off their tracks, fill bits out of
+order, a signal pin on M8, no chains). ``make check-constraint-case`` shows the floorplan stage
 stopping on a constraint that matches nothing
 (``tests/cases/constraint_unmatched.sdc``). Every stage also stops on a
 gap that the constraint check finds, and the placement stage on a cut
@@ -287,12 +378,3 @@ netlist that ``PNR_NETLIST`` names. ``make congestion``, ``make picture``
 (``runs/ipf_placed.png`` and ``runs/ipf_inner_corner.png``),
 ``make pin-order``, ``make check-floorplan`` and ``make early`` (the
 sign-off command's early run on ``build/pnr/place.def``) follow it.
-
-Not done yet
-------------
-
-* The clock tree, hold repair and routing; the flow stops at detailed
-  placement.
-* The pins that touch the notch obstructions are unchecked against the
-  router's spacing rules until detailed routing.
-* Congestion is judged on the global route only.
