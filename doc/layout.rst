@@ -152,8 +152,10 @@ The data flow of one bank, and where it runs:
   gates took inputs from two banks, and placement put them between
   opposite groups.
 * Address and enables. Six address bits, the enable and the write enable
-  of each macro come from the stream buffer's registers, which placement
-  sets in the channels; they are 32 nets a bank.
+  of each macro come from the fill input's and the arbiter's logic in the
+  resolver region, eight nets a macro. They are the longest paths into
+  the far banks (run R8 at global route: fill address register to bank 2's
+  address pins, -24.5 ps at SS).
 
 Tracks that the flow offers and needs (pitches 0.036 um on M2 and M3,
 0.048 um on M4 and M5, 0.064 um on M6 and M7; the grid takes no M6 or M7
