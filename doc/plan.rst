@@ -7,7 +7,8 @@ counter for each of 32 waves, delivers the lines that the wave sequencer
 asks for, and scans every line that the cache returns for jumps,
 branches, calls and returns, so that the lines the waves will need next
 are requested early. The block is built flat on ASAP7 at 960 MHz with 21
-SRAM macros and about 48,000 standard cells, in an L-shaped outline whose
+SRAM macros and 39,912 standard cells at synthesis with 32 waves (the
+requirements estimated about 48,000), in an L-shaped outline whose
 north-east corner is left to the instruction cache.
 
 This document is the specification of the implementation. What is seen at
@@ -285,8 +286,10 @@ stays at 32, the nearest to 48,000 within the allowed range, and the
 design is about 8,000 cells below the estimate at synthesis. After scan
 insertion and repair at placement it has 46,381 cells without taps (run
 P5), since the ``scan_en`` tree and the buffers of repair add about
-6,000. Nothing was added to reach
-the estimate.
+6,000. Nothing was added to reach the estimate. The planned size is
+therefore the measured one: 39,912 cells at synthesis of the RTL whose
+read crossbar keeps each bank's select as a net of its own (39,767
+before that change, at the RTL freeze).
 
 Floorplan
 ---------
