@@ -34,12 +34,18 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 # Tag and stack macros draw far more current per area than the line macros,
 # so they get their own dense M5 straps and stacks of several cut rows.
-define_pdn_grid -name tags -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo $macro_halo
-add_pdn_stripe -grid tags -layer M5 -width $tag_strap_width -spacing $tag_strap_spacing \
-    -pitch $tag_strap_pitch -offset $tag_strap_offset
-add_pdn_connect -grid tags -layers {M4 M5}
-add_pdn_connect -grid tags -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $tag_stack_rows \
-    -max_columns 1
+# The dense straps stop tag_pin_clearance short of the edge that holds the
+# tag macro's signal pins. Run over the whole macro, they hemmed in the pins'
+# vias, and run R8's router left 450 markers at the tag pins.
+foreach {orient offset} [list MY $tag_strap_offset R0 [expr {$tag_strap_offset + $tag_pin_clearance}]] {
+    define_pdn_grid -name tags_$orient -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+        -orient $orient -halo $macro_halo
+    add_pdn_stripe -grid tags_$orient -layer M5 -width $tag_strap_width -spacing $tag_strap_spacing \
+        -pitch $tag_strap_pitch -offset $offset -number_of_straps $tag_strap_count
+    add_pdn_connect -grid tags_$orient -layers {M4 M5}
+    add_pdn_connect -grid tags_$orient -layers {M5 M8} -cut_pitch $stack_cut_pitch \
+        -max_rows $tag_stack_rows -max_columns 1
+}
 
 define_pdn_grid -name stack -voltage_domains CORE -macro -cells fakeram_256x64 -halo $macro_halo
 add_pdn_stripe -grid stack -layer M5 -width $tag_strap_width -spacing $tag_strap_spacing \

@@ -115,6 +115,8 @@ set tag_strap_pitch 1.080
 set tag_strap_offset 0.300
 set stack_strap_pitch 2.160
 set tag_stack_rows 5
+set tag_pin_clearance 2.0        ;# um of M5 left free beside the tag macros' pin edge
+set tag_strap_count 6           ;# strap pairs over a tag macro, 8.36 um wide
 
 # pdngen's default via arrays break the kit's spacing rules above M5.
 set stack_cut_pitch 0.078
