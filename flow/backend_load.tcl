@@ -60,6 +60,64 @@ proc load_backend_stage {database {tree_built 1}} {
     set_layers
 }
 
+# NOTCH PINS
+# The router reads the notch as an obstruction that starts on its edges, so
+# every pin on the notch floor and wall ends on it. It counted 1,132 markers
+# there that no wire mends, and after two starts it rested with the rest of
+# the block unrouted. While it routes, those pins stop notch_pin_setback
+# short of the edge; they are given back their full length before the
+# database is written, where they meet only the notch itself.
+proc notch_edges {} {
+    set xs {}
+    set ys {}
+    foreach point [[$::block getDieAreaPolygon] getPoints] {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    return [list [lindex [lsort -integer -unique $xs] 1] [lindex [lsort -integer -unique $ys] 1]]
+}
+
+proc set_pin_box {bterm layer box} {
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$box
+    $bpin setPlacementStatus FIRM
+}
+
+proc shorten_notch_pins {} {
+    lassign [notch_edges] notch_x notch_y
+    set setback [um $::notch_pin_setback]
+    set ::notch_pin_boxes {}
+    foreach bterm [$::block getBTerms] {
+        set bpins [$bterm getBPins]
+        if {[$bterm getSigType] in {POWER GROUND} || [llength $bpins] != 1} {
+            continue
+        }
+        set box [lindex [[lindex $bpins 0] getBoxes] 0]
+        set full [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lassign $full x1 y1 x2 y2
+        if {$y2 == $notch_y && $x1 >= $notch_x} {
+            set y2 [expr {$y2 - $setback}]
+        } elseif {$x2 == $notch_x && $y1 >= $notch_y} {
+            set x2 [expr {$x2 - $setback}]
+        } else {
+            continue
+        }
+        dict set ::notch_pin_boxes [$bterm getName] [list [$box getTechLayer] $full]
+        set_pin_box $bterm [$box getTechLayer] [list $x1 $y1 $x2 $y2]
+    }
+    puts "notch pins shortened for routing: [dict size $::notch_pin_boxes]"
+}
+
+proc restore_notch_pins {} {
+    dict for {name saved} $::notch_pin_boxes {
+        set_pin_box [$::block findBTerm $name] {*}$saved
+    }
+    puts "notch pins restored: [dict size $::notch_pin_boxes]"
+}
+
 # Hold repair alone may take the kit's delay cells.
 proc repair_hold {margin args} {
     unset_dont_use $::hold_delay_cells

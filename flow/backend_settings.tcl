@@ -53,6 +53,7 @@ foreach flavour {L SL} {
 }
 
 # DETAILED ROUTE
+set notch_pin_setback 0.1           ;# um that the notch pins stop short of the edge while routing
 # A route that does not close stops at these limits with its markers left,
 # so that the stage ends and reports them.
 set route_seed 1

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] backend_load.tcl]
 load_backend_stage [stage_database groute]
 run_hook detail_route_start
 set block [ord::get_db_block]
+shorten_notch_pins
 
 # DETAILED ROUTE
 # Pins may still be reached on M1; wires run on M2 to M7, clocks included.
@@ -27,6 +28,7 @@ detailed_route -output_drc $violations -or_seed $route_seed -droute_time_limit $
 set antenna_count [check_antennas -report_file $report_dir/route_antenna.txt]
 
 run_hook detail_route_end
+restore_notch_pins
 save_stage route
 
 # PARASITICS

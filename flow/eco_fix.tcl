@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] backend_load.tcl]
 load_backend_stage [stage_database route]
 run_hook eco_fix_start
 set block [ord::get_db_block]
+shorten_notch_pins
 
 # TIMING OF THE ROUTED DESIGN
 # The routed stage's own extraction is read, so that no extraction runs in
@@ -227,6 +228,7 @@ check_placement -verbose
 global_connect
 
 run_hook eco_fix_end
+restore_notch_pins
 save_stage final
 write_verilog -remove_cells [concat $decap_cells $filler_cells [list $tap_master]] $build_dir/final.v
 

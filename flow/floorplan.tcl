@@ -153,6 +153,23 @@ foreach inst $tag_macros {
     place_fixed $inst $x $y $orient
 }
 
+# Each tag macro's signal pins are 24 nm squares on M4 at its edge, 24 nm
+# from the ends of its M4 supply bars. Reached by a via from M5 above, the
+# via's M4 landing broke its spacing to those bars: run R11's router left
+# 430 markers at the pin edge of the east pair. An M5 obstruction along that
+# edge makes the router reach each pin on M4 from the channel.
+foreach inst $tag_macros {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set x1 [expr {[$box xMax] - [um $tag_pin_strip]}]
+        set x2 [$box xMax]
+    } else {
+        set x1 [$box xMin]
+        set x2 [expr {[$box xMin] + [um $tag_pin_strip]}]
+    }
+    odb::dbObstruction_create $block [$tech findLayer M5] $x1 [$box yMin] $x2 [$box yMax]
+}
+
 # The stack macro sits near the inner corner, pins west toward the corner's
 # logic. A soft blockage keeps global placement out of a ring around it, which
 # is left for the late change. A partial blockage would be simpler, but the
