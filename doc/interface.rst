@@ -337,7 +337,8 @@ two candidates:
      - target line; the return address (slot PC + 8) is pushed
      - none
    * - return
-     - popped address's line, if the stack is not empty
+     - popped address's line, if the stack is not empty (and, in version
+       1.0, the popped entry passes its parity check)
      - none
    * - indirect jump
      - none
@@ -368,6 +369,45 @@ are looked up one after the other, the taken candidate first. A candidate
 whose line is in the stream buffer or the ORT is dropped without being
 counted, and so is a candidate for the same line as a demand lookup of
 the same cycle, which takes the entry.
+
+Return stack parity (version 1.0)
+---------------------------------
+
+Version 1.0 is the frozen block with one late change, parity on the
+return stacks. Everything else in this document holds for both versions.
+In the frozen block ``STACK_PARITY_ERRORS`` is reserved and reads zero.
+
+Each return-stack entry holds a return address, ``pc[47:3]`` (45 bits),
+and one parity bit. The parity bit is the XOR of the 45 address bits, so
+that the 46 bits hold an even number of ones. It is computed once, when a
+call pushes the address, and then moves with the entry. A spill writes the
+address to bits ``[47:3]`` of the stack macro word and the parity bit to
+bit 48, and a refill reads both back. Bits ``[63:49]`` and ``[2:0]`` of
+the word are written zero and never checked, because no prediction reads
+them. A flip of an odd number of the 46 bits, in the macro or in the
+flip-flops that hold the top entry, is seen. An even number is not.
+
+The parity is checked when a return pops a stack that is not empty, on
+the entry that it pops. When the check fails:
+
+* the return gives no candidate, as a pop of an empty stack does, and
+  no drop counter moves;
+* the pop still goes ahead, so the depth falls by one and the entry
+  below becomes the top, exactly as for a pop that passes. The entries
+  below stay paired with the calls that pushed them;
+* ``STACK_PARITY_ERRORS`` increments by one, in the same cycle in which
+  ``LINES_SCANNED`` counts the returning line.
+
+The check is made whether or not the line may give candidates
+(``CTRL.PREFETCH_EN``, ``CTRL.LOOKAHEAD``), because the stacks follow
+every scanned line. An entry that is never popped is never checked. This
+covers an entry still on its stack, one dropped by a push onto a full
+stack and one emptied by reset.
+
+``STACK_PARITY_ERRORS`` is read-only and ignores writes. Like the other
+counters it is 32 bits wide, reads zero after reset and wraps, so that
+software treats every counter alike and works from differences between
+reads.
 
 Latency
 -------
@@ -457,7 +497,8 @@ read zero and ignore writes. ``reg_addr[1:0]`` is ignored.
    * - ``0x0040``
      - ``STACK_PARITY_ERRORS``
      - RO
-     - Reserved, reads zero.
+     - Version 1.0: popped return-stack entries that failed their parity
+       check. Frozen block: reserved, reads zero.
    * - ``0x0100 + 8w``
      - ``WAVE_PC_LO[w]``
      - RO
