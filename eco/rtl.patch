@@ -1,0 +1,239 @@
+diff --git a/rtl/ipf.v b/rtl/ipf.v
+index d7add77..51fb199 100644
+--- a/rtl/ipf.v
++++ b/rtl/ipf.v
+@@ -103,6 +103,7 @@ module ipf #(
+   wire [1:0]   candidate_depth;
+   wire [4:0]   candidate_wave;
+   wire         line_scanned;
++  wire         stack_parity_error;
+ 
+   wire [3:0]   read_bank_busy;
+   wire [3:0]   candidate_read_valid;
+@@ -253,7 +254,8 @@ module ipf #(
+     .fall_addr       (fall_addr),
+     .candidate_depth (candidate_depth),
+     .candidate_wave  (candidate_wave),
+-    .line_scanned    (line_scanned)
++    .line_scanned    (line_scanned),
++    .stack_parity_error (stack_parity_error)
+   );
+ 
+   // DELIVERY
+@@ -424,6 +426,7 @@ module ipf #(
+     .count_redirect_dropped  (redirect_dropped),
+     .count_demand_merge      (count_demand_merge),
+     .count_demand_retry      (count_demand_retry),
++    .count_stack_parity_error (stack_parity_error),
+     .wave_read_index         (wave_read_index),
+     .wave_read_pc            (wave_read_pc),
+     .wave_read_state         (wave_read_state),
+diff --git a/rtl/ipf_registers.v b/rtl/ipf_registers.v
+index 24c93f4..b6d7982 100644
+--- a/rtl/ipf_registers.v
++++ b/rtl/ipf_registers.v
+@@ -30,6 +30,7 @@ module ipf_registers #(
+   input  wire                 count_redirect_dropped,
+   input  wire                 count_demand_merge,
+   input  wire                 count_demand_retry,
++  input  wire                 count_stack_parity_error,
+   output wire [4:0]           wave_read_index,
+   input  wire [47:0]          wave_read_pc,
+   input  wire [1:0]           wave_read_state,
+@@ -83,6 +84,7 @@ module ipf_registers #(
+   wire wave_selected;
+   wire ort_state_selected;
+   wire ort_waiters_selected;
++  wire stack_parity_selected;
+ 
+   assign write_access = access_valid & access_write;
+   assign read_access = access_valid & ~access_write;
+@@ -93,6 +95,7 @@ module ipf_registers #(
+   assign wave_selected = (access_addr[15:8] == 8'h01);
+   assign ort_state_selected = (access_addr[15:7] == 9'h004);
+   assign ort_waiters_selected = (access_addr[15:6] == 10'h00c);
++  assign stack_parity_selected = (access_addr == 14'h0010);
+ 
+   assign wave_read_index = access_addr[7:3];
+   assign ort_read_index = access_addr[8] ? access_addr[5:2] : access_addr[6:3];
+@@ -180,6 +183,16 @@ module ipf_registers #(
+     end
+   endgenerate
+ 
++  // The parity counter sits apart from the others at 0x40, and wraps as they do.
++  reg [31:0] stack_parity_count;
++
++  always @(posedge clk) begin
++    if (reset)
++      stack_parity_count <= 32'd0;
++    else if (count_stack_parity_error)
++      stack_parity_count <= stack_parity_count + 32'd1;
++  end
++
+   // READ DATA
+ 
+   reg [31:0] read_data;
+@@ -194,6 +207,8 @@ module ipf_registers #(
+       if (counter_selected & (access_addr[5:2] == k[3:0] + 4'd4))
+         read_data = counter[32*k +: 32];
+     end
++    if (stack_parity_selected)
++      read_data = stack_parity_count;
+     if (wave_selected & ~access_addr[2])
+       read_data = wave_read_pc[31:0];
+     if (wave_selected & access_addr[2])
+diff --git a/rtl/ipf_return_stack.v b/rtl/ipf_return_stack.v
+index e143ac0..a4ee363 100644
+--- a/rtl/ipf_return_stack.v
++++ b/rtl/ipf_return_stack.v
+@@ -8,7 +8,8 @@ module ipf_return_stack (
+   input  wire [4:0]  wave,
+   input  wire [47:3] push_pc,
+   output wire        top_valid,
+-  output wire [47:3] top_pc
++  output wire [47:3] top_pc,
++  output wire        top_parity_error
+ );
+ 
+   localparam WAVES = 32;
+@@ -16,6 +17,7 @@ module ipf_return_stack (
+   // SELECTED WAVE
+ 
+   wire [WAVES*45-1:0] top_bus;
++  wire [WAVES-1:0]    top_parity_bus;
+   wire [WAVES*4-1:0]  depth_bus;
+   wire [WAVES*3-1:0]  pointer_bus;
+   wire [3:0]          depth;
+@@ -24,7 +26,7 @@ module ipf_return_stack (
+   assign depth = depth_bus[wave*4 +: 4];
+   assign pointer = pointer_bus[wave*3 +: 3];
+ 
+-  // Bits [63:48] are kept for the stack parity, and [2:0] of a PC are always zero.
++  // Bit 48 holds the entry's parity, [63:49] are spare, and [2:0] of a PC are always zero.
+   /* verilator lint_off UNUSEDSIGNAL */
+   wire [63:0] ram_read_data;
+   /* verilator lint_on UNUSEDSIGNAL */
+@@ -35,10 +37,22 @@ module ipf_return_stack (
+ 
+   // A popped entry reaches the top flops one cycle after its read, so the
+   // macro output stands in for the top of that wave during that cycle.
++  wire top_parity;
++
+   assign refill_selected = refill_valid & (refill_wave == wave);
+   assign top_pc = refill_selected ? ram_read_data[47:3] : top_bus[wave*45 +: 45];
++  assign top_parity = refill_selected ? ram_read_data[48] : top_parity_bus[wave];
+   assign top_valid = (depth != 4'd0);
+ 
++  // PARITY
++
++  // The parity bit moves with its entry between the flops and the macro and
++  // is never recomputed, so a flipped bit is still seen when the entry is popped.
++  wire push_parity;
++
++  assign push_parity = ^push_pc;
++  assign top_parity_error = ^{top_parity, top_pc};
++
+   // OPERATION
+ 
+   wire       spill;
+@@ -77,7 +91,7 @@ module ipf_return_stack (
+     .enable     (spill | fetch),
+     .write      (push),
+     .address    (ram_address),
+-    .write_data ({16'd0, top_pc, 3'd0}),
++    .write_data ({15'd0, top_parity, top_pc, 3'd0}),
+     .read_data  (ram_read_data)
+   );
+ 
+@@ -92,6 +106,7 @@ module ipf_return_stack (
+       wire       top_write;
+       wire       top_clk;
+       reg [47:3] top;
++      reg        top_parity_bit;
+       reg [3:0]  wave_depth;
+       reg [2:0]  wave_pointer;
+ 
+@@ -111,6 +126,10 @@ module ipf_return_stack (
+         top <= push_here ? push_pc : ram_read_data[47:3];
+       end
+ 
++      always @(posedge top_clk) begin
++        top_parity_bit <= push_here ? push_parity : ram_read_data[48];
++      end
++
+       always @(posedge clk) begin
+         if (reset) begin
+           wave_depth <= 4'd0;
+@@ -122,6 +141,7 @@ module ipf_return_stack (
+       end
+ 
+       assign top_bus[w*45 +: 45] = top;
++      assign top_parity_bus[w] = top_parity_bit;
+       assign depth_bus[w*4 +: 4] = wave_depth;
+       assign pointer_bus[w*3 +: 3] = wave_pointer;
+     end
+diff --git a/rtl/ipf_scanner.v b/rtl/ipf_scanner.v
+index 539160a..763e40b 100644
+--- a/rtl/ipf_scanner.v
++++ b/rtl/ipf_scanner.v
+@@ -18,7 +18,8 @@ module ipf_scanner (
+   output reg  [41:0]  fall_addr,
+   output reg  [1:0]   candidate_depth,
+   output reg  [4:0]   candidate_wave,
+-  output reg          line_scanned
++  output reg          line_scanned,
++  output reg          stack_parity_error
+ );
+ 
+   // CYCLE 1: CLASSIFY AND PICK
+@@ -162,30 +163,40 @@ module ipf_scanner (
+ 
+   wire        top_valid;
+   wire [47:3] top_pc;
++  wire        top_parity_error;
+ 
+   ipf_return_stack u_return_stack (
+-    .clk       (clk),
+-    .reset     (reset),
+-    .scan_en   (scan_en),
+-    .push      (stage_push),
+-    .pop       (stage_pop),
+-    .wave      (stage_wave),
+-    .push_pc   (return_pc),
+-    .top_valid (top_valid),
+-    .top_pc    (top_pc)
++    .clk              (clk),
++    .reset            (reset),
++    .scan_en          (scan_en),
++    .push             (stage_push),
++    .pop              (stage_pop),
++    .wave             (stage_wave),
++    .push_pc          (return_pc),
++    .top_valid        (top_valid),
++    .top_pc           (top_pc),
++    .top_parity_error (top_parity_error)
+   );
+ 
+   // CYCLE 3: CANDIDATE REGISTERS
+ 
++  // A popped entry that fails its parity gives no candidate, but the pop
++  // itself goes ahead, so the entries below stay paired with their calls.
++  wire stack_parity_fail;
++
++  assign stack_parity_fail = stage_pop & top_valid & top_parity_error;
++
+   always @(posedge clk) begin
+     if (reset) begin
+       taken_valid <= 1'b0;
+       fall_valid <= 1'b0;
+       line_scanned <= 1'b0;
++      stack_parity_error <= 1'b0;
+     end else begin
+-      taken_valid <= stage_target | (stage_return & top_valid);
++      taken_valid <= stage_target | (stage_return & top_valid & ~top_parity_error);
+       fall_valid <= stage_fall;
+       line_scanned <= stage_valid;
++      stack_parity_error <= stack_parity_fail;
+     end
+   end
+ 

@@ -1,0 +1,51 @@
+# LATE CHANGE
+# The stack parity change is kept as patches on the frozen RTL and bench.
+# The patched copy has its own design file, synthesis and sign-off level,
+# and the frozen sources still build the frozen database.
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch
+ECO_FROZEN = design.json $(sort $(wildcard rtl/*.v tb/*.sv models/*.v))
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+
+.PHONY: eco-src eco-synth eco-check
+
+eco-src: $(ECO_DESIGN)
+
+# PATCHED COPY
+# Patches must apply exactly, without fuzz or offsets beyond what patch
+# takes for granted, and a failed hunk removes the whole copy.
+$(ECO_DIR)/src.key: FORCE
+	$(call update_key,sha256sum mk/eco.mk scripts/eco_design.py $(ECO_PATCHES) $(ECO_FROZEN))
+
+$(ECO_DESIGN): $(ECO_DIR)/src.key
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb models design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
+	    || { echo "eco: $$patch does not apply"; rm -rf $(ECO_SRC); exit 1; }; \
+	done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) --out $@
+	@echo "eco: patched copy in $(ECO_SRC)"
+
+# SYNTHESIS OF THE PATCHED COPY
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+ECO_SYNTH_WORDS = waves=$(NUM_WAVES) threads=$(SYNTH_THREADS) $(ECO_RTL)
+
+eco-synth: $(ECO_SYNTH_DIR)/ipf.v
+
+$(ECO_SYNTH_DIR)/inputs.key: $(ECO_DESIGN) FORCE
+	$(call update_key,tools/versions.sh '$(SYNTH)'; echo NUM_WAVES=$(NUM_WAVES); \
+	  sha256sum $(ECO_DESIGN) $(ECO_RTL) tools/synth.sh tools/synth.tcl constraints/ipf_func.sdc constraints/ipf_common.sdc)
+
+$(ECO_SYNTH_DIR)/ipf.v: $(ECO_SYNTH_DIR)/inputs.key
+	@rm -f $@
+	SYNTH='$(SYNTH)' tools/synth.sh out=$(ECO_SYNTH_DIR) $(ECO_SYNTH_WORDS)
+	@cp $< $(ECO_SYNTH_DIR)/reports/inputs.key
+
+# SIGN-OFF CHECKS ON SOURCES
+# The checks that need only the patched sources, as CI runs them.
+eco-check: $(ECO_DESIGN)
+	signoff run signoff/ipf_eco.toml --only lock,design,bench -j 4 --out $(ECO_DIR)/signoff_ci
