@@ -5,7 +5,7 @@
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_FROZEN = design.json $(sort $(wildcard rtl/*.v tb/*.sv models/*.v))
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_SYNTH_DIR := $(ECO_DIR)/synth

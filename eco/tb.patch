@@ -1,0 +1,370 @@
+diff --git a/models/fakeram_256x64.v b/models/fakeram_256x64.v
+index a6fc91d..ee53e23 100644
+--- a/models/fakeram_256x64.v
++++ b/models/fakeram_256x64.v
+@@ -9,9 +9,15 @@ module fakeram_256x64 (
+ );
+ 
+   reg [63:0] mem [0:255];
++  int        flips_done = 0;
+ 
+-  // write, or read with the output held between reads
++  // Bit flips asked for by the testbench come first, so that a write to
++  // the same word in that cycle still wins.
+   always @(posedge clk) begin
++    if (ipf_fault_pkg::stack_flips != flips_done) begin
++      mem[ipf_fault_pkg::stack_flip_address] <= mem[ipf_fault_pkg::stack_flip_address] ^ ipf_fault_pkg::stack_flip_mask;
++      flips_done <= ipf_fault_pkg::stack_flips;
++    end
+     if (ce_in && we_in)
+       mem[addr_in] <= wd_in;
+     if (ce_in && !we_in)
+diff --git a/tb/ipf_model.sv b/tb/ipf_model.sv
+index 9819878..1045f59 100644
+--- a/tb/ipf_model.sv
++++ b/tb/ipf_model.sv
+@@ -1,3 +1,12 @@
++// Bit flips that the bench asks the stack macro model to make. A flip
++// takes effect at the macro's next clock edge, and a write to the same
++// word in that cycle wins.
++package ipf_fault_pkg;
++  int        stack_flips = 0;
++  bit [7:0]  stack_flip_address = '0;
++  bit [63:0] stack_flip_mask = '0;
++endpackage
++
+ package ipf_model_pkg;
+ 
+   timeunit 1ns;
+@@ -151,6 +160,7 @@ module ipf_model #(
+     longint dropped_redirects;
+     longint redirects;
+     longint candidates;
++    longint parity;
+   } tally_t;
+ 
+   // TIME AND ERRORS
+@@ -249,8 +259,10 @@ module ipf_model #(
+   longint     fill_seq_at [$];
+   longint     presentations;
+   bit [47:0]  stack_mem   [32][8];
++  bit         stack_bad   [32][8];
+   int         stack_depth [32];
+   bit         stack_lost  [32];
++  int         parity_unsure;
+   bit [7:0]   pushed_slots [bit [41:0]];
+   bit [31:0]  wild_origins;
+   string      history [bit [41:0]];
+@@ -300,9 +312,12 @@ module ipf_model #(
+       wave_serial[w] = 0;
+       stack_depth[w] = 0;
+       stack_lost[w] = 1'b0;
+-      for (int k = 0; k < 8; k++)
++      for (int k = 0; k < 8; k++) begin
+         stack_mem[w][k] = '0;
++        stack_bad[w][k] = 1'b0;
++      end
+     end
++    parity_unsure = 0;
+     line_shown = 1'b0;
+     req_shown = 1'b0;
+     free_ids.delete();
+@@ -455,15 +470,49 @@ module ipf_model #(
+ 
+   task automatic stack_push(int w, bit [47:0] value);
+     if (stack_depth[w] == 8) begin
+-      for (int k = 0; k < 7; k++)
++      for (int k = 0; k < 7; k++) begin
+         stack_mem[w][k] = stack_mem[w][k+1];
++        stack_bad[w][k] = stack_bad[w][k+1];
++      end
+       stack_mem[w][7] = value;
++      stack_bad[w][7] = 1'b0;
+     end else begin
+       stack_mem[w][stack_depth[w]] = value;
++      stack_bad[w][stack_depth[w]] = 1'b0;
+       stack_depth[w]++;
+     end
+   endtask
+ 
++  // A flip of the bits in mask in the stored entry at a level of a wave's
++  // stack (0 the oldest). Mask bits [47:3] change the address, bit 48 is
++  // the parity bit, and the entry fails its check when an odd number of
++  // bits [48:3] flipped. Where the stack is not tracked, the counter can
++  // only be bounded from then on.
++  task automatic corrupt_entry(int w, int level, bit [63:0] mask);
++    if (stack_lost[w] || level >= stack_depth[w]) begin
++      parity_unsure++;
++      note($sformatf("flip in wave %0d level %0d, which the model does not track", w, level));
++      return;
++    end
++    stack_mem[w][level] = stack_mem[w][level] ^ {mask[47:3], 3'b000};
++    stack_bad[w][level] = stack_bad[w][level] ^ (^mask[48:3]);
++  endtask
++
++  function automatic int bad_entries(int w);
++    int n;
++    n = 0;
++    for (int k = 0; k < stack_depth[w]; k++)
++      if (stack_bad[w][k])
++        n++;
++    return n;
++  endfunction
++
++  task automatic lose_stack(int w);
++    if (!stack_lost[w])
++      parity_unsure += bad_entries(w);
++    stack_lost[w] = 1'b1;
++  endtask
++
+   task automatic add_candidate(bit [41:0] line, int slot, bit [3:0] depths, bit [31:0] origins, bit [41:0] source);
+     context_t c;
+     reason_t  r;
+@@ -571,20 +620,25 @@ module ipf_model #(
+           else
+             for (int w = 0; w < 32; w++)
+               if (ctx.origins[w])
+-                stack_lost[w] = 1'b1;
++                lose_stack(w);
+         end
+         KIND_RETURN: begin
+           if (exact && !stack_lost[origin]) begin
+             if (stack_depth[origin] > 0) begin
+               stack_depth[origin]--;
+               back = stack_mem[origin][stack_depth[origin]];
+-              log_event(back[47:6], $sformatf("popped by %h for wave %0d", line, origin));
+-              add_candidate(back[47:6], int'(back[5:3]), next_depths, ctx.origins, line);
++              if (stack_bad[origin][stack_depth[origin]]) begin
++                tally.parity++;
++                log_event(back[47:6], $sformatf("popped by %h for wave %0d, parity failed", line, origin));
++              end else begin
++                log_event(back[47:6], $sformatf("popped by %h for wave %0d", line, origin));
++                add_candidate(back[47:6], int'(back[5:3]), next_depths, ctx.origins, line);
++              end
+             end
+           end else begin
+             for (int w = 0; w < 32; w++)
+               if (ctx.origins[w]) begin
+-                stack_lost[w] = 1'b1;
++                lose_stack(w);
+                 if (next_depths != 0)
+                   wild_origins[w] = 1'b1;
+               end
+@@ -1002,8 +1056,10 @@ module ipf_model #(
+     end else if (a == REG_DEMAND_RETRIES) begin
+       check_growing("DEMAND_RETRIES", a, value, 64'h7FFFFFFF);
+     end else if (a == REG_STACK_PARITY) begin
+-      if (value != 0)
+-        fail($sformatf("STACK_PARITY_ERRORS read %h, expected zero", value));
++      if (parity_unsure > 0)
++        check_growing("STACK_PARITY_ERRORS", a, value, tally.parity + parity_unsure);
++      else
++        check_counter("STACK_PARITY_ERRORS", a, value, earlier.parity - 2, tally.parity);
+     end else if (a >= REG_WAVE_BASE && a < REG_ORT_BASE) begin
+       index = int'((a - REG_WAVE_BASE) >> 3);
+       check_wave(index, a[2], value, s);
+diff --git a/tb/ipf_tb.sv b/tb/ipf_tb.sv
+index 8f64a86..961a91a 100644
+--- a/tb/ipf_tb.sv
++++ b/tb/ipf_tb.sv
+@@ -666,6 +666,9 @@ module ipf_tb;
+     read_counter(REG_REDIRECTS_DROPPED, value);
+     if (value != model.tally.dropped_redirects)
+       bench_fail($sformatf("%s: REDIRECTS_DROPPED %0d, expected %0d", where, value, model.tally.dropped_redirects));
++    read_counter(REG_STACK_PARITY, value);
++    if (model.parity_unsure == 0 && value != model.tally.parity)
++      bench_fail($sformatf("%s: STACK_PARITY_ERRORS %0d, expected %0d", where, value, model.tally.parity));
+     reg_read(REG_STATUS, word);
+     if (word[12:8] != 0)
+       bench_fail($sformatf("%s: STATUS shows %0d valid ORT entries at rest", where, word[12:8]));
+@@ -1440,9 +1443,174 @@ module ipf_tb;
+     expected = '{probe, line, other};
+     step_expect("return into slot 3 of an evicted line", 26, probe, expected);
+ 
++    test_parity();
+     check_at_rest("scan");
+   endtask
+ 
++  // RETURN STACK PARITY
++  // Stack word {wave, level} holds a wave's entries in push order until
++  // its first pop or overflow, so the cases use waves 13 to 19, whose
++  // stacks no earlier case of the scan run moves. Flips go through the
++  // macro model while the block is quiet.
++  localparam bit [63:0] FLIP_ADDRESS = 64'h0000_0000_0010_0000;   // pc bit 20, line bit 14
++  localparam bit [63:0] FLIP_PARITY  = 64'h0001_0000_0000_0000;   // bit 48
++  localparam bit [63:0] FLIP_TWO     = 64'h0000_0000_0030_0000;   // pc bits 20 and 21
++  localparam bit [63:0] FLIP_SPARE   = 64'h8000_0000_0000_0007;   // bits 63 and [2:0]
++
++  task automatic flip_stack_word(int wave, int level, bit [63:0] mask);
++    ipf_fault_pkg::stack_flip_address = 8'(8 * wave + level);
++    ipf_fault_pkg::stack_flip_mask = mask;
++    ipf_fault_pkg::stack_flips++;
++    tick(2);
++    model.corrupt_entry(wave, level, mask);
++  endtask
++
++  function automatic bit [41:0] flipped_line(bit [41:0] line, bit [63:0] mask);
++    bit [47:0] pc;
++    pc = pc_of(line, 0) ^ mask[47:0];
++    return pc[47:6];
++  endfunction
++
++  task automatic expect_parity_count(string what, longint expected);
++    longint value;
++    read_counter(REG_STACK_PARITY, value);
++    if (value != expected)
++      bench_fail($sformatf("%s: STACK_PARITY_ERRORS %0d, expected %0d", what, value, expected));
++    if (model.tally.parity != expected)
++      bench_fail($sformatf("%s: model counts %0d parity failures, expected %0d", what, model.tally.parity, expected));
++  endtask
++
++  task automatic push_calls(string what, int wave, int count, int set, ref bit [41:0] calls [9]);
++    bit [41:0] target;
++    bit [41:0] expected [$];
++    for (int i = 0; i < count; i++) begin
++      target = fresh_line(2, set + i);
++      calls[i] = call_line(0, set + i, target);
++      expected = '{calls[i], target};
++      step_expect($sformatf("%s, push %0d", what, i), wave, calls[i], expected);
++    end
++  endtask
++
++  task automatic pop_expect(string what, int wave, int set, bit [41:0] predicted);
++    bit [41:0] line;
++    bit [41:0] expected [$];
++    line = return_line(1, set);
++    expected = '{line};
++    if (predicted != '1)
++      expected.push_back(predicted);
++    step_expect(what, wave, line, expected);
++  endtask
++
++  task automatic test_parity();
++    bit [41:0] calls [9];
++    bit [41:0] line;
++    bit [41:0] target;
++    bit [41:0] expected [$];
++    longint    base;
++    int        req_from;
++    int        fill_from;
++    set_ctrl(1'b1, 1'b1, 2, 12);
++    read_counter(REG_STACK_PARITY, base);
++    if (base != model.tally.parity)
++      bench_fail($sformatf("parity: STACK_PARITY_ERRORS %0d before the cases, expected %0d", base, model.tally.parity));
++
++    // a flipped address bit in the second entry: the entry above pops
++    // normally, the flipped one gives no candidate and no request for
++    // either address, and the oldest entry still pairs with its call
++    begin_case("parity: flipped address bit");
++    push_calls("parity address", 14, 3, 10, calls);
++    flip_stack_word(14, 1, FLIP_ADDRESS);
++    pop_expect("parity address, pop of the top", 14, 10, calls[2] + 42'd1);
++    expect_parity_count("parity address, top popped", base);
++    pop_expect("parity address, pop of the flipped entry", 14, 11, '1);
++    if (requests_of(0, flipped_line(calls[1] + 42'd1, FLIP_ADDRESS)) != 0)
++      bench_fail("parity address: the flipped return address was requested");
++    expect_parity_count("parity address, flipped entry popped", base + 1);
++    pop_expect("parity address, pop of the oldest", 14, 12, calls[0] + 42'd1);
++    pop_expect("parity address, pop of the empty stack", 14, 13, '1);
++    expect_parity_count("parity address, stack empty", base + 1);
++
++    // the counter is read-only
++    reg_write_word(REG_STACK_PARITY, 32'h0);
++    reg_write_word(REG_STACK_PARITY, 32'hFFFF_FFFF);
++    expect_parity_count("parity counter after writes", base + 1);
++
++    // a flipped parity bit alone, with the address intact
++    begin_case("parity: flipped parity bit");
++    push_calls("parity bit", 13, 2, 14, calls);
++    flip_stack_word(13, 0, FLIP_PARITY);
++    pop_expect("parity bit, pop of the top", 13, 14, calls[1] + 42'd1);
++    pop_expect("parity bit, pop of the flipped entry", 13, 15, '1);
++    expect_parity_count("parity bit", base + 2);
++
++    // The flipped entry is popped in the cycle after the pop that reads
++    // it from the macro, so its check is made on the macro output. Two
++    // returns are filled back to back as in the back-to-back stack case.
++    begin_case("parity: flipped entry popped in its refill cycle");
++    push_calls("parity refill", 15, 3, 20, calls);
++    flip_stack_word(15, 1, FLIP_ADDRESS);
++    line = fresh_line(0, 24);
++    target = fresh_line(2, 24);
++    mem_override[line] = line_with(line, 0, ins_branch(line, 0, pc_of(target, 0)));
++    mem_override[target] = line_with(target, 0, ins_return());
++    mem_override[line + 42'd1] = line_with(line + 42'd1, 0, ins_return());
++    expected = '{line, target, line + 42'd1, calls[2] + 42'd1};
++    hold(target);
++    hold(line + 42'd1);
++    req_from = model.req_log_line.size();
++    fill_from = model.fill_log_line.size();
++    fetch(15, pc_of(line, 0));
++    wait_until_sent(target);
++    wait_until_sent(line + 42'd1);
++    tick(10);
++    release_line(target);
++    tick();
++    release_line(line + 42'd1);
++    drain("parity refill");
++    expect_requests("parity refill", req_from, expected);
++    if (fill_cycle(fill_from, line + 42'd1) - fill_cycle(fill_from, target) != 1)
++      bench_fail("parity refill: the two fills were not in consecutive cycles");
++    expect_parity_count("parity refill", base + 3);
++    pop_expect("parity refill, pop of the oldest", 15, 25, calls[0] + 42'd1);
++
++    // an entry that is read from the macro into the top but never popped,
++    // and one that sits below it, are never checked
++    begin_case("parity: flipped entries never popped");
++    push_calls("parity unread", 16, 3, 30, calls);
++    flip_stack_word(16, 0, FLIP_ADDRESS);
++    flip_stack_word(16, 1, FLIP_PARITY);
++    pop_expect("parity unread, pop of the top", 16, 30, calls[2] + 42'd1);
++    expect_parity_count("parity unread", base + 3);
++
++    // the oldest entry, flipped, is dropped by a push onto a full stack
++    begin_case("parity: flipped entry dropped by overflow");
++    push_calls("parity overflow", 17, 8, 40, calls);
++    flip_stack_word(17, 0, FLIP_ADDRESS);
++    target = fresh_line(2, 48);
++    calls[8] = call_line(0, 48, target);
++    expected = '{calls[8], target};
++    step_expect("parity overflow, push 8", 17, calls[8], expected);
++    for (int j = 0; j < 9; j++)
++      pop_expect($sformatf("parity overflow, pop %0d", j), 17, 50 + j, (j < 8) ? calls[8-j] + 42'd1 : '1);
++    expect_parity_count("parity overflow", base + 3);
++
++    // two flipped address bits keep the parity even and go unseen, and
++    // flips outside bits [48:3] change nothing
++    begin_case("parity: even flip and spare bits");
++    push_calls("parity even", 18, 3, 60, calls);
++    flip_stack_word(18, 1, FLIP_TWO);
++    flip_stack_word(18, 0, FLIP_SPARE);
++    pop_expect("parity even, pop of the top", 18, 60, calls[2] + 42'd1);
++    pop_expect("parity even, pop of the doubly flipped entry", 18, 61, flipped_line(calls[1] + 42'd1, FLIP_TWO));
++    pop_expect("parity even, pop of the entry with spare bits flipped", 18, 62, calls[0] + 42'd1);
++    expect_parity_count("parity even", base + 3);
++
++    // reset clears the counter
++    begin_case("parity: counter after reset");
++    reset_block(4);
++    expect_parity_count("parity after reset", 0);
++  endtask
++
+   // MERGES, HOLDS AND BACK-TO-BACK FILLS
+ 
+   // Up to five hits with line_ready low fill the line output queue, so that
+@@ -2162,6 +2330,7 @@ module ipf_tb;
+     expect_reg(REG_CTRL, 32'hCB, "CTRL after reset");
+     for (int a = REG_LINES_SCANNED; a <= REG_DEMAND_RETRIES; a += 4)
+       expect_reg(16'(a), 32'h0, "counter after reset");
++    expect_reg(REG_STACK_PARITY, 32'h0, "STACK_PARITY_ERRORS after reset");
+     reg_write_word(REG_CTRL, 32'h0000_00A7);
+     expect_reg(REG_CTRL, 32'hA7, "CTRL written during the walk");
+     reg_write_word(REG_CTRL, 32'h0000_00CB);
+@@ -2928,6 +3097,7 @@ module ipf_tb;
+       "redirect":   test_redirect();
+       "ort":        test_ort();
+       "scan":       test_scan();
++      "parity":     test_parity();
+       "regs":       test_regs();
+       "invalidate": test_invalidate();
+       "stall":      test_stall();
