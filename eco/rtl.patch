@@ -83,12 +83,14 @@ index 24c93f4..b6d7982 100644
        read_data = wave_read_pc[31:0];
      if (wave_selected & access_addr[2])
 diff --git a/rtl/ipf_return_stack.v b/rtl/ipf_return_stack.v
-index e143ac0..a4ee363 100644
+index e143ac0..4cdf385 100644
 --- a/rtl/ipf_return_stack.v
 +++ b/rtl/ipf_return_stack.v
-@@ -8,7 +8,8 @@ module ipf_return_stack (
+@@ -7,8 +7,10 @@ module ipf_return_stack (
+   input  wire        pop,
    input  wire [4:0]  wave,
    input  wire [47:3] push_pc,
++  input  wire        push_parity,
    output wire        top_valid,
 -  output wire [47:3] top_pc
 +  output wire [47:3] top_pc,
@@ -96,7 +98,7 @@ index e143ac0..a4ee363 100644
  );
  
    localparam WAVES = 32;
-@@ -16,6 +17,7 @@ module ipf_return_stack (
+@@ -16,6 +18,7 @@ module ipf_return_stack (
    // SELECTED WAVE
  
    wire [WAVES*45-1:0] top_bus;
@@ -104,7 +106,7 @@ index e143ac0..a4ee363 100644
    wire [WAVES*4-1:0]  depth_bus;
    wire [WAVES*3-1:0]  pointer_bus;
    wire [3:0]          depth;
-@@ -24,7 +26,7 @@ module ipf_return_stack (
+@@ -24,7 +27,7 @@ module ipf_return_stack (
    assign depth = depth_bus[wave*4 +: 4];
    assign pointer = pointer_bus[wave*3 +: 3];
  
@@ -113,7 +115,7 @@ index e143ac0..a4ee363 100644
    /* verilator lint_off UNUSEDSIGNAL */
    wire [63:0] ram_read_data;
    /* verilator lint_on UNUSEDSIGNAL */
-@@ -35,10 +37,22 @@ module ipf_return_stack (
+@@ -35,10 +38,17 @@ module ipf_return_stack (
  
    // A popped entry reaches the top flops one cycle after its read, so the
    // macro output stands in for the top of that wave during that cycle.
@@ -124,19 +126,14 @@ index e143ac0..a4ee363 100644
 +  assign top_parity = refill_selected ? ram_read_data[48] : top_parity_bus[wave];
    assign top_valid = (depth != 4'd0);
  
-+  // PARITY
-+
 +  // The parity bit moves with its entry between the flops and the macro and
 +  // is never recomputed, so a flipped bit is still seen when the entry is popped.
-+  wire push_parity;
-+
-+  assign push_parity = ^push_pc;
 +  assign top_parity_error = ^{top_parity, top_pc};
 +
    // OPERATION
  
    wire       spill;
-@@ -77,7 +91,7 @@ module ipf_return_stack (
+@@ -77,7 +87,7 @@ module ipf_return_stack (
      .enable     (spill | fetch),
      .write      (push),
      .address    (ram_address),
@@ -145,7 +142,7 @@ index e143ac0..a4ee363 100644
      .read_data  (ram_read_data)
    );
  
-@@ -92,6 +106,7 @@ module ipf_return_stack (
+@@ -92,6 +102,7 @@ module ipf_return_stack (
        wire       top_write;
        wire       top_clk;
        reg [47:3] top;
@@ -153,7 +150,7 @@ index e143ac0..a4ee363 100644
        reg [3:0]  wave_depth;
        reg [2:0]  wave_pointer;
  
-@@ -111,6 +126,10 @@ module ipf_return_stack (
+@@ -111,6 +122,10 @@ module ipf_return_stack (
          top <= push_here ? push_pc : ram_read_data[47:3];
        end
  
@@ -164,7 +161,7 @@ index e143ac0..a4ee363 100644
        always @(posedge clk) begin
          if (reset) begin
            wave_depth <= 4'd0;
-@@ -122,6 +141,7 @@ module ipf_return_stack (
+@@ -122,6 +137,7 @@ module ipf_return_stack (
        end
  
        assign top_bus[w*45 +: 45] = top;
@@ -173,7 +170,7 @@ index e143ac0..a4ee363 100644
        assign pointer_bus[w*3 +: 3] = wave_pointer;
      end
 diff --git a/rtl/ipf_scanner.v b/rtl/ipf_scanner.v
-index 539160a..763e40b 100644
+index 539160a..27d254c 100644
 --- a/rtl/ipf_scanner.v
 +++ b/rtl/ipf_scanner.v
 @@ -18,7 +18,8 @@ module ipf_scanner (
@@ -186,8 +183,36 @@ index 539160a..763e40b 100644
  );
  
    // CYCLE 1: CLASSIFY AND PICK
-@@ -162,30 +163,40 @@ module ipf_scanner (
+@@ -91,6 +92,8 @@ module ipf_scanner (
+   reg [31:0]  stage_offset;
+   reg [1:0]   stage_depth;
+   reg [4:0]   stage_wave;
++  reg         stage_addr_parity;
++  reg         stage_next_parity;    // parity of the line address + 1
  
+   always @(posedge clk) begin
+     if (reset) begin
+@@ -116,6 +119,8 @@ module ipf_scanner (
+     stage_offset <= first_offset;
+     stage_depth <= line_depth;
+     stage_wave <= line_wave;
++    stage_addr_parity <= ^line_addr;
++    stage_next_parity <= ^(line_addr + 42'd1);
+   end
+ 
+   // CYCLE 2: TARGET AND RETURN STACK
+@@ -160,32 +165,51 @@ module ipf_scanner (
+   assign next_addr = stage_addr + 42'd1;
+   assign return_pc = (stage_slot == 3'd7) ? {next_addr, 3'd0} : {stage_addr, stage_slot + 3'd1};
+ 
++  // The return address's parity comes from line parities taken a cycle
++  // early, because an XOR tree behind the increment does not fit the cycle.
++  wire [2:0] return_slot;
++  wire       return_parity;
++
++  assign return_slot = stage_slot + 3'd1;
++  assign return_parity = (stage_slot == 3'd7) ? stage_next_parity : stage_addr_parity ^ (^return_slot);
++
    wire        top_valid;
    wire [47:3] top_pc;
 +  wire        top_parity_error;
@@ -209,6 +234,7 @@ index 539160a..763e40b 100644
 +    .pop              (stage_pop),
 +    .wave             (stage_wave),
 +    .push_pc          (return_pc),
++    .push_parity      (return_parity),
 +    .top_valid        (top_valid),
 +    .top_pc           (top_pc),
 +    .top_parity_error (top_parity_error)
