@@ -385,7 +385,8 @@ address to bits ``[47:3]`` of the stack macro word and the parity bit to
 bit 48, and a refill reads both back. Bits ``[63:49]`` and ``[2:0]`` of
 the word are written zero and never checked, because no prediction reads
 them. A flip of an odd number of the 46 bits, in the macro or in the
-flip-flops that hold the top entry, is seen. An even number is not.
+flip-flops that hold the top entry, is seen. An even number is not, and
+a word that reads back as all zeros is a valid entry.
 
 The parity is checked when a return pops a stack that is not empty, on
 the entry that it pops. When the check fails:
@@ -396,13 +397,16 @@ the entry that it pops. When the check fails:
   below becomes the top, exactly as for a pop that passes. The entries
   below stay paired with the calls that pushed them;
 * ``STACK_PARITY_ERRORS`` increments by one, in the same cycle in which
-  ``LINES_SCANNED`` counts the returning line.
+  ``LINES_SCANNED`` counts the returning line. One line is scanned a
+  cycle and it pops only its origin wave's stack, so the counter moves by
+  at most one a cycle.
 
 The check is made whether or not the line may give candidates
 (``CTRL.PREFETCH_EN``, ``CTRL.LOOKAHEAD``), because the stacks follow
 every scanned line. An entry that is never popped is never checked. This
 covers an entry still on its stack, one dropped by a push onto a full
-stack and one emptied by reset.
+stack and one emptied by reset. Redirects and register writes change no
+entry and no count.
 
 ``STACK_PARITY_ERRORS`` is read-only and ignores writes. Like the other
 counters it is 32 bits wide, reads zero after reset and wraps, so that

@@ -164,7 +164,7 @@ index 9819878..1045f59 100644
        index = int'((a - REG_WAVE_BASE) >> 3);
        check_wave(index, a[2], value, s);
 diff --git a/tb/ipf_tb.sv b/tb/ipf_tb.sv
-index 8f64a86..961a91a 100644
+index 8f64a86..6a487a9 100644
 --- a/tb/ipf_tb.sv
 +++ b/tb/ipf_tb.sv
 @@ -666,6 +666,9 @@ module ipf_tb;
@@ -177,7 +177,7 @@ index 8f64a86..961a91a 100644
      reg_read(REG_STATUS, word);
      if (word[12:8] != 0)
        bench_fail($sformatf("%s: STATUS shows %0d valid ORT entries at rest", where, word[12:8]));
-@@ -1440,9 +1443,174 @@ module ipf_tb;
+@@ -1440,9 +1443,279 @@ module ipf_tb;
      expected = '{probe, line, other};
      step_expect("return into slot 3 of an evicted line", 26, probe, expected);
  
@@ -194,6 +194,7 @@ index 8f64a86..961a91a 100644
 +  localparam bit [63:0] FLIP_PARITY  = 64'h0001_0000_0000_0000;   // bit 48
 +  localparam bit [63:0] FLIP_TWO     = 64'h0000_0000_0030_0000;   // pc bits 20 and 21
 +  localparam bit [63:0] FLIP_SPARE   = 64'h8000_0000_0000_0007;   // bits 63 and [2:0]
++  localparam bit [63:0] FLIP_THREE   = 64'h0000_0000_0070_0000;   // pc bits 20 to 22
 +
 +  task automatic flip_stack_word(int wave, int level, bit [63:0] mask);
 +    ipf_fault_pkg::stack_flip_address = 8'(8 * wave + level);
@@ -239,10 +240,37 @@ index 8f64a86..961a91a 100644
 +    step_expect(what, wave, line, expected);
 +  endtask
 +
++  function automatic bit [41:0] push_line(int set, bit [41:0] target);
++    return call_line(0, set, target);
++  endfunction
++
++  // Two scanned lines of one wave in consecutive cycles: the taken target
++  // and the fall-through of a branch, filled back to back.
++  task automatic back_to_back(string what, int wave, bit [41:0] line, bit [41:0] first, bit [41:0] second, bit [41:0] expected [$]);
++    int req_from;
++    int fill_from;
++    hold(first);
++    hold(second);
++    req_from = model.req_log_line.size();
++    fill_from = model.fill_log_line.size();
++    fetch(wave, pc_of(line, 0));
++    wait_until_sent(first);
++    wait_until_sent(second);
++    tick(10);
++    release_line(first);
++    tick();
++    release_line(second);
++    drain(what);
++    expect_requests(what, req_from, expected);
++    if (fill_cycle(fill_from, second) - fill_cycle(fill_from, first) != 1)
++      bench_fail($sformatf("%s: the two fills were not in consecutive cycles", what));
++  endtask
++
 +  task automatic test_parity();
 +    bit [41:0] calls [9];
 +    bit [41:0] line;
 +    bit [41:0] target;
++    bit [41:0] other;
 +    bit [41:0] expected [$];
 +    longint    base;
 +    int        req_from;
@@ -293,21 +321,7 @@ index 8f64a86..961a91a 100644
 +    mem_override[target] = line_with(target, 0, ins_return());
 +    mem_override[line + 42'd1] = line_with(line + 42'd1, 0, ins_return());
 +    expected = '{line, target, line + 42'd1, calls[2] + 42'd1};
-+    hold(target);
-+    hold(line + 42'd1);
-+    req_from = model.req_log_line.size();
-+    fill_from = model.fill_log_line.size();
-+    fetch(15, pc_of(line, 0));
-+    wait_until_sent(target);
-+    wait_until_sent(line + 42'd1);
-+    tick(10);
-+    release_line(target);
-+    tick();
-+    release_line(line + 42'd1);
-+    drain("parity refill");
-+    expect_requests("parity refill", req_from, expected);
-+    if (fill_cycle(fill_from, line + 42'd1) - fill_cycle(fill_from, target) != 1)
-+      bench_fail("parity refill: the two fills were not in consecutive cycles");
++    back_to_back("parity refill", 15, line, target, line + 42'd1, expected);
 +    expect_parity_count("parity refill", base + 3);
 +    pop_expect("parity refill, pop of the oldest", 15, 25, calls[0] + 42'd1);
 +
@@ -343,6 +357,97 @@ index 8f64a86..961a91a 100644
 +    pop_expect("parity even, pop of the entry with spare bits flipped", 18, 62, calls[0] + 42'd1);
 +    expect_parity_count("parity even", base + 3);
 +
++    // A flipped entry refilled into the top and spilled back by a push,
++    // twice, keeps its stored parity and fails when it is finally popped.
++    begin_case("parity: flipped entry written back twice");
++    push_calls("parity write-back", 19, 3, 70, calls);
++    flip_stack_word(19, 1, FLIP_THREE);
++    pop_expect("parity write-back, pop of the top", 19, 70, calls[2] + 42'd1);
++    for (int round = 0; round < 2; round++) begin
++      target = fresh_line(2, 71 + round);
++      line = push_line(71 + round, target);
++      expected = '{line, target};
++      step_expect($sformatf("parity write-back, push %0d over the flipped entry", round), 19, line, expected);
++      pop_expect($sformatf("parity write-back, pop %0d of the push", round), 19, 73 + round, line + 42'd1);
++    end
++    expect_parity_count("parity write-back, before the flipped entry", base + 3);
++    pop_expect("parity write-back, pop of the flipped entry", 19, 75, '1);
++    expect_parity_count("parity write-back", base + 4);
++    pop_expect("parity write-back, pop of the oldest", 19, 76, calls[0] + 42'd1);
++
++    // A push in the cycle in which a pop's refill arrives spills the
++    // refilled entry from the macro output, with the parity read with it.
++    begin_case("parity: flipped entry spilled in its refill cycle");
++    push_calls("parity refill spill", 30, 3, 80, calls);
++    flip_stack_word(30, 1, FLIP_ADDRESS);
++    line = fresh_line(0, 84);
++    target = fresh_line(2, 84);
++    other = fresh_line(3, 84);
++    mem_override[line] = line_with(line, 0, ins_branch(line, 0, pc_of(target, 0)));
++    mem_override[target] = line_with(target, 0, ins_return());
++    mem_override[line + 42'd1] = line_with(line + 42'd1, 7, ins_call(line + 42'd1, 7, pc_of(other, 0)));
++    expected = '{line, target, line + 42'd1, calls[2] + 42'd1, other};
++    back_to_back("parity refill spill", 30, line, target, line + 42'd1, expected);
++    pop_expect("parity refill spill, pop of the call", 30, 85, line + 42'd2);
++    pop_expect("parity refill spill, pop of the flipped entry", 30, 86, '1);
++    expect_parity_count("parity refill spill", base + 5);
++    pop_expect("parity refill spill, pop of the oldest", 30, 87, calls[0] + 42'd1);
++
++    // reset clears the counter and empties the stacks, so flipped words
++    // from before it are not reached again until a push rewrites them
++    begin_case("parity: counter and stacks after reset");
++    reset_block(4);
++    expect_parity_count("parity after reset", 0);
++    pop_expect("parity after reset, pop of an empty stack", 14, 90, '1);
++    push_calls("parity after reset", 14, 2, 91, calls);
++    pop_expect("parity after reset, pop of the top", 14, 93, calls[1] + 42'd1);
++    pop_expect("parity after reset, pop of a rewritten word", 14, 94, calls[0] + 42'd1);
++    expect_parity_count("parity after reset, stack empty", 0);
++
++    // two waves pop flipped entries in consecutive cycles
++    begin_case("parity: failing pops of two waves back to back");
++    push_calls("parity two waves, wave 1", 1, 2, 100, calls);
++    flip_stack_word(1, 0, FLIP_ADDRESS);
++    pop_expect("parity two waves, wave 1 top", 1, 102, calls[1] + 42'd1);
++    push_calls("parity two waves, wave 2", 2, 2, 103, calls);
++    flip_stack_word(2, 0, FLIP_PARITY);
++    pop_expect("parity two waves, wave 2 top", 2, 105, calls[1] + 42'd1);
++    line = return_line(1, 106);
++    other = return_line(3, 107);
++    hold(line);
++    hold(other);
++    req_from = model.req_log_line.size();
++    fill_from = model.fill_log_line.size();
++    redirect(1, pc_of(line, 0));
++    redirect(2, pc_of(other, 0));
++    wait_until_sent(line);
++    wait_until_sent(other);
++    tick(10);
++    release_line(line);
++    tick();
++    release_line(other);
++    drain("parity two waves");
++    expected = '{line, other};
++    expect_requests("parity two waves", req_from, expected);
++    if (fill_cycle(fill_from, other) - fill_cycle(fill_from, line) != 1)
++      bench_fail("parity two waves: the two fills were not in consecutive cycles");
++    expect_parity_count("parity two waves", 2);
++
++    // With PREFETCH_EN at 0 a failing pop is still counted. The model
++    // cannot follow stacks then, so the register is checked on its own.
++    begin_case("parity: failing pop with PREFETCH_EN 0");
++    push_calls("parity prefetch off", 3, 2, 110, calls);
++    flip_stack_word(3, 0, FLIP_ADDRESS);
++    pop_expect("parity prefetch off, pop of the top", 3, 112, calls[1] + 42'd1);
++    set_ctrl(1'b1, 1'b0, 2, 12);
++    line = return_line(1, 113);
++    expected = '{line};
++    step_expect("parity prefetch off, pop of the flipped entry", 3, line, expected);
++    set_ctrl(1'b1, 1'b1, 2, 12);
++    read_counter(REG_STACK_PARITY, base);
++    if (base != 3)
++      bench_fail($sformatf("parity prefetch off: STACK_PARITY_ERRORS %0d, expected 3", base));
++
 +    // reset clears the counter
 +    begin_case("parity: counter after reset");
 +    reset_block(4);
@@ -352,7 +457,7 @@ index 8f64a86..961a91a 100644
    // MERGES, HOLDS AND BACK-TO-BACK FILLS
  
    // Up to five hits with line_ready low fill the line output queue, so that
-@@ -2162,6 +2330,7 @@ module ipf_tb;
+@@ -2162,6 +2435,7 @@ module ipf_tb;
      expect_reg(REG_CTRL, 32'hCB, "CTRL after reset");
      for (int a = REG_LINES_SCANNED; a <= REG_DEMAND_RETRIES; a += 4)
        expect_reg(16'(a), 32'h0, "counter after reset");
@@ -360,7 +465,7 @@ index 8f64a86..961a91a 100644
      reg_write_word(REG_CTRL, 32'h0000_00A7);
      expect_reg(REG_CTRL, 32'hA7, "CTRL written during the walk");
      reg_write_word(REG_CTRL, 32'h0000_00CB);
-@@ -2928,6 +3097,7 @@ module ipf_tb;
+@@ -2928,6 +3202,7 @@ module ipf_tb;
        "redirect":   test_redirect();
        "ort":        test_ort();
        "scan":       test_scan();

@@ -1,14 +1,19 @@
 # CONTINUOUS INTEGRATION
-# The sign-off command's lock, design, bench, coverage and mutant checks, the flow through global
-# placement, equivalence of the placed netlist, the early sign-off and the
-# floorplan check. Each step stops the run on failure.
+# The sign-off command's lock, design, bench, coverage and mutant checks, the
+# same lock, design and bench checks on the patched copy of the late change,
+# the flow through global placement, equivalence of the placed netlist, the
+# early sign-off and the floorplan check. Each step stops the run on failure.
 
-.PHONY: ci ci-signoff
+.PHONY: ci ci-signoff ci-eco
 
 ci-signoff:
 	signoff run signoff/ipf.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/signoff
 
+ci-eco: eco-src
+	signoff run signoff/ipf_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/signoff_eco
+
 ci: ci-signoff
+	$(MAKE) ci-eco
 	$(MAKE) place THREADS=$(THREADS)
 	$(MAKE) equiv NETLIST=$(BUILD)/pnr/place.v
 	$(MAKE) early

@@ -10,7 +10,7 @@ ECO_FROZEN = design.json $(sort $(wildcard rtl/*.v tb/*.sv models/*.v))
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 
-.PHONY: eco-src eco-synth eco-check
+.PHONY: eco-src eco-synth
 
 eco-src: $(ECO_DESIGN)
 
@@ -44,8 +44,3 @@ $(ECO_SYNTH_DIR)/ipf.v: $(ECO_SYNTH_DIR)/inputs.key
 	@rm -f $@
 	SYNTH='$(SYNTH)' tools/synth.sh out=$(ECO_SYNTH_DIR) $(ECO_SYNTH_WORDS)
 	@cp $< $(ECO_SYNTH_DIR)/reports/inputs.key
-
-# SIGN-OFF CHECKS ON SOURCES
-# The checks that need only the patched sources, as CI runs them.
-eco-check: $(ECO_DESIGN)
-	signoff run signoff/ipf_eco.toml --only lock,design,bench -j 4 --out $(ECO_DIR)/signoff_ci
