@@ -236,3 +236,177 @@ Rules found by the protocol models
        woken wave.
      - ``+test=invalidate`` and ``+test=protocol`` (invalidate with a
        woken wave unable to read), message model fault 4.
+
+Findings on the late change
+---------------------------
+
+The late change (stack parity, version 1.0 in the interface
+specification) had the same kind of review, with cases worked from the
+requirements and the change alone. Every row below either changed the
+specification and the patches or states why the case is not a fault.
+The parity cases run at the end of ``+test=scan`` on the patched copy
+and are named ``parity: ...`` in its log. Stack levels count from the
+oldest entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - Three pushes, a flip in level 1, a pop that refills the flipped
+       entry into the top, then a push that spills it back. With parity
+       made again at the spill, the stored word is consistent and its
+       later pop predicts the flipped address unseen.
+     - serious
+     - Parity is made once, at the push, and travels with the entry. Each
+       wave has a parity flip-flop beside its top entry, a spill writes
+       the stored bit to macro bit 48, and a refill reads it back.
+     - ``parity: flipped entry written back twice`` (three-bit flip,
+       spilled and refilled twice, then suppressed) and ``parity: flipped
+       entry spilled in its refill cycle``.
+   * - P-2
+     - The flipped entry of P-1 is read from the macro three times and
+       popped once. Counting reads gives 3 for one fault, and an entry
+       read into the top but never popped is counted.
+     - moderate
+     - The counter counts failing pops, one a return. An entry that is
+       never popped is never checked.
+     - ``parity: flipped entry written back twice`` (count rises by 1),
+       ``parity: flipped entries never popped`` (no count).
+   * - P-3
+     - Depth, candidates and lookahead after a suppressed return are
+       open. A depth left as it was puts every later return of the wave
+       one entry off.
+     - serious
+     - A failing pop is a normal pop without a candidate. The depth falls
+       by one and the entry below becomes the top. The wave does not
+       hang, because the sequencer asks for every line with a redirect
+       and no line of the wave waits for a candidate, as for a return on
+       an empty stack.
+     - ``parity: flipped address bit`` (the oldest entry still pairs with
+       its call after the failing pop, and the empty stack gives
+       nothing).
+   * - P-4
+     - The parity bit's place and the spare bits are open. Spare bits
+       that are covered but never written give random suppressions, or X
+       in four states.
+     - moderate
+     - Bit 48 holds the XOR of address bits ``[47:3]``. Bits ``[63:49]``
+       and ``[2:0]`` are written zero and never checked, since no
+       prediction reads them. The specification states that an all-zero
+       word is a valid entry.
+     - ``parity: flipped parity bit``, ``parity: even flip and spare
+       bits`` (bits 63 and ``[2:0]`` flipped, no count).
+   * - P-5
+     - A return on an empty stack, or on a stack emptied by overflow,
+       checks a macro word that holds no live entry.
+     - serious
+     - Not a fault. The macro is read only by a pop at depth 2 or more,
+       as in the frozen block, and the check is gated by a non-empty
+       stack. The parity flip-flop has no reset, but it is read only
+       after a push has written it.
+     - ``parity: flipped entry dropped by overflow`` (eight pushes, a
+       dropping push and nine pops, no count), ``parity: counter and
+       stacks after reset`` (pop of an empty stack).
+   * - P-6
+     - A redirect of the wave around a failing pop, or a line in flight
+       across a redirect, leaves the depth and the count open.
+     - moderate
+     - Not a fault. Redirects do not touch the stacks in either version,
+       and a line in flight is scanned and pops like any other. The
+       specification now says so for the parity.
+     - Every parity case starts its pops with redirects of the same wave.
+       No case places a redirect in the cycles next to a failing pop.
+   * - P-7
+     - Failing pops in consecutive cycles lose an increment, or a pop in
+       the cycle of its refill checks the macro's address against a
+       stale parity bit.
+     - moderate
+     - The check takes the parity bit from the same source as the
+       address, the macro output in the refill cycle. The counter adds
+       one in every cycle with a failing pop. One line is scanned a cycle
+       and pops one stack, so two pops never share a cycle.
+     - ``parity: flipped entry popped in its refill cycle``, ``parity:
+       failing pops of two waves back to back`` (count 2).
+   * - P-8
+     - ``STACK_PARITY_ERRORS`` at 2\ :sup:`32` - 1 wraps to a small count.
+     - moderate
+     - Not changed. The nine other counters of the register map wrap, and
+       the new one follows them so that software treats all counters
+       alike.
+     - Not tested. Reaching the wrap needs 2\ :sup:`32` failing pops or a
+       value forced inside the block, which the bench does not do.
+   * - P-9
+     - The access type, the address unit and the order of a read, a write
+       and an increment in one cycle are open.
+     - moderate
+     - ``0x0040`` is a byte address, as for every register. The counter is
+       read-only, ignores writes and is cleared only by reset, as the
+       other counters are. An increment lands in the cycle in which
+       ``LINES_SCANNED`` counts the returning line.
+     - ``parity: flipped address bit`` (writes of zero and all ones leave
+       the count), and the model's range check on every read of
+       ``0x0040``. No case places a read in the cycle of an increment.
+   * - P-10
+     - A word flipped before a reset is reached after it, and the count
+       after reset is open.
+     - moderate
+     - Reset empties the stacks, as before, and clears the counter and
+       the failing-pop flag. A word from before the reset is reached only
+       after a push has written it again.
+     - ``parity: counter and stacks after reset``, ``parity: counter
+       after reset``, and ``+test=regs`` (``0x0040`` reads zero after
+       reset).
+   * - P-11
+     - Two flipped bits keep the parity even, and the flipped address is
+       predicted.
+     - minor
+     - Not a fault. It is the limit of one parity bit, now stated. A
+       wrong prediction costs a prefetch, never a wrong line.
+     - ``parity: even flip and spare bits`` (the flipped line is
+       requested, no count).
+   * - P-12
+     - Thirty-two checkers exceed the 3% limit on changed cells, and a
+       check in series on the candidate path costs the cycle.
+     - moderate
+     - One checker on the selected wave's top entry, ahead of the
+       ``taken_valid`` register in scanner cycle 2, and one parity
+       flip-flop per wave. With the pushed address's parity made behind
+       the return-address incrementer, synthesis estimated the parity
+       flip-flops 80 ps short, so that parity now comes from two
+       line-address parities registered in cycle 1.
+     - ``+test=workload`` on the patched copy (1.0 line scanned and 1.0
+       delivered a cycle, latency 6, as frozen). The changed-cell share
+       is a goal of the ``ipf_eco`` level, judged on the routed ECO.
+   * - P-13
+     - The new flip-flops are outside the scan chains, and a checker fed
+       by the macro output cannot be controlled in capture.
+     - moderate
+     - The 67 new flip-flops must join the existing chains in the
+       physical ECO. The macro stays idle while ``scan_en`` is high, as
+       before, and the check reads the macro output only on the frozen
+       refill path.
+     - Open: the scan shift simulation on the ECO netlist.
+   * - P-14
+     - A failing pop while ``PREFETCH_EN`` is 0, or at a depth at or
+       above ``LOOKAHEAD``, is open.
+     - minor
+     - The check and the count are made on every pop of a non-empty
+       stack, whatever ``PREFETCH_EN`` and ``LOOKAHEAD`` are.
+     - ``parity: failing pop with PREFETCH_EN 0`` (count rises, no
+       candidate).
+   * - P-15
+     - The bench has no way to place a fault in a chosen entry.
+     - moderate
+     - The stack macro's model flips bits of a stored word at its next
+       clock edge when the bench asks through a package, and a write in
+       that cycle wins. The plan's word layout ``{wave, level}`` holds a
+       wave's entries in push order until its first pop, so the cases use
+       waves that no earlier case moved.
+     - ``parity: even flip and spare bits`` (the flipped address reaches
+       the request port).

@@ -390,3 +390,24 @@ Hierarchy
 The block is implemented flat, as one level. There is no hierarchy for
 flat timing to cross, so the sign-off timing of the ``ipf`` level is the
 whole timing.
+
+Late change
+-----------
+
+The stack parity change (interface specification, Return stack parity)
+goes in as an ECO on the routed frozen database, so the frozen RTL, bench
+and flow scripts stay as they are and ``make`` still rebuilds the frozen
+block. The RTL and bench changes are patches under ``eco/``.
+``make eco-src`` copies ``rtl/``, ``tb/``, ``models/`` and the design file
+to ``build/eco/src``, applies the patches there without fuzz and writes a
+design file whose sources point into the copy. ``make eco-synth``
+synthesizes that copy with the project's synthesis script. Both redo
+themselves when a patch or a frozen source changes. The sign-off level
+``ipf_eco`` judges the copy against the same locked limits, with the
+frozen final database as the start of its ``[frozen]`` table.
+
+The change adds 67 flip-flops: a parity bit beside each wave's top entry
+(32), the counter (32), and in the scanner the failing-pop flag and two
+line-address parities taken in cycle 1. The parity check is one XOR tree
+on the selected wave's top entry in scanner cycle 2, ahead of the
+``taken_valid`` register.
