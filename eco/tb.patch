@@ -164,7 +164,7 @@ index 9819878..1045f59 100644
        index = int'((a - REG_WAVE_BASE) >> 3);
        check_wave(index, a[2], value, s);
 diff --git a/tb/ipf_tb.sv b/tb/ipf_tb.sv
-index 8f64a86..6a487a9 100644
+index 8f64a86..12552af 100644
 --- a/tb/ipf_tb.sv
 +++ b/tb/ipf_tb.sv
 @@ -666,6 +666,9 @@ module ipf_tb;
@@ -177,7 +177,7 @@ index 8f64a86..6a487a9 100644
      reg_read(REG_STATUS, word);
      if (word[12:8] != 0)
        bench_fail($sformatf("%s: STATUS shows %0d valid ORT entries at rest", where, word[12:8]));
-@@ -1440,9 +1443,279 @@ module ipf_tb;
+@@ -1440,9 +1443,284 @@ module ipf_tb;
      expected = '{probe, line, other};
      step_expect("return into slot 3 of an evicted line", 26, probe, expected);
  
@@ -308,6 +308,11 @@ index 8f64a86..6a487a9 100644
 +    pop_expect("parity bit, pop of the top", 13, 14, calls[1] + 42'd1);
 +    pop_expect("parity bit, pop of the flipped entry", 13, 15, '1);
 +    expect_parity_count("parity bit", base + 2);
++
++    // the flipped entry stays in the top flip-flops of the empty stack,
++    // and a pop of the empty stack must not check it
++    pop_expect("parity bit, pop of the empty stack", 13, 16, '1);
++    expect_parity_count("parity bit, stack empty", base + 2);
 +
 +    // The flipped entry is popped in the cycle after the pop that reads
 +    // it from the macro, so its check is made on the macro output. Two
@@ -457,7 +462,7 @@ index 8f64a86..6a487a9 100644
    // MERGES, HOLDS AND BACK-TO-BACK FILLS
  
    // Up to five hits with line_ready low fill the line output queue, so that
-@@ -2162,6 +2435,7 @@ module ipf_tb;
+@@ -2162,6 +2440,7 @@ module ipf_tb;
      expect_reg(REG_CTRL, 32'hCB, "CTRL after reset");
      for (int a = REG_LINES_SCANNED; a <= REG_DEMAND_RETRIES; a += 4)
        expect_reg(16'(a), 32'h0, "counter after reset");
@@ -465,7 +470,7 @@ index 8f64a86..6a487a9 100644
      reg_write_word(REG_CTRL, 32'h0000_00A7);
      expect_reg(REG_CTRL, 32'hA7, "CTRL written during the walk");
      reg_write_word(REG_CTRL, 32'h0000_00CB);
-@@ -2928,6 +3202,7 @@ module ipf_tb;
+@@ -2928,6 +3207,7 @@ module ipf_tb;
        "redirect":   test_redirect();
        "ort":        test_ort();
        "scan":       test_scan();

@@ -44,3 +44,26 @@ $(ECO_SYNTH_DIR)/ipf.v: $(ECO_SYNTH_DIR)/inputs.key
 	@rm -f $@
 	SYNTH='$(SYNTH)' tools/synth.sh out=$(ECO_SYNTH_DIR) $(ECO_SYNTH_WORDS)
 	@cp $< $(ECO_SYNTH_DIR)/reports/inputs.key
+
+# FOUR-STATE RUNS OF THE PATCHED COPY
+# The patched bench under the simulator, as sim-4state runs the frozen one.
+ECO_SIM_DIR := $(ECO_DIR)/4state
+ECO_RUNS ?= $(BENCH_RUNS)
+
+.PHONY: eco-sim-4state
+
+$(ECO_SIM_DIR)/files.f: $(ECO_DESIGN)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(sort $(wildcard $(ECO_SRC)/models/*.v)) \
+	  $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))') > $@
+
+eco-sim-4state: $(ECO_SIM_DIR)/files.f
+	@failed=0; \
+	for run in $(ECO_RUNS); do \
+	  log=$(ECO_SIM_DIR)/$$run.log; \
+	  case $$run in random-*) args="+test=random +seed=$${run#random-}";; *) args="+test=$$run";; esac; \
+	  timeout 600 $(call SIM_RUN,$<,$(BENCH_TOP)) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if $(call bench_verdict,$$log); then echo "pass  4-state $$run"; \
+	  else echo "FAIL  4-state $$run ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
