@@ -426,6 +426,100 @@ the same cycle counts. The ort run now takes 3,772 cycles and the scan run
 20 in control logic, with 26 and 98 as the survivors, and its bench check
 passed with the runs taking 1.09 s. The coverage check was not run again.
 
+Late change (version 1.0)
+-------------------------
+
+Version 1.0 is verified with the same bench, patched by ``eco/tb.patch``
+and run on the patched copy that ``make eco-src`` builds. The patch adds
+three things.
+
+* The reference model keeps a failing flag with every stack entry. A pop
+  of a failing entry gives no candidate and counts one parity failure,
+  and ``STACK_PARITY_ERRORS`` is checked on every read with the bounds of
+  ``LINES_SCANNED`` and exactly at rest. Where a stack is not followed
+  (see Readings of the specification) the count is bounded only.
+* The stack macro's model flips bits of a stored word when the bench asks
+  through its package ``ipf_fault_pkg``. The sign-off bench rules forbid
+  reaching inside ``dut``, so the flip goes through the model, which the
+  rules let read a package of the bench. The cases flip word
+  ``{wave, level}`` of the plan's stack layout, which holds a wave's
+  entries in push order until its first pop, and use waves that no
+  earlier case moved.
+* Twelve parity cases at the end of ``+test=scan`` (``+test=parity``
+  runs them alone). The sign-off bench takes twelve runs at most and the
+  frozen bench has twelve, so the cases join the run that covers the
+  stacks. The design review's P rows name the case for each rule.
+
+.. list-table:: Results on the patched copy
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/ipf_eco.toml --only lock,design,bench -j 4
+       --out build/eco/signoff_lbd``
+     - lock and design pass, bench 15 of 15, Verilator runs 1.3 s in
+       all. Workload figures 1.0 line scanned and 1.0 delivered a cycle,
+       latency 6, the same three figures that the frozen sources print
+       in a four-state run of ``+test=workload``.
+   * - ``signoff run signoff/ipf_eco.toml --only mutants,coverage -j 4
+       --out build/eco/signoff_mc``
+     - Lines 99.7% (626 of 628), branches 98.0% (249 of 254). Mutants
+       caught 30 of 30 over all modules (one proved equivalent, two set
+       aside at the RAMs) and 19 of 20 in control logic, with 98 as the
+       survivor.
+   * - ``make eco-sim-4state``
+     - All twelve runs pass in four states, with the scan run at 7,227
+       cycles as in Verilator.
+
+Survivor 98 is the frozen block's mutant 98 (the lost reset of
+``stage_valid``, now at line 99 of the patched scanner), and the argument
+above that it is equivalent under the reset rule holds unchanged, since
+the patch does not touch ``stage_valid`` or ``line_scanned``. Mutant 26
+(wave 15's stack pointer reset to 4) is now caught by the scan run, but
+only because the parity cases flip words at the plan's layout. At the
+ports it is still equivalent, as argued above.
+
+No mutant of this draw falls in the parity logic, so eight were written
+by hand into scratch copies of the patched RTL and run in four states
+with ``+test=scan`` and ``+test=regs``. Each failed at least one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Change
+     - First failure
+   * - Refill-cycle check takes the stored parity bit, not the macro's
+     - scan, back-to-back stack operations (a good entry suppressed)
+   * - Spill writes fresh parity
+     - scan, flipped entry written back twice (flipped line requested)
+   * - Refill takes fresh parity
+     - scan, flipped address bit (flipped line requested)
+   * - Return candidate ignores the parity
+     - scan, flipped address bit
+   * - Failing pop counted without the non-empty gate
+     - scan, flipped parity bit, pop of the empty stack (count 3 for 2)
+   * - Slot 7's return parity from the line, not the next line
+     - scan, waiting fall-through pops its own wave's stack
+   * - Counter without reset
+     - regs and scan, ``reg_rdata`` unknown
+   * - Counter cleared by a write
+     - scan, parity counter after writes
+
+The check on the non-empty gate was added after the fifth change first
+passed every run.
+
+Not checked on the late change:
+
+* Flips in the top-entry flip-flops. The bench can only flip macro words,
+  so the flip-flop parity bits are reached only through entries that came
+  from the macro.
+* The wrap of ``STACK_PARITY_ERRORS``, a read in the cycle of an
+  increment, and a redirect in the cycles next to a failing pop.
+* Gate-level simulation, equivalence and the other netlist and layout
+  checks of the ``ipf_eco`` level, which wait for the physical ECO.
+
 Not checked
 -----------
 
