@@ -301,7 +301,8 @@ oldest entry.
        prediction reads them. The specification states that an all-zero
        word is a valid entry.
      - ``parity: flipped parity bit``, ``parity: even flip and spare
-       bits`` (bits 63 and ``[2:0]`` flipped, no count).
+       bits`` (bits 63 and ``[2:0]`` flipped, no count), and every run
+       of the patched copy in four states (``make eco-sim-4state``).
    * - P-5
      - A return on an empty stack, or on a stack emptied by overflow,
        checks a macro word that holds no live entry.
@@ -311,8 +312,10 @@ oldest entry.
        stack. The parity flip-flop has no reset, but it is read only
        after a push has written it.
      - ``parity: flipped entry dropped by overflow`` (eight pushes, a
-       dropping push and nine pops, no count), ``parity: counter and
-       stacks after reset`` (pop of an empty stack).
+       dropping push and nine pops, no count), ``parity: flipped parity
+       bit`` (pop of an empty stack whose top flip-flops hold the failing
+       entry), ``parity: counter and stacks after reset``, and the
+       four-state runs.
    * - P-6
      - A redirect of the wave around a failing pop, or a line in flight
        across a redirect, leaves the depth and the count open.
