@@ -458,7 +458,7 @@ three things.
      - Result
    * - ``signoff run signoff/ipf_eco.toml --only lock,design,bench -j 4
        --out build/eco/signoff_lbd``
-     - lock and design pass, bench 15 of 15, Verilator runs 1.3 s in
+     - lock and design pass, bench 15 of 15, Verilator runs 1.4 s in
        all. Workload figures 1.0 line scanned and 1.0 delivered a cycle,
        latency 6, the same three figures that the frozen sources print
        in a four-state run of ``+test=workload``.
