@@ -59,7 +59,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 [frozen]
 start = "$frozen_start"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "netlist and logic are left out because the change adds registers and gates and rewires the return-stack and register read cones; clock_tree because the new parity flip-flops join the existing top-entry gates and the counter joins the core clock; base_layers because new cells need base layers"
+reason = "netlist and logic are left out because the change adds registers and gates and rewires the return-stack and register read cones. clock_tree is left out because the new parity flip-flops join the top-entry clock gates and the counter joins the core clock. base_layers is left out because the new cells need base layers."
 
 # OWN TARGETS OF THE CHANGE
 # At most 3% of the frozen block's standard-cell instances may change. The
@@ -72,8 +72,8 @@ max = 3.0
 
 [power]
 workload = "test=workload"
-# Feed pins of the frozen grid, which the change leaves as it is; the
-# same list as the frozen level's, from make ir-sources.
+# Feed pins of the frozen grid, which the change leaves as it is. The list
+# is the frozen level's, from make ir-sources.
 sources.VDD = [
     ["M9", 32.720, 17.800], ["M9", 32.720, 25.000], ["M9", 32.720, 32.200],
     ["M9", 31.680, 17.800], ["M9", 31.680, 25.000], ["M9", 31.680, 32.200],
