@@ -55,7 +55,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 # The change goes in on the routed frozen block, so its ports, pin shapes,
 # pin order, outline and every start cell's place must survive. Placement
 # also holds the 21 macros where they stand, since no figure of the run
-# gives macro moves alone.
+# gives macro moves alone. A start cell that the physical change removes
+# must be listed under except, by the name that the check prints.
 [frozen]
 start = "$frozen_start"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
