@@ -32,8 +32,11 @@ set macro_halo [lrepeat 4 $macro_grid_halo]
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# Tag and stack macros draw far more current per area than the line macros,
-# so they get their own dense M5 straps and stacks of several cut rows.
+# The tag macros draw eight times the line macros' current per area and the
+# stack macro twice, so both get denser M5 straps. The tag macros' stacks
+# also have three cut rows, 3.4 mV less than one row at the worst tag, and
+# short enough to leave M6 over the west column to the signals that cross
+# to the east one.
 define_pdn_grid -name tags -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo $macro_halo
 add_pdn_stripe -grid tags -layer M5 -width $tag_strap_width -spacing $tag_strap_spacing \
     -pitch $tag_strap_pitch -offset $tag_strap_offset
@@ -45,8 +48,8 @@ define_pdn_grid -name stack -voltage_domains CORE -macro -cells fakeram_256x64 -
 add_pdn_stripe -grid stack -layer M5 -width $tag_strap_width -spacing $tag_strap_spacing \
     -pitch $stack_strap_pitch -offset $tag_strap_offset
 add_pdn_connect -grid stack -layers {M4 M5}
-add_pdn_connect -grid stack -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $tag_stack_rows \
-    -max_columns 1
+add_pdn_connect -grid stack -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 1 -max_columns 1 \
+    -ongrid {M7}
 
 pdngen -dont_add_pins
 

@@ -108,7 +108,7 @@ set tag_strap_spacing 0.072
 set tag_strap_pitch 1.080
 set tag_strap_offset 0.300
 set stack_strap_pitch 2.160
-set tag_stack_rows 5
+set tag_stack_rows 3
 
 # pdngen's default via arrays break the kit's spacing rules above M5.
 set stack_cut_pitch 0.078
