@@ -8,8 +8,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M6 and M7 carry no supply, so that both stay with the signals; the mesh
-# drops onto the M5 straps through stacked vias of one cut a layer.
+# M6 and M7 carry no straps, so that both stay with the signals. M8 drops
+# onto the M5 straps through stacks of one cut a layer on an M7 track.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins

@@ -29,7 +29,8 @@ if {![info exists ::env(IR_KEEP_GRID)]} {
 # RESISTANCES
 # Sheet resistance in ohm a square and via resistance in ohm a cut, from the
 # platform's wire values at each layer's least width. The platform gives M8
-# and M9 none, so they take M7's, and V8 takes its own.
+# and M9 none, so they take M7's, and V8 takes its own. They are set on the
+# technology layers, since the solver reads those and not set_layer_rc.
 set ohms {
     M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.380 M7 0.401 M8 0.401 M9 0.401
     V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
@@ -88,46 +89,49 @@ dict for {name power} $watts {
 puts [format "powers: %.2f mW on the block's instances, %.2f mW of the power run on instances it lacks,\
     %d instances without a figure" [expr {$matched * 1e3}] [expr {$missing * 1e3}] $missing_count]
 
+# A power run of another netlist would leave much of the block unpowered.
+if {$missing > 0.2 * ($matched + $missing)} {
+    error "over a fifth of the power run's power is on instances that $::env(IR_DB) lacks"
+}
+
 # SOURCES
 # Each feed pin is fed at both ends and the middle by a 1.6 um square that
-# lies on the pin, as the sign-off configuration's sources are.
+# lies on the pin, as the sign-off configuration's sources are. With
+# IR_FEED=mesh every M9 strap of the net is fed each 5 um instead, so that
+# the difference is what the bump pads cost.
 set supply_volts [expr {$supply_net eq "VDD" ? 0.7 : 0.0}]
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
+set net [$block findNet $supply_net]
 set sources [open $out_dir/$supply_net.vsrc w]
-foreach bterm [[$block findNet $supply_net] getBTerms] {
-    foreach pin [$bterm getBPins] {
-        foreach box [$pin getBoxes] {
-            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-            set bottom [expr {[ord::dbu_to_microns [$box yMin]] + 0.8}]
-            set top [expr {[ord::dbu_to_microns [$box yMax]] - 0.8}]
-            foreach y [list $bottom [expr {($bottom + $top) / 2}] $top] {
-                puts $sources [format "%.3f,%.3f,1.6,%.2f" $x $y $supply_volts]
-            }
-        }
-    }
-}
-
-# With IR_FEED=mesh every M9 strap of the net is fed each 5 um instead, so
-# that the difference to the bump feed is what the feed points cost.
 if {[info exists ::env(IR_FEED)] && $::env(IR_FEED) eq "mesh"} {
-    close $sources
-    set sources [open $out_dir/$supply_net.vsrc w]
-    foreach swire [[$block findNet $supply_net] getSWires] {
+    foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
                 continue
             }
             set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-            for {set y [expr {[ord::dbu_to_microns [$box yMin]] + 1.0}]} {$y < [ord::dbu_to_microns [$box yMax]]} \
-                {set y [expr {$y + 5.0}]} {
+            set top [ord::dbu_to_microns [$box yMax]]
+            for {set y [expr {[ord::dbu_to_microns [$box yMin]] + 1.0}]} {$y < $top} {set y [expr {$y + 5.0}]} {
                 puts $sources [format "%.3f,%.3f,1.6,%.2f" $x $y $supply_volts]
+            }
+        }
+    }
+} else {
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set bottom [expr {[ord::dbu_to_microns [$box yMin]] + 0.8}]
+                set top [expr {[ord::dbu_to_microns [$box yMax]] - 0.8}]
+                foreach y [list $bottom [expr {($bottom + $top) / 2}] $top] {
+                    puts $sources [format "%.3f,%.3f,1.6,%.2f" $x $y $supply_volts]
+                }
             }
         }
     }
 }
 close $sources
-puts "$supply_net: sources in $out_dir/$supply_net.vsrc"
 
 # ANALYSIS
 analyze_power_grid -net $supply_net -vsrc $out_dir/$supply_net.vsrc -voltage_file $out_dir/$supply_net.voltage.csv

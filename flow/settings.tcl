@@ -92,7 +92,7 @@ set m5_strap_width 0.120
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.400
 set m5_strap_offset 0.300
-set m8_width 1.600              ;# widest that takes a single cut from below
+set m8_width 1.600              ;# under 1.805 um, where the LEF asks two cuts from below
 set m8_spacing 1.024            ;# 1 um for wide wires, rounded to the M6 track pitch
 set m8_pitch 5.248
 set m8_offset 0.976             ;# strap centres on M6 tracks

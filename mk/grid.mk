@@ -5,7 +5,7 @@
 GRID_DIR ?= $(BUILD)/grid
 GRID_LAYOUT := $(GRID_DIR)/layout
 
-.PHONY: grid-drc ir-estimate ir-shares
+.PHONY: grid-drc ir-estimate ir-shares ir-estimate-case
 
 grid-drc: $(PNR_DIR)/pdn.odb flow/grid_layout.tcl flow/gds.py
 	@mkdir -p $(GRID_LAYOUT)
@@ -65,3 +65,11 @@ ir-shares: flow/ir_estimate.tcl flow/grid.tcl
 	    for step in $(IR_STEPS); do \
 	      awk -F'\t' -v inst=$$inst '$$2 == "tracked" && $$4 == inst {printf "\t%s", $$3}' $(IR_OUT)/$$step/$$net.summary.tsv; \
 	    done; echo; done; done; } | tee $(IR_OUT)/shares.tsv
+
+# The estimate must refuse a power table of another netlist, whose power
+# would mostly fall on instances that the block lacks.
+ir-estimate-case:
+	@mkdir -p $(GRID_DIR)/cases
+	$(MAKE) --no-print-directory ir-estimate IR_POWER=tests/cases/ir_power_foreign.tsv IR_NETS=VDD \
+	  IR_OUT=$(GRID_DIR)/cases/ir > $(GRID_DIR)/cases/ir.log 2>&1; test $$? -ne 0
+	@grep "over a fifth" $(GRID_DIR)/cases/ir/VDD.log
