@@ -272,12 +272,13 @@ that overlap.
 IR drop
 -------
 
-The grid's supply pins stand where the chip's bumps would land, one 16 um
-pin on an M9 strap every 50 um, VDD and VSS alternating. The sign-off
-configuration feeds each rail at both ends and the middle of each of its
-pins (``make ir-sources`` prints them). The macros count with the
-specification's powers (1.5 mW a line macro, 0.8 mW a tag macro, 1.0 mW
-the stack), and the limit is 3% per rail.
+The grid's supply pins stand under the chip's bumps, one on each M9 strap
+of a bump's net under its 16 um pad, with a bump every 50 um and VDD and
+VSS alternating (layout notes, Power grid). The sign-off configuration
+feeds each rail at both ends and the middle of each pin (``make
+ir-sources`` prints them). The sign-off command counts each macro at its
+Liberty power plus the specification's figure (1.5 mW a line macro,
+0.8 mW a tag macro, 1.0 mW the stack), and the limit is 3% per rail.
 
 Results
 -------

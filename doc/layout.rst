@@ -22,8 +22,8 @@ Stages
      - ``floorplan.tcl``
      - L outline, rows, tracks, notch keep-out, macros, pins, taps
    * - ``pdn``
-     - ``pdn.tcl``
-     - rails, straps, mesh, macro connections, feed-point pins
+     - ``pdn.tcl``, ``grid.tcl``
+     - rails, straps, macro grids, via stacks, feed pins
    * - ``scan``
      - ``scan_swap.tcl``
      - every flop replaced by its scan twin under the same name
@@ -154,42 +154,392 @@ the integration notes.
 Power grid
 ----------
 
+The grid stage builds the grid with ``flow/grid.tcl``. It is sized for
+the static drop limit of 3% of 0.7 V a rail (21 mV) at the power that the
+sign-off command counts (110 mW, see the plan's power grid section).
+
 .. list-table::
    :header-rows: 1
 
    * - Layer
+     - Region
      - Shape
      - Width (um)
      - Pitch (um)
    * - M1, M2
-     - rails on the rows
+     - rows
+     - rails
      - 0.018
      - 0.54
    * - M5
-     - vertical strap pairs over logic and macros
+     - logic and line macros
+     - vertical strap pairs, 0.072 um apart
      - 0.12
      - 5.4
-   * - M6
-     - horizontal strap pairs
-     - 0.288
-     - 5.4
-   * - M8, M9
-     - mesh
+   * - M5
+     - tag macros
+     - vertical strap pairs, 0.072 um apart
+     - 0.12
+     - 1.08
+   * - M5
+     - stack macro
+     - vertical strap pairs, 0.072 um apart
+     - 0.12
+     - 2.16
+   * - M6, M7
+     - none
+     - via pads only
+     -
+     -
+   * - M8
+     - whole block
+     - horizontal strap pairs, 1.024 um apart
      - 1.6
-     - 24
+     - 5.248
+   * - M9
+     - whole block
+     - vertical strap pairs, 0.04 um apart
+     - 0.48
+     - 1.04
 
-M7 carries no supply, so that the buses keep it. M6 and M8 both run
-east-west and never cross, so the mesh drops onto the M5 straps through
-stacked vias; those and the M8 to M9 vias take cut pitches of 0.078 and
-0.114 um, since the default arrays break the kit's spacing rules. The
-macros' supply pins are M4 bars across their width, and every M5 strap
-that passes over a macro drops onto them.
+.. list-table::
+   :header-rows: 1
 
-The block's supply pins are not the whole M9 mesh. A pin 16 um long is
-cut on the M9 strap nearest each point of a 50 um bump grid, VDD and VSS
-alternating, which gives 11 feed points a net. Their places are written to
-``build/pnr/reports/feed_points.tsv`` for the power sources of the IR
-analysis.
+   * - Vias
+     - Where
+     - Cuts
+     - Pads
+   * - M2 to M5
+     - each M5 strap over a rail
+     - 3 V2, 2 V3, 2 V4
+     -
+   * - M4 to M5
+     - each M5 strap over a macro's supply bar
+     - 2 V4
+     -
+   * - M5 to M8
+     - logic, line and stack macros
+     - one each of V5, V6 and V7
+     - M6 70 x 32 nm, M7 32 x 70 nm, one track each
+   * - M5 to M8
+     - tag macros
+     - three rows of one cut, 0.078 um apart
+     - M6 54 x 210 nm, M7 32 x 210 nm
+   * - M8 to M9
+     - every crossing
+     - 4 x 14 at 0.114 um
+     -
+
+The M5 straps keep the pitch and offset that the floorplan's pin placement
+skips.
+
+Via stacks
+~~~~~~~~~~
+
+The stacks from M5 to M8 of run R2 had 20 cuts a layer in one column
+under each 1.6 um M8 strap, and landed pads 1.536 um tall on M6 and M7.
+The deck allows M6 640 nm tall (M6.W.2), and the M7 pads, no wider than
+their cuts, left the end cuts of V7 without the 11 nm enclosure of
+V7.M7.EN.1. The stacks now have one cut a layer, and three rows of them
+over the tag macros (210 nm). Each one-cut stack is aligned to an M7 track,
+and the M8 strap centres sit on M6 tracks, so that its V5, V6 and V7 cuts
+line up, and its pads take one track on each layer. pdngen fills each
+one-cut M6 pad to the layer's least area with a shape 54 nm tall, which
+would take three tracks, so the grid script redraws that fill 32 nm tall
+and 70 nm long.
+
+``make grid-drc`` writes the grid stage without the netlist's unplaced
+cells, merges its GDS and runs the sign-off command's drc on it alone
+(``SEED`` draws other windows). On this grid it found no rule beyond a
+stock block's in four draws (the default and seeds 2 to 4, each 165 of
+the die's 825 windows), and 22,557 to 23,938 markers in six rules that
+stock blocks break too, the dense M9's M9.S.6 and M9.S.8 among them.
+R2's routed layout had 146 M6.W.2, 34 V7.M7.EN.1 and 2 M6.S.2 markers.
+The command's grid check (supply pins, connection, feed) passes on the
+same layout.
+
+M6 and M7
+~~~~~~~~~
+
+Neither layer carries straps. In run R2's grid the M6 strap pairs over
+the line-macro columns spread the current of the stacks, which met each
+M5 strap only every 24 um, sideways among the M5 straps. The command's
+current file of R2 has them carrying 72 uA on average and up to 0.61 mA
+on VDD over the columns. Here every M5 strap meets a stack of its net
+every 5.248 um. In a trial with the same M6 straps put back between the
+stack rows, the worst drop fell by 0.03 mV on VDD and 0.7 mV on VSS, and
+no point by more than 1.8 mV, so none is kept. M6 over the bank field
+then loses one track at each M8 strap (2 of 82 tracks, 77 over the
+field's height), where R2's straps and pads took about a quarter of it.
+M7 loses the track over each M5 strap to a pad at every M8 strap of its
+net (2 of 84 tracks).
+
+Feed
+~~~~
+
+The chip's bumps stand every 50 um from (25, 25) um, VDD and VSS
+alternating, each a 16 um pad. A pad joins every M9 strap of its net
+whose centre lies under it, over the length it covers. The bumps do not
+stop at the block, so a pad that overhangs the east edge (x = 325 um) or
+the notch floor (y = 125 um) joins the straps under its overhang. With
+M9 at 1.04 um a pad joins 15 or 16 straps, and one at the east edge 4
+or 5, which makes 208 feed pins on VDD and 206 on VSS. The grid stage
+gives each strap its pin and writes them to
+``build/pnr/reports/feed_points.tsv``, and ``make ir-sources`` prints
+them, three points a pin, for the sign-off configuration.
+
+Sizes from the current
+~~~~~~~~~~~~~~~~~~~~~~
+
+Currents are per rail at the sign-off command's count (run R6's power
+run), at 0.7 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current (mA)
+     - Area (um2)
+     - Current density (uA/um2)
+   * - Line macro
+     - 4.24
+     - 6.05
+     - 1,556
+     - 3.9
+   * - Tag macro
+     - 6.10
+     - 8.71
+     - 281
+     - 31
+   * - Stack macro
+     - 3.71
+     - 5.30
+     - 702
+     - 7.5
+   * - Standard cells, all
+     - 14.0
+     - 20.0
+     - about 37,000
+     - 0.54
+   * - Block
+     - 109.9
+     - 157
+     -
+     -
+
+* A one-cut stack from M5 to M8 is 28.2 ohm (V5 11.8, V6 and V7 8.2
+  each). Over a line macro an M5 strap of each net every 5.4 um and an M8
+  strap every 5.248 um give each stack 28 um2 of macro, 0.11 mA and
+  3.1 mV. The M5 strap between two stacks (3.86 ohm/um, 21 uA/um) adds
+  i r L^2 / 8 = 0.3 mV.
+* A tag macro draws eight times that density, which at the same spacing
+  would drop 25 mV in the stacks alone. Its M5 straps are at 1.08 um and
+  its stacks have three cuts a layer (9.4 ohm), which gives 0.18 mA and
+  1.7 mV a stack and 0.4 mV along M5. Only one or two straps at 5.4 um
+  would meet its 8.36 um wide supply bars. Five rows would save 0.75 mV
+  at the worst tag, for pads 366 nm tall.
+* The stack macro takes M5 at 2.16 um with one-cut stacks: 0.09 mA and
+  2.4 mV a stack. Its own drop is 4 mV, against 8.5 mV on the core's
+  straps alone and 2.6 mV with five-row stacks, which would cost the M6
+  tracks that the inner corner needs.
+* Over logic a stack serves 28 um2, 15 uA and 0.4 mV. The rails (M1 and
+  M2 in parallel, 28 ohm/um) carry about 0.3 uA/um between M5 straps
+  5.4 um apart, 0.03 mV.
+* M8 is 1.6 um wide, under the 1.805 um from which the LEF asks two cuts
+  from below, at its least spacing of 1 um (1.024 um, on the M6 track
+  pitch). Each M8 strap costs an M6 track over the bank field, so M8
+  stays at a third of the area for each net (1.3 ohm a square east to
+  west). In trials, 1.8 um straps lowered the worst tag by 0.3 mV, and
+  M8 as dense as M9 by 3.9 mV, for five times the M6 tracks. M9
+  carries neither signals nor stacks and is as dense as the LEF allows
+  (straps under 0.5 um are 40 nm apart): 46% for each net, 0.87 ohm a
+  square north to south.
+* An interior bump feeds about 10 mA. Spread over the mesh from a pad of
+  8 um radius to 35 um, I Rs ln(r/a) / 2 pi with Rs about 1.1 ohm a
+  square gives 2.5 mV. The tag macros (35 mA a rail along the east edge)
+  are fed from the bumps at x = 275 and 325 um, 15 to 50 um away east to
+  west, and that spread is their largest share.
+* The M8 to M9 vias are 56 cuts of 6.3 ohm, 0.11 ohm a crossing, and
+  carry a few mA at most.
+
+Drop
+~~~~
+
+``make ir-estimate`` is our own static drop analysis. It reads a placed
+block (``IR_DB``), builds this tree's grid on it, sets each instance's
+power from a sign-off power run (``IR_POWER``) plus the specification's
+macro figure, as the command counts them, gives every layer the kit's
+resistance (M8 and M9 take M7's 0.401 ohm a square, as the command's do)
+and feeds each rail at the sign-off configuration's source points.
+``make ir-shares`` repeats it, first with every M9 strap fed each 5 um
+instead of at the bumps, then with the mesh, the stacks, the M5 to M7
+straps and V4 made nearly ideal in turn (a thousandth of their
+resistance), from the top down. What each step removes at the first run's
+worst macro and worst cell is that part's share, and what the last leaves
+is the rails'. The feed share is thus what the bump pads cost against a
+mesh fed everywhere, the spread from the pads through M9 and M8.
+
+Run R2's grid, on run R6's placement and power run (its own grid kept,
+``IR_KEEP_GRID=1``), in mV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst
+     - Drop
+     - Feed
+     - M8, M9
+     - Stacks
+     - M5, M6 straps
+     - V4
+     - Rails
+   * - VDD
+     - tag macro b1
+     - 114.5
+     - 42.7
+     - 3.0
+     - 3.0
+     - 64.4
+     - 0.8
+     - 0.6
+   * - VDD
+     - cell row beside b1 (313.1, 81.8 um)
+     - 102.5
+     - 42.0
+     - 2.8
+     - 2.3
+     - 55.3
+     - 0.0
+     - 0.1
+   * - VSS
+     - tag macro b3
+     - 116.7
+     - 44.5
+     - 2.0
+     - 2.8
+     - 64.4
+     - 1.2
+     - 1.8
+   * - VSS
+     - cell row beside b3 (313.1, 59.9 um)
+     - 94.9
+     - 44.4
+     - 2.1
+     - 1.8
+     - 46.5
+     - 0.0
+     - 0.1
+
+The tag macros are the worst on both rails. Each 8.36 um wide macro meets
+one or two M5 straps at 5.4 um, which carry its 8.7 mA for up to 12 um to
+the next M8 strap of the net (24 um apart), and the feed at one M9 strap
+a bump, 15 to 90 um from the tags, adds the rest. The cells beside them
+share those straps. The command read 89.6 mV on VDD and 102.9 mV on VSS
+on R2's own layout, and our estimate of R6's routed block on the same
+grid reads 15 to 30% above it.
+
+This grid, on the same placement and power run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst
+     - Drop
+     - Feed
+     - M8, M9
+     - Stacks
+     - M5 straps
+     - V4
+     - Rails
+   * - VDD
+     - tag macro b3
+     - 13.1
+     - 8.9
+     - 0.1
+     - 1.9
+     - 1.1
+     - 0.3
+     - 0.7
+   * - VDD
+     - cell in bank 3's channel (143.6, 115.8 um)
+     - 8.2
+     - 1.1
+     - 0.0
+     - 3.3
+     - 0.7
+     - 0.2
+     - 2.8
+   * - VSS
+     - line macro b0, half 0, depth 1
+     - 9.4
+     - 4.4
+     - 0.0
+     - 3.6
+     - 1.3
+     - 0.1
+     - 0.1
+   * - VSS
+     - cell in bank 3's channel (143.7, 119.3 um)
+     - 9.6
+     - 2.0
+     - 0.0
+     - 3.4
+     - 0.7
+     - 0.2
+     - 3.3
+
+At the tag macros the spread from the pads is now most of the drop, and
+in bank 3's channel, among repair's buffers, the one-cut
+stacks and the rails share it.
+
+.. list-table:: Worst drop in mV, against 21 mV
+   :header-rows: 1
+
+   * - Grid, block, analysis
+     - VDD macro
+     - VDD cell
+     - VSS macro
+     - VSS cell
+   * - R2's grid, R6 placement, ours
+     - 114.5
+     - 102.5
+     - 116.7
+     - 94.9
+   * - R2's grid, R6 routed, ours
+     - 116.7
+     - 106.2
+     - 118.5
+     - 96.6
+   * - R2's grid, R2 routed, the sign-off command
+     - 89.6
+     - 87.6
+     - 102.9
+     - 89.5
+   * - This grid, R6 placement, ours
+     - 13.1
+     - 8.2
+     - 9.4
+     - 9.6
+   * - This grid, R6 routed, ours
+     - 13.2
+     - 15.2
+     - 9.5
+     - 12.4
+
+Our worst for this grid is 15.2 mV (2.2%) on VDD and 12.4 mV (1.8%) on
+VSS.
+R6's placement lacks the clock tree and the hold cells (4.4 mW of the
+power run), so R6's routed block, with this grid built on it, is shown
+too. Its worst cells are the macro clock buffers in the tag pair channel
+(x = 312.6 um), beside the tag macros.
+
+In a trial without the pads that overhang the east edge and the notch
+(370 feed pins), the estimate at the tag macros rose to 18.7 mV on VDD and
+24.5 mV on VSS. The margin at the tags therefore rests on the chip's
+bumps standing where the feed model puts them.
 
 Scan
 ----
@@ -287,6 +637,8 @@ netlist that ``PNR_NETLIST`` names. ``make congestion``, ``make picture``
 (``runs/ipf_placed.png`` and ``runs/ipf_inner_corner.png``),
 ``make pin-order``, ``make check-floorplan`` and ``make early`` (the
 sign-off command's early run on ``build/pnr/place.def``) follow it.
+``make grid-drc``, ``make ir-estimate`` and ``make ir-shares`` check the
+grid (see Power grid).
 
 Not done yet
 ------------
@@ -296,3 +648,8 @@ Not done yet
 * The pins that touch the notch obstructions are unchecked against the
   router's spacing rules until detailed routing.
 * Congestion is judged on the global route only.
+* The power grid has not yet been placed, routed and judged by the
+  sign-off command's ir check. Its drop figures are our estimate on R6's
+  placement and routed block.
+* The margin at the tag macros rests on the bumps whose pads overhang the
+  east edge and the notch floor.

@@ -344,12 +344,28 @@ Power grid and routing
 ----------------------
 
 Signals use M1 to M7, and M8 and M9 carry power. The grid has rails on M1
-and M2, straps on M5 and M6 over the logic and over the macros to reach
-their M4 supply pins, and a mesh on M8 and M9 that carries the block's
-supply pins. The static drop is at most 3% of the supply on each rail,
-with the macros counted at 1.5 mW (line), 0.8 mW (tag) and 1.0 mW
-(stack). The feed points are where the chip grid would meet the block, not
-every strap. The clock runs on M5 to M7 with double width and spacing.
+and M2, straps on M5 over the logic and over the macros to reach their M4
+supply pins, and straps on M8 and M9. M6 and M7 are left to the signals
+but for the pads of the vias from M5 to M8. The static drop is at most 3%
+of the supply on each rail, with the macros counted at 1.5 mW (line),
+0.8 mW (tag) and 1.0 mW (stack). The clock runs on M5 to M7 with double
+width and spacing.
+
+The sign-off command counts each macro at its Liberty power plus the
+figure above. On run R6's power run that is 95.9 mW for the 21 macros
+(67.7 mW from Liberty and 28.2 mW from the specification), where the
+specification has 28.2 mW, and 109.9 mW for the block, where the
+specification has 42.2 mW. The drop of a grid grows with the current it
+carries, so a grid that meets 3% under the command's count meets the
+specification, and the grid is sized for that count.
+
+The block is fed as the chip will feed it, by bumps every 50 um in both
+directions, VDD and VSS alternating, each a 16 um pad. The bumps belong to
+the chip, so they are not moved to suit the block, and a pad joins every
+M9 strap of its net under it, also where it overhangs the block's edge or
+notch. A grid fed at every strap shows almost none of the drop that the
+chip's bumps cause, which in this block is a large share. The layout
+notes derive the grid from these figures.
 
 RTL freeze
 ----------
