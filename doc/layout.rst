@@ -156,7 +156,7 @@ Power grid
 
 The grid stage builds the grid with ``flow/grid.tcl``. It is sized for
 the static drop limit of 3% of 0.7 V a rail (21 mV) at the power that the
-sign-off command counts (110 mW, see the plan's power grid section).
+sign-off command counts (110 mW, see the plan, Power grid and routing).
 
 .. list-table::
    :header-rows: 1

@@ -354,10 +354,10 @@ width and spacing.
 The sign-off command counts each macro at its Liberty power plus the
 figure above. On run R6's power run that is 95.9 mW for the 21 macros
 (67.7 mW from Liberty and 28.2 mW from the specification), where the
-specification has 28.2 mW, and 109.9 mW for the block, where the
-specification has 42.2 mW. The drop of a grid grows with the current it
-carries, so a grid that meets 3% under the command's count meets the
-specification, and the grid is sized for that count.
+specification has 28.2 mW, and 109.9 mW for the block, where its count
+gives 42.2 mW. The drop of a grid grows with the current it carries, so a
+grid that meets 3% under the command's count meets the specification, and
+the grid is sized for that count.
 
 The block is fed as the chip will feed it, by bumps every 50 um in both
 directions, VDD and VSS alternating, each a 16 um pad. The bumps belong to
