@@ -8,8 +8,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M6 and M7 carry no supply, so that both stay with the signals; the mesh
-# drops onto the M5 straps through stacked vias of one cut a layer.
+# M6 and M7 carry no straps, so that both stay with the signals. M8 drops
+# onto the M5 straps through stacks of one cut a layer on an M7 track.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
@@ -32,9 +32,11 @@ set macro_halo [lrepeat 4 $macro_grid_halo]
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# Tag and stack macros draw far more current per area than the line macros,
-# so they get their own dense M5 straps and stacks of several cut rows.
-# The dense straps stop tag_pin_clearance short of the edge that holds the
+# The tag macros draw eight times the line macros' current per area and the
+# stack macro twice, so both get denser M5 straps. The tag macros' stacks
+# also have three cut rows, 3.4 mV less than one row at the worst tag, and
+# short enough to leave M6 over the west column to the signals that cross
+# to the east one. The dense straps stop tag_pin_clearance short of the edge that holds the
 # tag macro's signal pins. Run over the whole macro, they hemmed in the pins'
 # vias, and run R8's router left 450 markers at the tag pins.
 foreach {orient offset} [list MY $tag_strap_offset R0 [expr {$tag_strap_offset + $tag_pin_clearance}]] {
@@ -51,8 +53,8 @@ define_pdn_grid -name stack -voltage_domains CORE -macro -cells fakeram_256x64 -
 add_pdn_stripe -grid stack -layer M5 -width $tag_strap_width -spacing $tag_strap_spacing \
     -pitch $stack_strap_pitch -offset $tag_strap_offset
 add_pdn_connect -grid stack -layers {M4 M5}
-add_pdn_connect -grid stack -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $tag_stack_rows \
-    -max_columns 1
+add_pdn_connect -grid stack -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows 1 -max_columns 1 \
+    -ongrid {M7}
 
 pdngen -dont_add_pins
 
