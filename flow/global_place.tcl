@@ -143,15 +143,6 @@ foreach net [$block getNets] {
 if {[dict size $bank_data] != 4 * $bank_data_width} {
     error "found [dict size $bank_data] bits of $bank_data_bus, expected [expr {4 * $bank_data_width}]"
 }
-set column_data {}
-foreach net [$block getNets] {
-    if {[regexp "^[string map {. \\.} $column_data_bus]\\\[(\\d+)\\\]\$" [string map {\\ ""} [$net getName]] -> bit]} {
-        dict set column_data $bit $net
-    }
-}
-if {[dict size $column_data] != 2 * $bank_data_width} {
-    error "found [dict size $column_data] bits of $column_data_bus, expected [expr {2 * $bank_data_width}]"
-}
 
 # WRITE DATA
 # Each fill data bit writes one macro column in each of the four banks.
@@ -240,11 +231,11 @@ foreach inst [$block getInsts] {
 }
 puts "line output queue cells in the south strip: $queue"
 
-# The gates that join the two channels' read data sit in the strip too. Left
+# The gates that join the four banks' read data sit in the strip too. Left
 # free, they gathered in bank 2's channel, the middle of their inputs, and
 # drew the other banks' data across the macros on M6.
 set joins 0
-foreach net [dict values $column_data] {
+foreach net [dict values $bank_data] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [$inst getGroup] eq "NULL"} {
@@ -255,7 +246,7 @@ foreach net [dict values $column_data] {
 }
 puts "bank join gates in the south strip: $joins"
 if {!$joins} {
-    error "no load on the channels' read data nets $column_data_bus"
+    error "no load on the bank read data nets $bank_data_bus"
 }
 
 global_placement -timing_driven -routability_driven \
@@ -301,35 +292,6 @@ foreach net [dict values $bank_data] {
     incr moved_selects
 }
 puts "select gates moved beside their read pins: $moved_selects"
-
-# The gate that joins a bit of the two banks of a channel goes beside the
-# lower bank's select gate of that bit, so that below it one wire a bit runs
-# south in the channel instead of two.
-set column_gates 0
-foreach net [dict values $column_data] {
-    set gate [[$net getFirstOutput] getInst]
-    set lowest {}
-    foreach input [$gate getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
-            continue
-        }
-        set select [[[$input getNet] getFirstOutput] getInst]
-        if {$select in $select_gates && ($lowest eq "" || [lindex [$select getLocation] 1] < [lindex [$lowest getLocation] 1])} {
-            set lowest $select
-        }
-    }
-    if {$lowest eq ""} {
-        error "column gate [$gate getName] reads no select gate"
-    }
-    $gate setLocation {*}[$lowest getLocation]
-    $gate setPlacementStatus FIRM
-    lappend select_gates $gate
-    incr column_gates
-}
-puts "column join gates beside the lower bank's select gates: $column_gates"
-if {$column_gates != 2 * $bank_data_width} {
-    error "expected [expr {2 * $bank_data_width}] column join gates, found $column_gates"
-}
 
 # The rest of the placement follows them, and legalization then takes them
 # to the nearest free sites.

@@ -156,7 +156,6 @@ set port_buffer BUFx4_ASAP7_75t_L
 set south_strip_height 44.0     ;# um, the line output queue's region below the bank field
 set bank_data_bus u_read_crossbar.bank_data  ;# each bank's selected read data
 set bank_data_width 512
-set column_data_bus u_read_crossbar.column_data  ;# read data of the two banks of a channel
 set write_buffer BUFx4_ASAP7_75t_L  ;# drives one fill data bit down and up a channel
 set select_setback 3.0          ;# um from a macro's pin edge to the select gates of its read data
 set port_register_levels 1      ;# gates between an output port and its register

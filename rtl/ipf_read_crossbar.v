@@ -70,13 +70,7 @@ module ipf_read_crossbar (
     end
   endgenerate
 
-  // Banks 0 and 2, and banks 1 and 3, share a channel of the floorplan, so
-  // each pair is joined first, also as a net of its own.
-  (* keep *) wire [1023:0] column_data;  // banks c and c+2 at [512c +: 512]
-
-  assign column_data[511:0] = bank_data[511:0] | bank_data[1535:1024];
-  assign column_data[1023:512] = bank_data[1023:512] | bank_data[2047:1536];
-  assign capture_data = column_data[511:0] | column_data[1023:512];
+  assign capture_data = bank_data[511:0] | bank_data[1023:512] | bank_data[1535:1024] | bank_data[2047:1536];
 
   // CYCLE C
 
