@@ -625,8 +625,6 @@ class Patch:
         values = {net: self.patched_sim.value(net) for net in nets}
         covers = []
         for net in nets:
-            if self.fresh(net):
-                continue
             for inverted in (False, True):
                 words = values[net] ^ (MASK if inverted else 0)
                 if words not in (0, MASK) and difference & ~words & MASK == 0:
