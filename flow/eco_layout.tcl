@@ -1,0 +1,702 @@
+source [file join [file dirname [info script]] backend_load.tcl]
+source [file join [file dirname [info script]] eco_settings.tcl]
+
+# CLOSED DATABASE
+set frozen_db $::env(ECO_FROZEN_DB)
+load_backend_stage $frozen_db
+run_hook eco_layout_start
+set block [ord::get_db_block]
+set db [ord::get_db]
+read_spef $::env(ECO_FROZEN_SPEF)
+read_modes
+stage_figures eco_frozen
+
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc database_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+set instances {}
+foreach inst [$block getInsts] {
+    dict set instances [plain [$inst getName]] $inst
+}
+set nets {}
+foreach net [$block getNets] {
+    dict set nets [plain [$net getName]] $net
+}
+
+proc frozen_inst {name} {
+    if {![dict exists $::instances $name]} {
+        error "patch names $name, which the database does not hold"
+    }
+    return [dict get $::instances $name]
+}
+
+proc frozen_net {name} {
+    if {![dict exists $::nets $name]} {
+        error "patch names net $name, which the database does not hold"
+    }
+    return [dict get $::nets $name]
+}
+
+proc pin_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[$inst getName] has no pin $pin"
+    }
+    return $iterm
+}
+
+proc touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set ::touched [$net getName] $net
+    }
+}
+
+set touched {}
+set added {}
+set new_registers {}
+set new_nets {}
+set clock_siblings {}
+set old_nets {}
+set moved_endpoints {}
+
+# Fill comes out first, so that the ring around the stack macro is free.
+remove_fillers
+global_route -start_incremental
+
+# PATCH
+# Each line of the patch adds a cell or a net, connects a pin, or moves an
+# endpoint of the database onto a new net.
+proc patch_net {kind name} {
+    switch -- $kind {
+        new { return [dict get $::new_nets $name] }
+        db { return [frozen_net $name] }
+        default { error "patch reference $kind $name is not handled" }
+    }
+}
+
+set channel [open $::env(ECO_PATCH)]
+set lines [split [string trimright [read $channel] \n] \n]
+close $channel
+foreach line $lines {
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+        net {
+            set name [lindex $fields 1]
+            dict set new_nets $name [odb::dbNet_create $block $name]
+        }
+        cell - register {
+            lassign $fields kind name master_name
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                error "no master $master_name"
+            }
+            set inst [odb::dbInst_create $block $master [database_name $name]]
+            dict set instances $name $inst
+            dict set added $name $inst
+            if {$kind eq "register"} {
+                dict set new_registers $name $inst
+            }
+        }
+        connect {
+            lassign $fields - name pin kind target
+            set net [patch_net $kind $target]
+            [pin_of [dict get $added $name] $pin] connect $net
+            touch $net
+        }
+        reconnect {
+            lassign $fields - name pin kind target
+            set iterm [pin_of [frozen_inst $name] $pin]
+            set old [$iterm getNet]
+            $iterm disconnect
+            $iterm connect [patch_net $kind $target]
+            touch $old
+            touch [patch_net $kind $target]
+            lappend old_nets $old
+            lappend moved_endpoints $iterm
+        }
+        clock {
+            dict set clock_siblings [lindex $fields 1] [lrange $fields 2 end]
+        }
+        default {
+            error "patch line not understood: $line"
+        }
+    }
+}
+puts "eco: [dict size $added] cells, [dict size $new_registers] of them registers, [dict size $new_nets] nets"
+
+# SWEEP
+# Logic left without a load behind an endpoint that moved goes, back to the
+# registers, macros and ports.
+proc has_load {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set removed {}
+set work $old_nets
+while {[llength $work]} {
+    set net [lindex $work end]
+    set work [lrange $work 0 end-1]
+    if {[catch {$net getName}] || [has_load $net]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set outputs_free 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_load [$iterm getNet]]} {
+            set outputs_free 0
+        }
+    }
+    if {!$outputs_free} {
+        continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
+            lappend inputs $input
+        }
+    }
+    dict set removed [plain [$inst getName]] [$master getName]
+    foreach iterm [$inst getITerms] {
+        set output [$iterm getNet]
+        if {[$iterm isOutputSignal] && $output ne "NULL"} {
+            $iterm disconnect
+            dict unset touched [$output getName]
+            odb::dbNet_destroy $output
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+        touch $input
+        lappend work $input
+    }
+}
+puts "eco: [dict size $removed] cells swept"
+
+# PLACEMENT OF NEW CELLS
+# Each new cell is drawn to the mean of the placed pins that it reaches.
+# Cells whose mean lies near the stack macro go to the ring kept free
+# around it, spread evenly along its middle line in the order of their
+# projections onto it. The others go to the free sites nearest their mean,
+# since the read-out logic of the register port taps 2,135 nets of the
+# database, and drawn into the ring they asked the global route for 263 to
+# 275% of the tracks beside the macro (87,296 router markers after the first
+# pass). The placer then legalizes the new cells alone.
+set stack {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $stack_macro_master} {
+        lappend stack $inst
+    }
+}
+if {[llength $stack] != 1} {
+    error "expected one $stack_macro_master, found [llength $stack]"
+}
+set stack_box [[lindex $stack 0] getBBox]
+set half_ring [um [expr {$stack_keepout / 2.0}]]
+set ring_x0 [expr {[$stack_box xMin] - $half_ring}]
+set ring_y0 [expr {[$stack_box yMin] - $half_ring}]
+set ring_x1 [expr {[$stack_box xMax] + $half_ring}]
+set ring_y1 [expr {[$stack_box yMax] + $half_ring}]
+set ring_width [expr {$ring_x1 - $ring_x0}]
+set ring_height [expr {$ring_y1 - $ring_y0}]
+set ring_length [expr {2 * ($ring_width + $ring_height)}]
+
+# Distance along the ring's middle line, counter-clockwise from its
+# south-west corner, of the point nearest to (x, y), and back.
+proc ring_position {x y} {
+    set x [expr {min(max($x, $::ring_x0), $::ring_x1)}]
+    set y [expr {min(max($y, $::ring_y0), $::ring_y1)}]
+    set gaps [list [list [expr {$y - $::ring_y0}] south] [list [expr {$::ring_x1 - $x}] east] \
+        [list [expr {$::ring_y1 - $y}] north] [list [expr {$x - $::ring_x0}] west]]
+    switch -- [lindex [lsort -integer -index 0 $gaps] 0 1] {
+        south { return [expr {$x - $::ring_x0}] }
+        east { return [expr {$::ring_width + $y - $::ring_y0}] }
+        north { return [expr {$::ring_width + $::ring_height + $::ring_x1 - $x}] }
+        west { return [expr {2 * $::ring_width + $::ring_height + $::ring_y1 - $y}] }
+    }
+}
+
+proc ring_point {position} {
+    set along [expr {fmod($position, $::ring_length)}]
+    if {$along < $::ring_width} {
+        return [list [expr {round($::ring_x0 + $along)}] $::ring_y0]
+    }
+    set along [expr {$along - $::ring_width}]
+    if {$along < $::ring_height} {
+        return [list $::ring_x1 [expr {round($::ring_y0 + $along)}]]
+    }
+    set along [expr {$along - $::ring_height}]
+    if {$along < $::ring_width} {
+        return [list [expr {round($::ring_x1 - $along)}] $::ring_y1]
+    }
+    set along [expr {$along - $::ring_width}]
+    return [list $::ring_x0 [expr {round($::ring_y1 - $along)}]]
+}
+
+set placed {}
+lassign [centre $stack_box] stack_x stack_y
+for {set pass 0} {$pass < 4} {incr pass} {
+    dict for {name inst} $added {
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                set other_name [plain [$other_inst getName]]
+                if {$other_name eq $name} {
+                    continue
+                }
+                if {[dict exists $added $other_name]} {
+                    if {![dict exists $placed $other_name]} {
+                        continue
+                    }
+                    lassign [dict get $placed $other_name] x y
+                } else {
+                    lassign [centre [$other_inst getBBox]] x y
+                }
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count} {
+            dict set placed $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        } elseif {![dict exists $placed $name]} {
+            dict set placed $name [list $stack_x $stack_y]
+        }
+    }
+}
+proc box_distance {x y box} {
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    return [expr {$dx + $dy}]
+}
+
+set order {}
+set ring_cells 0
+dict for {name point} $placed {
+    set inst [dict get $added $name]
+    lassign $point x y
+    if {[box_distance $x $y $stack_box] <= [um $eco_ring_reach]} {
+        lappend order [list [ring_position $x $y] $name]
+        continue
+    }
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+if {[llength $order]} {
+    set step [expr {double($ring_length) / [llength $order]}]
+}
+set index 0
+foreach entry [lsort -real -index 0 $order] {
+    set inst [dict get $added [lindex $entry 1]]
+    lassign [ring_point [expr {($index + 0.5) * $step}]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr index
+}
+puts "eco: [llength $order] new cells in the ring around the stack macro, [expr {[dict size $added] - [llength $order]}] beside their logic"
+
+# CLOCK AND SCAN ENABLE OF NEW REGISTERS
+# A new register takes the clock net of the nearest register that shares
+# its clock in the patched netlist, so it hangs on a leaf of the built
+# tree, and the scan enable net of the nearest scan flop.
+proc distance {first second} {
+    lassign [centre [$first getBBox]] x0 y0
+    lassign [centre [$second getBBox]] x1 y1
+    return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+proc nearest {inst candidates} {
+    set best {}
+    set best_distance {}
+    foreach candidate $candidates {
+        set gap [distance $inst $candidate]
+        if {$best eq "" || $gap < $best_distance} {
+            set best $candidate
+            set best_distance $gap
+        }
+    }
+    return $best
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match $scan_flop_pattern [[$inst getMaster] getName]] && ![dict exists $added [plain [$inst getName]]]} {
+        lappend scan_flops $inst
+    }
+}
+dict for {name inst} $new_registers {
+    set siblings [lmap sibling [dict get $clock_siblings $name] {frozen_inst $sibling}]
+    set clock [[pin_of [nearest $inst $siblings] CLK] getNet]
+    [pin_of $inst CLK] connect $clock
+    touch $clock
+    set enable [[pin_of [nearest $inst $scan_flops] SE] getNet]
+    [pin_of $inst SE] connect $enable
+    touch $enable
+}
+
+# SCAN CHAINS
+# Chains are traced back from scan_out through buffers, inverters and scan
+# inputs. New registers join the chain of the nearest scan flop, at the
+# scan input of the flop after it (or of that flop itself, if it ends its
+# chain), since buffers and inverters on a chain may also drive logic: one
+# such inverter, rewired on the first trial, broke ctrl_share[0]. A group
+# of odd length ends on an inverter, so that every flop behind it keeps
+# the polarity that the chain table gives it.
+proc trace_chain {chain} {
+    set bterm [$::block findBTerm "scan_out\[$chain\]"]
+    if {$bterm eq "NULL"} {
+        error "no port scan_out\[$chain\]"
+    }
+    set elements {}
+    set net [$bterm getNet]
+    while {1} {
+        foreach port [$net getBTerms] {
+            if {[$port getName] eq "scan_in\[$chain\]"} {
+                return [lreverse $elements]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "chain $chain: net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match $::scan_flop_pattern $master_name]} {
+            lappend elements [list flop $inst]
+            set pin SI
+        } elseif {[string match INV* $master_name]} {
+            lappend elements [list invert $inst]
+            set pin A
+        } elseif {[string match BUF* $master_name] || [string match HB* $master_name]} {
+            lappend elements [list pass $inst]
+            set pin A
+        } else {
+            error "chain $chain: [$inst getName] ($master_name) on the chain"
+        }
+        set net [[pin_of $inst $pin] getNet]
+        if {$net eq "NULL"} {
+            error "chain $chain: [$inst getName] $pin is open"
+        }
+    }
+}
+
+set target_of {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set flops {}
+    foreach element [trace_chain $chain] {
+        lassign $element kind inst
+        if {$kind eq "flop"} {
+            lappend flops $inst
+        }
+    }
+    foreach inst $flops next [lrange $flops 1 end] {
+        dict set target_of [$inst getName] [expr {$next eq "" ? $inst : $next}]
+    }
+}
+
+set groups {}
+set chained_flops [lmap name [dict keys $target_of] {$block findInst $name}]
+dict for {name inst} $new_registers {
+    set target [dict get $target_of [[nearest $inst $chained_flops] getName]]
+    dict lappend groups [$target getName] $inst
+}
+set inverter_master [$db findMaster $scan_tail_inverter]
+set scan_inverters 0
+dict for {target_name members} $groups {
+    set scan_input [pin_of [$block findInst $target_name] SI]
+    set previous [$scan_input getNet]
+    $scan_input disconnect
+    touch $previous
+    foreach inst $members {
+        [pin_of $inst SI] connect $previous
+        set previous [[pin_of $inst QN] getNet]
+    }
+    if {[llength $members] % 2} {
+        set name eco_scan_invert_[incr scan_inverters]
+        set inverter [odb::dbInst_create $block $inverter_master $name]
+        lassign [centre [[lindex $members end] getBBox]] x y
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        dict set added $name $inverter
+        set inverted [odb::dbNet_create $block ${name}_out]
+        [pin_of $inverter A] connect $previous
+        [pin_of $inverter Y] connect $inverted
+        set previous $inverted
+    }
+    $scan_input connect $previous
+    touch $previous
+}
+puts "eco: [dict size $new_registers] registers stitched before [dict size $groups] flops, $scan_inverters inverters"
+
+# LEGALIZE
+# Cells of the database are locked, so that only new and resized cells move.
+proc legalize {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::added [plain [$inst getName]]] && ![dict exists $::resized [plain [$inst getName]]] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+set resized {}
+legalize
+
+# REPAIR OF THE NEW PATHS
+# Only the new cells and nets, and the nets of the database that new cells
+# now load with their drivers, are open to repair. Everything else is kept
+# from it for the session. The new taps slowed drivers of the database
+# beyond the slew limit (1,437 pins on the first trial), and an unfenced
+# repair would also rework paths that the change does not touch.
+set open_nets {}
+set open_cells {}
+dict for {name inst} $added {
+    dict set open_cells $name 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        dict set open_nets [$net getName] 1
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict set open_cells [plain [[$driver getInst] getName]] 1
+        }
+    }
+}
+set fenced_cells {}
+set fenced_nets {}
+set masters {}
+foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {[dict exists $open_cells $name]} {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    } elseif {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend fenced_cells $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![dict exists $open_nets [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend fenced_nets $net
+    }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_design -max_utilization $cts_max_utilization
+repair_timing -setup -few_cells -max_utilization $cts_max_utilization
+repair_hold $eco_hold_margin -hold_missed_only
+repair_design -max_utilization $cts_max_utilization
+foreach inst $fenced_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $fenced_nets {
+    $net setDoNotTouch 0
+}
+
+# New cells of the repair join the change, cells it removed leave it, and
+# resized cells of the database are counted and moved like new ones.
+foreach name [dict keys $added] {
+    if {[$block findInst [database_name $name]] eq "NULL"} {
+        dict unset added $name
+    }
+}
+set repair_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        dict set added [plain [$inst getName]] $inst
+        incr repair_cells
+    }
+}
+dict for {name master} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [dict exists $added [plain $name]]} {
+        continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+        dict set resized [plain $name] $inst
+    }
+}
+puts "eco: repair added $repair_cells cells and resized [dict size $resized] of the database"
+legalize
+dict for {name inst} [dict merge $added $resized] {
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+
+# REROUTE
+# Every net whose pins changed loses its wires and is routed again. A
+# route that stops on a pin without access (DRT-1231) on a net that the
+# patch did not touch gets that instance's nets opened too, and runs again.
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+proc route_once {} {
+    detailed_route -output_drc $::report_dir/eco_layout_drc.rpt -or_seed $::route_seed \
+        -droute_time_limit $::eco_route_time_limit \
+        -bottom_routing_layer $::min_signal_layer -top_routing_layer $::max_signal_layer -verbose 1
+}
+
+proc route_with_retries {} {
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        if {![catch {route_once} message]} {
+            return
+        }
+        if {![regexp {DRT-1231} $message]} {
+            error $message
+        }
+        set opened 0
+        foreach name [regexp -all -inline {[^\s,]+} $message] {
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr opened
+                }
+            }
+        }
+        puts "eco: DRT-1231, $opened more nets opened"
+        if {!$opened} {
+            error $message
+        }
+    }
+    error "detailed route still stops after 3 attempts"
+}
+
+route_with_retries
+filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
+global_connect
+route_with_retries
+set markers [count_markers $report_dir/eco_layout_drc.rpt]
+check_placement -verbose
+
+run_hook eco_layout_end
+save_stage final
+write_verilog -remove_cells [concat $decap_cells $filler_cells [list $tap_master]] $build_dir/final.v
+
+# CHAIN TABLE
+set table [open $report_dir/scan_chains.tsv w]
+puts $table "chain\tposition\tinstance\tinverted"
+set lengths {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set parity 0
+    set position 0
+    foreach element [trace_chain $chain] {
+        lassign $element kind inst
+        if {$kind eq "flop"} {
+            puts $table [format "%d\t%d\t%s\t%d" $chain $position [$inst getName] $parity]
+            incr position
+            set parity [expr {!$parity}]
+        } elseif {$kind eq "invert"} {
+            set parity [expr {!$parity}]
+        }
+    }
+    lappend lengths $position
+}
+close $table
+
+# RECORD
+set channel [open $report_dir/eco_changes.txt w]
+puts $channel "added [dict size $added]"
+puts $channel "new_registers [dict size $new_registers]"
+puts $channel "scan_inverters $scan_inverters"
+puts $channel "swept [dict size $removed]"
+puts $channel "repair_cells $repair_cells"
+puts $channel "resized [dict size $resized]"
+puts $channel "rerouted_nets [dict size $touched]"
+puts $channel "chain_lengths $lengths"
+dict for {name master} $removed {
+    puts $channel "swept $name $master"
+}
+close $channel
+
+# FINAL TIMING
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+read_modes
+stage_figures final
+set channel [open $report_dir/final_figures.txt a]
+figure $channel drc_violations $markers
+close $channel
+stage_paths final
+
+# PATHS OF THE CHANGE
+# The worst slack into the new registers and the moved endpoints, and
+# through the new registers' outputs, over every scene, apart from the
+# rest of the block.
+proc worst_pin_slack {pins property} {
+    set worst 1e30
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+set ends [lmap iterm $moved_endpoints {sta::db_to_sta_pin $iterm}]
+set outputs {}
+dict for {name inst} $new_registers {
+    lappend ends [sta::db_to_sta_pin [pin_of $inst D]]
+    lappend outputs [sta::db_to_sta_pin [pin_of $inst QN]]
+}
+set channel [open $report_dir/eco_figures.txt w]
+figure $channel setup_into_change_ps [format %.1f [worst_pin_slack $ends slack_max]]
+figure $channel hold_into_change_ps [format %.1f [worst_pin_slack $ends slack_min]]
+figure $channel setup_from_new_registers_ps [format %.1f [worst_pin_slack $outputs slack_max]]
+figure $channel hold_from_new_registers_ps [format %.1f [worst_pin_slack $outputs slack_min]]
+close $channel
+report_checks -path_delay max -to $ends -group_path_count 5 -digits 1 > $report_dir/eco_setup_paths.txt
+report_checks -path_delay min -to $ends -group_path_count 5 -digits 1 > $report_dir/eco_hold_paths.txt
+report_checks -path_delay max -through $outputs -group_path_count 5 -digits 1 >> $report_dir/eco_setup_paths.txt
+report_checks -path_delay min -through $outputs -group_path_count 5 -digits 1 >> $report_dir/eco_hold_paths.txt

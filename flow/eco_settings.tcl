@@ -1,0 +1,5 @@
+# LATE CHANGE ON THE ROUTED DATABASE
+# New cells go into the ring that the floorplan keeps free around the stack
+# macro (stack_keepout), which is found by its master.
+set stack_macro_master fakeram_256x64
+set eco_ring_reach 30.0         ;# um, a new cell whose pins centre this near the stack macro goes to its ring

@@ -1,0 +1,106 @@
+# LATE CHANGE ON THE ROUTED DATABASE
+# The patched synthesis is laid onto a copy of the closed database: new
+# cells beside the stack macro, touched nets rerouted, everything else kept.
+# Keys hold the hashes of each step's inputs, as in the back-end stages.
+
+ECO_FROZEN_DB ?= $(BUILD)/backend/final.odb
+ECO_FROZEN_DIR = $(patsubst %/,%,$(dir $(ECO_FROZEN_DB)))
+ECO_FROZEN_DEF = $(ECO_FROZEN_DIR)/final.def
+ECO_FROZEN_SPEF = $(ECO_FROZEN_DIR)/final.spef
+ECO_FROZEN_NETLIST = $(ECO_FROZEN_DIR)/final.v
+ECO_SYNTH_DIR ?= $(BUILD)/eco/synth
+ECO_DESIGN ?= $(BUILD)/eco/src/design.json
+ECO_BACKEND_DIR ?= $(BUILD)/eco_backend
+ECO_LIMIT_PCT := 3
+ECO_MACROS := fakeram7_64x256 fakeregfile_128x64 fakeram_256x64
+ECO_SCAN_TWINS := DFFHQNx1_ASAP7_75t_L=SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L=SDFHx2_ASAP7_75t_L \
+  DFFHQNx3_ASAP7_75t_L=SDFHx3_ASAP7_75t_L
+ECO_ENV = PNR_DIR=$(ECO_BACKEND_DIR) PNR_HOOKS=$(PNR_HOOKS) ECO_FROZEN_DB=$(ECO_FROZEN_DB) \
+  ECO_FROZEN_SPEF=$(ECO_FROZEN_SPEF) ECO_PATCH=$(ECO_BACKEND_DIR)/patch.tsv
+ECO_LAYOUT_INPUTS = flow/eco_layout.tcl flow/eco_settings.tcl $(BACKEND_COMMON) $(ECO_BACKEND_DIR)/patch.tsv \
+  $(ECO_FROZEN_DB) $(ECO_FROZEN_SPEF)
+
+.PHONY: eco-patch eco-layout eco-count eco-count-case eco-equiv eco-scan-shift
+
+eco-patch: $(ECO_BACKEND_DIR)/patch.tsv
+eco-layout: $(addprefix $(ECO_BACKEND_DIR)/final.,odb def v spef gds)
+
+# PATCH
+# Registers and changed endpoints of the patched synthesis, with the gates
+# to copy, matched against the netlist written from the closed database.
+$(ECO_BACKEND_DIR)/patch.key: $(ECO_SYNTH_DIR)/ipf.v FORCE
+	$(call update_key,echo $(ECO_MACROS) $(ECO_SCAN_TWINS); sha256sum scripts/eco_patch.py scripts/netlist.py \
+	  $(ECO_FROZEN_NETLIST) $(ECO_SYNTH_DIR)/ipf.v $(ECO_SYNTH_DIR)/libraries.txt)
+
+$(ECO_BACKEND_DIR)/patch.tsv: $(ECO_BACKEND_DIR)/patch.key
+	python3 scripts/eco_patch.py $(ECO_FROZEN_NETLIST) $(ECO_SYNTH_DIR)/ipf.v \
+	  --libraries $(ECO_SYNTH_DIR)/libraries.txt $(addprefix --macro ,$(ECO_MACROS)) \
+	  $(addprefix --scan-twin ,$(ECO_SCAN_TWINS)) --skip-port 'scan_out\[\d+\]' \
+	  --out $@.new --report $(ECO_BACKEND_DIR)/patch_report.txt || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# LAYOUT
+$(ECO_BACKEND_DIR)/final.key: $(ECO_LAYOUT_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@{ $(firstword $(PNR)) -version 2>&1 | head -1; sha256sum $(ECO_LAYOUT_INPUTS); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco layout: inputs changed"; fi
+
+$(ECO_BACKEND_DIR)/final.odb: $(ECO_BACKEND_DIR)/final.key
+	@echo "eco layout: flow/eco_layout.tcl on $(THREADS) threads"
+	@$(ECO_ENV) /usr/bin/time -f "wall_s %e peak_kb %M" -o $(ECO_BACKEND_DIR)/final.time \
+	  $(PNR) flow/eco_layout.tcl > $(ECO_BACKEND_DIR)/final.log 2>&1 \
+	  || { tail -30 $(ECO_BACKEND_DIR)/final.log; rm -f $@; exit 1; }
+	@if grep -i "not found" $(ECO_BACKEND_DIR)/final.log; then echo "eco layout: a constraint matches nothing"; rm -f $@; exit 1; fi
+	@echo "eco layout: $$(cat $(ECO_BACKEND_DIR)/final.time)"
+
+$(ECO_BACKEND_DIR)/final.def $(ECO_BACKEND_DIR)/final.v $(ECO_BACKEND_DIR)/final.spef: $(ECO_BACKEND_DIR)/final.odb
+
+$(ECO_BACKEND_DIR)/final.gds: $(ECO_BACKEND_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --tech $(KIT)/KLayout/asap7.lyt --top ipf --out $@ \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) > $(ECO_BACKEND_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_BACKEND_DIR)/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(ECO_BACKEND_DIR)/gds.log
+
+# CHANGE COUNT
+# Instances added, removed, resized or moved against the frozen final DEF,
+# with macros, pins and outline held as they were.
+eco-count: $(ECO_BACKEND_DIR)/final.def
+	@mkdir -p $(ECO_BACKEND_DIR)/reports
+	python3 scripts/eco_count.py $(ECO_FROZEN_DEF) $< --limit-pct $(ECO_LIMIT_PCT) $(addprefix --macro ,$(ECO_MACROS)) \
+	  > $(ECO_BACKEND_DIR)/reports/eco_count.txt; status=$$?; \
+	  grep -v "^\(added\|removed\|resized\|moved\) [^0-9]" $(ECO_BACKEND_DIR)/reports/eco_count.txt; exit $$status
+
+# The count must refuse a change with a moved macro and pin, another
+# outline and more than the limit of changed cells.
+eco-count-case:
+	@mkdir -p $(ECO_BACKEND_DIR)/cases
+	python3 scripts/eco_count.py tests/cases/eco_count_frozen.def tests/cases/eco_count_bad.def \
+	  --limit-pct $(ECO_LIMIT_PCT) $(addprefix --macro ,$(ECO_MACROS)) > $(ECO_BACKEND_DIR)/cases/eco_count_bad.txt; test $$? -eq 1
+	@grep "^FAIL" $(ECO_BACKEND_DIR)/cases/eco_count_bad.txt
+
+# EQUIVALENCE
+# The netlist written from the changed database against the patched RTL,
+# with the patched synthesis's stages as hints.
+ECO_BACKEND_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
+ECO_EQUIV_DIR = $(ECO_BACKEND_DIR)/equiv
+
+eco-equiv: $(ECO_EQUIV_DIR)/pass
+
+$(ECO_EQUIV_DIR)/inputs.key: $(ECO_BACKEND_DIR)/final.v $(ECO_SYNTH_DIR)/ipf.v FORCE
+	$(call update_key,tools/versions.sh '$(SYNTH)' '$(EQUIV)'; echo NUM_WAVES=$(NUM_WAVES); \
+	  sha256sum $(ECO_BACKEND_DIR)/final.v $(ECO_SYNTH_DIR)/ipf.v $(ECO_DESIGN) $(ECO_BACKEND_RTL) \
+	  tools/equiv.sh scripts/drop_ports.py)
+
+$(ECO_EQUIV_DIR)/pass: $(ECO_EQUIV_DIR)/inputs.key
+	@rm -f $@
+	@test -n "$(ECO_BACKEND_RTL)" || { echo "eco-equiv: no patched design file $(ECO_DESIGN)"; exit 1; }
+	SYNTH='$(SYNTH)' EQUIV='$(EQUIV)' tools/equiv.sh work=$(ECO_EQUIV_DIR) netlist=$(ECO_BACKEND_DIR)/final.v \
+	  synth=$(ECO_SYNTH_DIR) waves=$(NUM_WAVES) threads=$(SYNTH_THREADS) $(ECO_BACKEND_RTL)
+	cp $(ECO_EQUIV_DIR)/verdict.txt $@
+
+# SCAN
+# The chains of the changed netlist against the table that the layout
+# script traced from it.
+eco-scan-shift: $(ECO_BACKEND_DIR)/final.v
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_BACKEND_DIR)/final.v \
+	  SCAN_TABLE=$(ECO_BACKEND_DIR)/reports/scan_chains.tsv
