@@ -518,11 +518,14 @@ foreach net [$block getNets] {
 }
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [$inst getLocation]
 }
+# Setup repair sizes every open cell together, since the fence already
+# keeps it to the change: with -few_cells it resized 21 cells and left the
+# parity paths 720 ps short.
 repair_design -max_utilization $cts_max_utilization
-repair_timing -setup -few_cells -max_utilization $cts_max_utilization
-repair_hold $eco_hold_margin -hold_missed_only
+repair_timing -setup -max_utilization $cts_max_utilization
+repair_hold $eco_layout_hold_margin
 repair_design -max_utilization $cts_max_utilization
 foreach inst $fenced_cells {
     $inst setDoNotTouch 0
@@ -532,7 +535,9 @@ foreach net $fenced_nets {
 }
 
 # New cells of the repair join the change, cells it removed leave it, and
-# resized cells of the database are counted and moved like new ones.
+# resized cells of the database are counted and moved like new ones. The
+# repair also shifted two cells of the database by a site on one trial,
+# whose wires then missed their pins, so their nets are rerouted too.
 foreach name [dict keys $added] {
     if {[$block findInst [database_name $name]] eq "NULL"} {
         dict unset added $name
@@ -547,16 +552,21 @@ foreach inst [$block getInsts] {
 }
 dict for {name master} $masters {
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [dict exists $added [plain $name]]} {
-        continue
-    }
-    if {[[$inst getMaster] getName] ne $master} {
+    if {$inst ne "NULL" && ![dict exists $added [plain $name]] && [[$inst getMaster] getName] ne $master} {
         dict set resized [plain $name] $inst
     }
 }
-puts "eco: repair added $repair_cells cells and resized [dict size $resized] of the database"
+set shifted {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && ![dict exists $added [plain $name]] && ![dict exists $resized [plain $name]] \
+        && [$inst getLocation] ne [dict get $before $name]} {
+        dict set shifted [plain $name] $inst
+    }
+}
+puts "eco: repair added $repair_cells cells, resized [dict size $resized] and shifted [dict size $shifted] of the database"
 legalize
-dict for {name inst} [dict merge $added $resized] {
+dict for {name inst} [dict merge $added $resized $shifted] {
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]
     }
@@ -616,6 +626,13 @@ filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
 global_connect
 route_with_retries
 set markers [count_markers $report_dir/eco_layout_drc.rpt]
+
+# A route left with markers is routed once more, which reworks only the
+# marked places: two trials of the same patch ended on 143 and 257.
+if {$markers > 0} {
+    route_with_retries
+    set markers [count_markers $report_dir/eco_layout_drc.rpt]
+}
 check_placement -verbose
 
 run_hook eco_layout_end
@@ -651,6 +668,7 @@ puts $channel "scan_inverters $scan_inverters"
 puts $channel "swept [dict size $removed]"
 puts $channel "repair_cells $repair_cells"
 puts $channel "resized [dict size $resized]"
+puts $channel "shifted [dict size $shifted]"
 puts $channel "rerouted_nets [dict size $touched]"
 puts $channel "chain_lengths $lengths"
 dict for {name master} $removed {

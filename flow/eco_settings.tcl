@@ -3,3 +3,7 @@
 # macro (stack_keepout), which is found by its master.
 set stack_macro_master fakeram_256x64
 set eco_ring_reach 30.0         ;# um, a new cell whose pins centre this near the stack macro goes to its ring
+
+# Hold is repaired on estimates with a margin, since the extracted block
+# read -0.1 ps at a new register after a repair without one.
+set eco_layout_hold_margin 5.0  ;# ps
