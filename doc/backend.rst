@@ -231,6 +231,191 @@ the final extraction, which drops the router's patches. The result is
 ``build/backend/final.odb`` and ``final.def``, the files that the sign-off
 configuration names.
 
+Late change
+-----------
+
+The stack parity change is laid onto the closed database, not run through
+the flow again. The frozen RTL and flow stay as they are, and macros,
+outline and pins keep their places. ``make eco-layout`` writes
+``build/eco_backend/final.odb``, ``final.def``, ``final.v``, ``final.spef``
+and ``final.gds``. The closed database is ``ECO_FROZEN_DB``
+(``build/backend/final.odb`` by default), and its ``final.def``,
+``final.v`` and ``final.spef`` are read from the same folder. The
+patched netlist is ``build/eco/synth/ipf.v``, the synthesis of the patched
+copy of the RTL (``make eco-synth``).
+
+Patch
+~~~~~
+
+``scripts/eco_patch.py`` compares the netlist written from the closed
+database with the synthesis of the patched RTL. Register names match
+between the two, and gate and net names do not, so the netlists are
+matched by function:
+
+* Both are simulated on 4,096 words from the same values at every
+  register output, macro output and input port. The bits of a bus share a
+  value in most words (a small number, one bit set, all clear or all set),
+  so that decodes such as the parity counter's address turn over.
+* An endpoint (a register's data input, a clock gate's enable, a macro
+  input or an output port) has changed when its words differ or when its
+  cone reaches a new register. The registers of the patched netlist that
+  the database lacks are added.
+* The cone behind a changed endpoint is copied gate by gate until it
+  reaches a net of the database that the SAT solver proves equal, under
+  three further seeds and then exhaustively. Near-constant decodes agreed
+  with the wrong net on all but one to three words of 4,096, so simulation
+  alone is not enough.
+* Where cheaper, the endpoint keeps its old net and is repaired as
+  ``(old & !s) | (s & x)``, with ``s`` (one net or the AND of two) and
+  ``x`` from the patched cone, again proved by the solver. The register
+  read-out was synthesized afresh around the new address. Copied whole it
+  cost 1,709 gates, and repaired it costs 4 gates a bit and 9 shared.
+
+The patch is a table of new cells, nets and connections, and of the
+endpoints that move onto new nets. New registers are scan flops, twins of
+the synthesized ones. The script needs the ``pycosat`` Python module.
+
+Layout
+~~~~~~
+
+``flow/eco_layout.tcl`` reads the closed database and its SPEF, removes
+decap and fill, and opens an incremental global route. It applies the
+patch and sweeps the logic that the moved endpoints leave without a load.
+Each new register takes the clock net of the nearest register that shares
+its clock in the patched netlist, so that it hangs on a leaf of the built
+tree, and the scan enable net of the nearest scan flop.
+
+A new cell is drawn to the mean of the placed pins that it reaches. Where
+that mean lies within 30 um of the stack macro, the cell goes into the
+5 um ring that the floorplan keeps free around the macro, spread evenly
+along the ring. The other cells, most of them of the register read-out at
+the west edge, go to the free sites nearest their pins. On the first trial
+every new cell went into the ring, and the 2,135 nets of the database
+that the patch of that trial tapped asked the global route for up to 275%
+of the tracks beside the macro. The router started from 87,296 markers
+there. All cells of the database are locked while the placer legalizes
+the new ones, and are placed again behind it.
+
+The chains are traced back from ``scan_out``. A new register joins the
+chain of the nearest scan flop, at the scan input of the flop after it,
+and a group of odd length ends on an inverter, so that every flop behind
+it keeps its polarity. Buffers and inverters on a chain may also drive
+logic, so the chain is never cut at one of them. The layout script writes
+the chain table of the new netlist to
+``build/eco_backend/reports/scan_chains.tsv``, traced from the database.
+The chains are then no longer balanced within one flop (570 to 603 flops).
+
+The new cells, the new nets, and the nets of the database that new cells
+load, with their drivers, are then repaired for slew, load, setup and hold
+in both modes. Every other cell and net is kept from the repair for the
+session, so that paths that the change does not touch stay as they are.
+Cells that the repair resized or shifted count as changed, and their nets
+are rerouted.
+
+Every net whose pins changed loses its wires, and the incremental global
+route and the router redraw those nets alone. A detailed route that stops
+on a pin without access (DRT-1231) gets the nets of the instances that it
+names opened as well, and runs again. No trial has stopped so far, so
+this retry has not run. Decap and fill go back behind the first route,
+and a second route mends their neighbourhood, as in the ECO round.
+
+Checks
+~~~~~~
+
+* ``make eco-count`` holds ``scripts/eco_count.py`` to the final DEFs of
+  the frozen and changed block. It counts the standard cells added,
+  removed, resized and moved (taps, decap and fill are not counted), and
+  fails when they exceed 3% of the frozen standard cells, or when a macro,
+  a pin or the outline differs. ``make eco-count-case`` shows it refusing
+  ``tests/cases/eco_count_bad.def``, which breaks all four rules.
+* ``make eco-equiv`` proves ``final.v`` equal to the patched RTL, with the
+  patched synthesis as hints.
+* ``make eco-scan-shift`` runs the scan shift simulation on ``final.v``
+  with the traced chain table.
+
+Trial on the database of run R6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial E6 laid the RTL patch as of commit 3d4d845 onto a copy of R6's
+``final.odb`` (``make eco-layout ECO_FROZEN_DB=build/r6/final.odb
+THREADS=4``). Figures are from its stage reports, ``make eco-count``,
+``make eco-equiv`` and ``make eco-scan-shift``. Setup is at SS and hold
+at FF in functional mode. R6's timing and slew figures are those that
+the same session read before the change, and its router markers those of
+its own ECO round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R6
+     - E6
+   * - New registers
+     -
+     - 67
+   * - Patch gates (copied and repair)
+     -
+     - 471
+   * - Standard cells added, removed, resized, moved
+     -
+     - 862, 3, 160, 2
+   * - Changed share of 58,887 standard cells
+     -
+     - 1.74%
+   * - Nets rerouted
+     -
+     - 1,730
+   * - Setup WNS (TNS)
+     - -5.6 ps (-6.9 ps)
+     - -378.2 ps (-1,032 ps)
+   * - Hold WNS
+     - +7.4 ps
+     - +6.3 ps
+   * - Slew violations at SS
+     - 4
+     - 6
+   * - Router markers
+     - 135
+     - 142 (118 shorts)
+   * - Equivalence with the patched RTL
+     -
+     - proved, 15 s
+   * - Scan shift, 16 chains of 570 to 603 flops
+     -
+     - pass
+   * - Wall time, peak memory
+     -
+     - 16 min on four threads, 4.3 GB
+
+The patch took 2 minutes more. Macros, pins and the outline are
+unchanged. Setup fails on three paths of the change itself. The
+parity of the top entry is checked in the cycle that
+``taken_valid`` and ``stack_parity_error`` are computed, behind the
+32-way selection of ``top_pc``. On the worst path the cells of the
+database bring the data to 1,234 ps at SS (a hold cell of the frozen block
+among them), and the parity tree adds 450 ps against the 1,305 ps
+required, so the two miss by 378.2 and 360.5 ps. ``stage_next_parity``
+is 268.8 ps short. The register read-out misses by 15.1 ps at ``reg_rdata[13]``,
+and an untouched path to ``line_data[297]`` reads -9.6 ps. Earlier trials
+with the repair limited to the cells of failing paths read -620 to
+-844 ps.
+
+Open items of the late change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup at SS fails on the parity paths by up to 378 ps, which sizing
+  cannot recover. The check of the top entry needs a stage of its own in
+  the RTL, or a parity check that does not sit behind the selection of
+  ``top_pc``.
+* Cells beside the register read-out are not in the ring around the stack
+  macro (373 of the 538 patch cells of E6).
+* The chains are no longer balanced within one flop (570 to 603).
+* The router leaves 142 markers, against 135 on R6.
+* An endpoint that differs only where no simulated word goes would be
+  taken as unchanged. Equivalence would then fail, and the patch would
+  need more seeds or words.
+* The sign-off command has not been run on the changed layout.
+
 Hand-off views
 --------------
 
