@@ -39,8 +39,6 @@ set cts_max_utilization 70
 # of the channels between the bank groups overflowed.
 set route_hold_margin 5.0           ;# ps
 set layer_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
-set channel_reserve_layers {M5 M7}  ;# north-south layers held back in the pin channels
-set channel_reserve 0.5             ;# share of their capacity held back
 set route_congestion_iterations 150
 
 # FILL AND DECAP

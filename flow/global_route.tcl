@@ -8,29 +8,6 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# PIN CHANNELS
-# In a bank's pin channel the write data turn east and west onto the macro
-# pins, while the read data of two banks pass through north to south. Run
-# R12 left 56 M6 shorts where the two crossed at the depth-0 write pins.
-# Part of each channel's north-south capacity is held back, so that the
-# passing read data run over the macros, where M5 and M7 are free.
-set channel_boxes {}
-foreach inst [$block getInsts] {
-    if {[regexp $line_macro_pattern [string map {\\ ""} [$inst getName]] -> bank half depth]} {
-        dict lappend channel_boxes $bank [$inst getBBox]
-    }
-}
-dict for {bank boxes} $channel_boxes {
-    set west [tcl::mathfunc::min {*}[lmap box $boxes {$box xMax}]]
-    set east [tcl::mathfunc::max {*}[lmap box $boxes {$box xMin}]]
-    set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-    set top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    set region [lmap value [list $west $bottom $east $top] {ord::dbu_to_microns $value}]
-    foreach layer $channel_reserve_layers {
-        set_global_routing_region_adjustment $region -layer $layer -adjustment $channel_reserve
-    }
-}
-
 proc inner_corner_box {reach} {
     set xs {}
     set ys {}
