@@ -252,8 +252,10 @@ if {!$joins} {
 global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
 
-# Each bank's select gate for a bit goes beside the two read pins that it
-# takes, in the bank's channel. The placer drew many toward the queue in the
+# Each bank's select gate for a bit goes beside the lower of the two read
+# pins that it takes, in the bank's channel. Halfway between them, the gates
+# stood in front of the depth-0 macro's write pins, where run R12 left its
+# M6 shorts. The placer drew many toward the queue in the
 # south strip and across the macros, and their read data with them. A fence
 # around the channel would keep them there, but the detailed placer then
 # takes no other cell into it, and the buffers behind the gates landed far
@@ -285,7 +287,7 @@ foreach net [dict values $bank_data] {
         error "select gate [$gate getName] reads [llength $xs] macro pins, expected 2"
     }
     set x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2 + [lindex $sides 0] * [um $select_setback]}]
-    set y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+    set y [tcl::mathfunc::min {*}$ys]
     $gate setLocation $x $y
     $gate setPlacementStatus FIRM
     lappend select_gates $gate
