@@ -153,6 +153,28 @@ foreach inst $tag_macros {
     place_fixed $inst $x $y $orient
 }
 
+# The first read pin of an upper line macro lies 48 nm above the macro below
+# it, and as beside the tag pins, a via from M5 onto it broke the spacing to
+# the macros' M4 shapes: run R16 left its 21 markers there, three at each
+# column. M5 is closed over that corner, so the router reaches the pin on M4
+# from the channel.
+foreach inst $line_macros {
+    regexp $line_macro_pattern [plain_name $inst] -> bank half depth
+    if {$depth != 1} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set x1 [expr {[$box xMax] - [um $tag_pin_strip]}]
+        set x2 [$box xMax]
+    } else {
+        set x1 [$box xMin]
+        set x2 [expr {[$box xMin] + [um $tag_pin_strip]}]
+    }
+    odb::dbObstruction_create $block [$tech findLayer M5] $x1 [$box yMin] $x2 \
+        [expr {[$box yMin] + [um $line_corner_strip]}]
+}
+
 # Each tag macro's signal pins are 24 nm squares on M4 at its edge, 24 nm
 # from the ends of its M4 supply bars. Reached by a via from M5 above, the
 # via's M4 landing broke its spacing to those bars: run R11's router left

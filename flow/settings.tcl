@@ -60,6 +60,7 @@ set pin_channel 22.5            ;# between the facing columns of a bank group
 set group_column_gap 0.0        ;# between the two group columns
 set tag_channel 15.0            ;# between the facing tag macros of a pair
 set tag_pin_strip 0.3            ;# um of M5 closed over a tag macro's pin edge
+set line_corner_strip 0.3        ;# um of M5 closed above an upper line macro's lower pin corner
 set stack_offset_x 20.0         ;# stack macro's west edge from the notch wall
 set stack_keepout 5.0           ;# ring around the stack macro kept free for the ECO
 
