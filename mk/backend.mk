@@ -126,18 +126,26 @@ timing-check: $(BACKEND_DIR)/final.def
 	signoff run signoff/ipf.toml --only slack,electrical,clocks --out $(BACKEND_DIR)/timing_check
 
 # SIGN-OFF
-# Everything from a clean checkout to GDS and views, then the sign-off
-# command and the project's own checks, each of which runs even when an
-# earlier one failed. Any failure fails the target.
-# The checks that take a netlist get the final one. A check whose target is
-# missing fails like any other.
+# Both levels from a clean checkout to GDS and views, then the sign-off
+# command on each and the project's own checks on each, every one run even
+# when an earlier one failed. Any failure fails the target. The checks that
+# take a netlist get that level's final one. A check whose target is missing
+# fails like any other.
 SIGNOFF_OWN_CHECKS := check-floorplan check-floorplan-routed cells scan-shift reset-x
+SIGNOFF_ECO_CHECKS := eco-check-floorplan eco-count eco-equiv eco-scan-shift
 
-signoff: $(BACKEND_DIR)/final.gds views
+signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views
 	@failed=""; \
-	signoff run signoff/ipf.toml --out $(BUILD)/signoff/ipf || failed="$$failed sign-off"; \
+	signoff run signoff/ipf.toml --out $(BUILD)/signoff/ipf || failed="$$failed sign-off:ipf"; \
+	signoff run signoff/ipf_eco.toml --out $(BUILD)/signoff/ipf_eco || failed="$$failed sign-off:ipf_eco"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check NETLIST=$(BACKEND_DIR)/final.v SCAN_TABLE=$(BACKEND_REPORTS)/scan_chains.tsv || failed="$$failed $$check"; \
 	done; \
+	for check in cells reset-x; do \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(BUILD)/eco_backend/final.v || failed="$$failed eco:$$check"; \
+	done; \
+	for check in $(SIGNOFF_ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command and $(words $(SIGNOFF_OWN_CHECKS)) own checks passed"
+	echo "signoff: both levels and their own checks passed"

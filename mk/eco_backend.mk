@@ -104,3 +104,28 @@ $(ECO_EQUIV_DIR)/pass: $(ECO_EQUIV_DIR)/inputs.key
 eco-scan-shift: $(ECO_BACKEND_DIR)/final.v
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_BACKEND_DIR)/final.v \
 	  SCAN_TABLE=$(ECO_BACKEND_DIR)/reports/scan_chains.tsv
+
+# HAND-OFF VIEWS OF THE CHANGED BLOCK
+# The same scripts as the frozen block's views, on the changed database.
+ECO_VIEWS_DIR := $(ECO_BACKEND_DIR)/views
+ECO_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/ipf_$(corner).lib) $(ECO_VIEWS_DIR)/ipf.lef
+ECO_VIEW_ENV = PNR_DIR=$(ECO_BACKEND_DIR) PNR_HOOKS=$(PNR_HOOKS)
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEW_FILES)
+
+$(ECO_VIEWS_DIR)/ipf_%.lib: $(ECO_BACKEND_DIR)/final.odb flow/views_timing.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	$(ECO_VIEW_ENV) VIEW_CORNER=$* $(PNR) flow/views_timing.tcl > $(ECO_VIEWS_DIR)/timing_$*.log 2>&1 \
+	  || { tail -20 $(ECO_VIEWS_DIR)/timing_$*.log; rm -f $@; exit 1; }
+
+$(ECO_VIEWS_DIR)/ipf.lef: $(ECO_BACKEND_DIR)/final.odb flow/views.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	$(ECO_VIEW_ENV) $(PNR) flow/views.tcl > $(ECO_VIEWS_DIR)/views.log 2>&1 \
+	  || { tail -20 $(ECO_VIEWS_DIR)/views.log; rm -f $@; exit 1; }
+
+# The floorplan check on the changed block: pins, notch, macros and chains.
+.PHONY: eco-check-floorplan
+eco-check-floorplan: $(ECO_BACKEND_DIR)/final.def
+	@mkdir -p $(ECO_BACKEND_DIR)/reports
+	CHECK_DEF=$< CHECK_REPORT=$(ECO_BACKEND_DIR)/reports/check_floorplan.txt $(CHECK_FLOORPLAN)
