@@ -79,7 +79,7 @@ set stack_height [ord::dbu_to_microns [$stack_master getHeight]]
 # that its pins face east, the east column is not. Each column stacks the two
 # depth halves, depth 0 below. Groups sit flush with the west and top edges.
 set group_width [expr {2 * $line_width + $pin_channel}]
-set group_height [expr {2 * $line_height}]
+set group_height [expr {2 * $line_height + $macro_stack_gap}]
 set group_gap [snap_up $macro_spacing $macro_y_grid]
 set field_width [expr {2 * $group_width + $group_column_gap}]
 set field_bottom [expr {$height - 2 * $group_height - $group_gap}]
@@ -104,7 +104,7 @@ foreach inst $line_macros {
         set x [expr {$group_x + $line_width + $pin_channel}]
         set orient R0
     }
-    set y [expr {$group_top - (2 - $depth) * $line_height}]
+    set y [expr {$group_top - (2 - $depth) * $line_height - (1 - $depth) * $macro_stack_gap}]
     place_fixed $inst $x $y $orient
 }
 

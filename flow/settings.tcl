@@ -61,6 +61,11 @@ set group_column_gap 0.0        ;# between the two group columns
 set tag_channel 15.0            ;# between the facing tag macros of a pair
 set tag_pin_strip 0.3            ;# um of M5 closed over a tag macro's pin edge
 set line_corner_strip 0.3        ;# um of M5 closed above an upper line macro's lower pin corner
+# The first read pin of a line macro lies 48 nm above its lower edge. On
+# a macro below it, the router's wire into that pin meets the kit's 72 nm
+# spacing to wide metal, so the two depth halves of a column stand one M4
+# pitch apart.
+set macro_stack_gap 0.048
 set stack_offset_x 20.0         ;# stack macro's west edge from the notch wall
 set stack_keepout 5.0           ;# ring around the stack macro kept free for the ECO
 

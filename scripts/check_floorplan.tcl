@@ -319,8 +319,9 @@ result [expr {[array size bus_bits] >= 4 && ![llength $disorder]}] pins.order \
 
 # MACROS
 # N or FN only, on the manufacturing grid, and either flush with an edge of
-# the L or a clearance away from it; two macros either abut or keep the
-# clearance too.
+# the L or a clearance away from it; two macros abut, keep the clearance
+# too, or stand the settings' stack gap apart, as the two depth halves of a
+# line macro column do.
 set grid [$tech getManufacturingGrid]
 set clearance [ord::microns_to_dbu $spec_macro_clearance]
 set turned {}
@@ -330,7 +331,7 @@ set edges [list \
     [list x 0 0 $height] [list x $width 0 $notch_y] [list x $notch_x $notch_y $height] \
     [list y 0 0 $width] [list y $height 0 $notch_x] [list y $notch_y $notch_x $width]]
 proc gap_ok {gap} {
-    return [expr {$gap == 0 || $gap >= $::clearance}]
+    return [expr {$gap == 0 || $gap == [ord::microns_to_dbu $::macro_stack_gap] || $gap >= $::clearance}]
 }
 foreach inst $macros {
     set name [$inst getName]
