@@ -63,9 +63,9 @@ set tag_pin_strip 0.3            ;# um of M5 closed over a tag macro's pin edge
 set line_corner_strip 0.3        ;# um of M5 closed above an upper line macro's lower pin corner
 # The first read pin of a line macro lies 48 nm above its lower edge. On
 # a macro below it, the router's wire into that pin meets the kit's 72 nm
-# spacing to wide metal, so the two depth halves of a column stand one M4
-# pitch apart.
-set macro_stack_gap 0.048
+# spacing to wide metal, and so do the two macros' M4 obstructions, so the
+# two depth halves of a column stand two M4 pitches apart.
+set macro_stack_gap 0.096
 set stack_offset_x 20.0         ;# stack macro's west edge from the notch wall
 set stack_keepout 5.0           ;# ring around the stack macro kept free for the ECO
 
