@@ -160,53 +160,50 @@ Hold is repaired after the tree with a 5 ps margin, on each global route
 with a 5 ps margin, and in the ECO round only at ends that miss, with no
 margin. Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay
 cells, which the placement settings bar with the other fractional sizes.
-They brought the hold cells after the tree from 7,351 to 5,050. Most hold
-cells sit on the scan paths, where neighbours on a chain hang on different
-leaves of the tree, and on the SRAM inputs, whose hold is 50 ps.
+
+Hold comes from three places. A scan hop has no logic between its flops,
+so it misses wherever the two flops hang on different leaves of the tree;
+the SRAM inputs need 50 ps; and the port registers take their inputs with
+no more than the port buffer's delay, since the budgets leave a minimum
+delay of zero. With chains stitched by location alone, run R8 took 10,751
+hold cells, 7,023 of them on scan inputs. The tree stage therefore reorders
+each chain by clock leaf before any hold repair: a chain keeps its flops,
+its length and its last flop, and visits each leaf's flops in one run, the
+leaves in the order that stitching by location gave them. The stage writes
+its own chain table, which the routed netlist's scan shift check reads.
+Run R12 then had about 4,100 hold cells: 2,292 on data inputs, 1,050 on
+scan inputs, 348 at macro inputs and the rest at the select gates' inputs.
 
 Ports and scan_en
 -----------------
 
 The sign-off command wants a buffer between each port that switches and
-its logic. The ECO round gives every port whose net reaches a cell other
-than a buffer, an inverter or a delay cell a ``BUFx4`` beside its pin (358
-ports on the second routed pass).
+its logic. Global placement gives every port but the clock and the scan
+ports a ``BUFx4`` before it places, keeps it from repair, puts it in its
+edge's band and moves it onto its pin afterwards; the scan inputs get theirs
+once the chains are stitched. Run R12 had no unbuffered port and no slew
+fault.
 
-The stitch stage builds the ``scan_en`` tree and keeps it from repair. Once
-routed, its upper nets broke the slew limit by up to 335 ps. The ECO round
-opens them to slew repair and puts a ``BUFx12f`` at the port. The timer
-estimates no slew on a net under case analysis, so slew repair alone left
-a 334 um net at 386 ps; the round therefore also puts a ``BUFx12f``
-repeater halfway to the loads of any ``scan_en`` driver that reaches
-further than 100 um, and again on the new net (11 repeaters on R5).
-Neither mode times a path through ``scan_en``, so setup and hold repair
-leave the tree alone, and the stage reports count its cells.
+The stitch stage builds the ``scan_en`` tree and keeps it from repair. The
+timer estimates no slew on a net under case analysis, so repair would not
+find the slew of the upper levels, which span the die. The stage gives the
+port a ``BUFx12f`` and puts a ``BUFx12f`` repeater halfway to the loads of
+any ``scan_en`` driver that reaches further than 100 um, and again on the
+new net. The ECO round can still open the tree to slew repair if the
+routed block asks for it.
 
-Both changes were first made ahead of the tree. There they added 638
-buffers and the repairs behind them, and the router still had 10,396
-markers in the bank channels after six passes, against 613 without them,
-so they wait for the routed block.
+Notch pins
+----------
 
-Floorplan faults mended here
-----------------------------
-
-Two faults of the floorplan are mended at the start of the tree stage,
-until the floorplan takes them over:
-
-* The pins sit on the layer's LEF offset, 12 nm off the kit's routing
-  tracks, and every wire into a pin was off its grid. Each signal pin is
-  moved onto the nearest track along its edge.
-* The obstructions over the notch start on its edges and touch the pins of
-  the notch floor and wall, which the checker marked as 2,264 shorts and
-  spacing faults that no wire mends. They are set back by 0.1 um from both
-  edges. The sign-off checker, though, takes the notch itself for an
-  obstruction, and wires that ran along the edges in that strip broke its
-  spacing (57 markers on the second routed pass). The ECO round therefore
-  brings each layer's obstruction back to the edge that has no pins on
-  that layer (the floor's pins are on M5, the wall's on M4). On the pin
-  layer a strip between the edge and the set-back obstruction, broken
-  0.1 um either side of each pin, keeps the wires between the pins off the
-  edge, and the router moves the wires near them.
+The router reads the notch as an obstruction that starts on its edges, so
+every pin on the notch floor and wall ends on it. It counted 1,132 markers
+there that no wire mends (runs R8 to R10), and after two starts it rested
+with the rest of the block unfinished. The route and ECO stages therefore
+shorten those pins by 0.1 um while the router works and give them back
+their full length before the database is written; there they meet only the
+notch, which the sign-off engine does not read as an obstruction. The
+floorplan's own obstruction on the pins' layers starts 1 um inside the
+notch (see the layout notes).
 
 After detailed routing every gap of every row is closed, with decap cells
 (``DECAPx1`` to ``x10``) where they fit and fillers elsewhere, in each row's
@@ -219,17 +216,16 @@ so that a route that does not close still ends its stage and reports them.
 ECO round
 ---------
 
-``eco_fix.tcl`` reads the routed database with its own extraction, puts
-in the port buffers, opens the ``scan_en`` tree, brings the notch
-obstructions back to their edges, and repairs what still fails: slew and
-load, setup on failing paths, hold at missing ends, and slew again behind
-the hold cells. Every cell keeps its place except new and resized ones, and
-each net whose pins were added, removed or moved loses its wires, so that
-the router redraws those nets alone. Decap and fill are taken out for the
-repair and put back behind it, and the database and DEF are written before
-the final extraction, which drops the router's patches. The result is
-``build/backend/final.odb`` and ``final.def``, the files that the sign-off
-configuration names.
+``eco_fix.tcl`` reads the routed database with its own extraction and
+repairs what still fails: slew and load, setup on failing paths, hold at
+missing ends, and slew again behind the hold cells. Every cell keeps its
+place except new and resized ones, and each net whose pins were added,
+removed or moved loses its wires, so that the router redraws those nets
+alone. A block with nothing to repair but router markers is routed once
+more. Decap and fill are taken out for the repair and put back behind it,
+and the database and DEF are written before the final extraction, which
+drops the router's patches. The result is ``build/backend/final.odb`` and
+``final.def``, the files that the sign-off configuration names.
 
 Late change
 -----------
