@@ -73,8 +73,24 @@ router's own count.
    * - R16
      - 0a50427
      - each select gate beside the lower of its two read pins
-     - see below
-     - see below
+     - 0, -1.0, +9.2
+     - 8, then 21 after fill; setup +17.3, hold +9.0
+   * - R17
+     - fb7dd87
+     - M5 closed over the lower pin corner of each upper line macro
+     - 0, not kept
+     - 8, all at the abutting corners; setup +17.2, hold +10.1
+   * - R18
+     - 1de285c
+     - the two depth halves of a column 48 nm apart
+     - 0, not kept
+     - none on a signal net; 12 between the macros' own M4 obstructions;
+       setup +16.4, hold +11.2
+   * - R19
+     - e48993f
+     - the two depth halves of a column 96 nm apart
+     - 0, not kept
+     - none; setup +21.9, hold +6.0, no slew or load fault, 53,788 cells
 
 What each run showed
 --------------------
@@ -124,6 +140,16 @@ inputs, 1,050 on scan inputs, 348 at macro inputs).
 R13's join gates and their buffers crowded bank 3's channel beside the
 select gates (10,484 markers, mostly "more nets than tracks"); R15's held
 back channel capacity overflowed. Both were backed out.
+
+R12's M6 shorts stood in front of the depth-0 macros' write pins, where
+the select gates, halfway between their two read pins, crowded the write
+data turning onto the pins. Set beside the lower read pin instead (R16),
+they left the write pins free, and 8 markers were left before fill. Those
+and the rest of R16's 21 were at the corners where the two macros of a
+column abut: the upper macro's first read pin lies 48 nm above the macro
+below, against the kit's 72 nm spacing to wide metal. Neither closing M5
+over the corner (R17) nor one M4 pitch between the macros (R18) was
+enough; two pitches (R19) routed without a marker.
 
 Sign-off run on R12
 -------------------

@@ -70,6 +70,56 @@ named by the first digits of its SHA-256.
      - not run
      - 7,231
      - ``place_1.rst``
+   * - R8
+     - cade8bec
+     - detailed route
+     - +0.5 (global route)
+     - 
+     - -6.0
+     - 1 edge
+     - 1,261
+     - not taken
+     - ``route_2.rst``
+   * - R12
+     - cade8bec
+     - ECO round
+     - +20.9
+     - 0
+     - +10.5
+     - 1 edge
+     - 100
+     - 8,046
+     - ``route_2.rst``
+   * - R13
+     - be780a4c
+     - stopped in detailed route
+     - -125.2 (global route)
+     - 
+     - -11.6
+     - 4 edges
+     - 10,484 (stopped)
+     - not taken
+     - ``route_2.rst``
+   * - R16
+     - cade8bec
+     - ECO round
+     - +17.3
+     - 0
+     - +9.0
+     - 0
+     - 21
+     - not taken
+     - ``route_2.rst``
+   * - R19
+     - cade8bec
+     - ECO round
+     - +21.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 7,931
+     - ``route_2.rst``
 
 Synthesis runs
 --------------
