@@ -83,7 +83,7 @@ index 24c93f4..b6d7982 100644
        read_data = wave_read_pc[31:0];
      if (wave_selected & access_addr[2])
 diff --git a/rtl/ipf_return_stack.v b/rtl/ipf_return_stack.v
-index e143ac0..4cdf385 100644
+index e143ac0..2a604ee 100644
 --- a/rtl/ipf_return_stack.v
 +++ b/rtl/ipf_return_stack.v
 @@ -7,8 +7,10 @@ module ipf_return_stack (
@@ -98,15 +98,16 @@ index e143ac0..4cdf385 100644
  );
  
    localparam WAVES = 32;
-@@ -16,6 +18,7 @@ module ipf_return_stack (
+@@ -16,6 +18,8 @@ module ipf_return_stack (
    // SELECTED WAVE
  
    wire [WAVES*45-1:0] top_bus;
 +  wire [WAVES-1:0]    top_parity_bus;
++  wire [WAVES-1:0]    top_fail_bus;
    wire [WAVES*4-1:0]  depth_bus;
    wire [WAVES*3-1:0]  pointer_bus;
    wire [3:0]          depth;
-@@ -24,7 +27,7 @@ module ipf_return_stack (
+@@ -24,7 +28,7 @@ module ipf_return_stack (
    assign depth = depth_bus[wave*4 +: 4];
    assign pointer = pointer_bus[wave*3 +: 3];
  
@@ -115,8 +116,18 @@ index e143ac0..4cdf385 100644
    /* verilator lint_off UNUSEDSIGNAL */
    wire [63:0] ram_read_data;
    /* verilator lint_on UNUSEDSIGNAL */
-@@ -35,10 +38,17 @@ module ipf_return_stack (
+@@ -33,10 +37,22 @@ module ipf_return_stack (
+   reg [4:0] refill_wave;
+   wire      refill_selected;
  
++  // The parity bit moves with its entry and is never recomputed. The check
++  // is made on the macro output as a refilled entry enters the top flops,
++  // and a flag per wave keeps its result, because an XOR tree behind the
++  // wave selection misses the cycle.
++  wire refill_parity_error;
++
++  assign refill_parity_error = ^ram_read_data[48:3];
++
    // A popped entry reaches the top flops one cycle after its read, so the
    // macro output stands in for the top of that wave during that cycle.
 +  wire top_parity;
@@ -124,16 +135,11 @@ index e143ac0..4cdf385 100644
    assign refill_selected = refill_valid & (refill_wave == wave);
    assign top_pc = refill_selected ? ram_read_data[47:3] : top_bus[wave*45 +: 45];
 +  assign top_parity = refill_selected ? ram_read_data[48] : top_parity_bus[wave];
++  assign top_parity_error = refill_selected ? refill_parity_error : top_fail_bus[wave];
    assign top_valid = (depth != 4'd0);
  
-+  // The parity bit moves with its entry between the flops and the macro and
-+  // is never recomputed, so a flipped bit is still seen when the entry is popped.
-+  assign top_parity_error = ^{top_parity, top_pc};
-+
    // OPERATION
- 
-   wire       spill;
-@@ -77,7 +87,7 @@ module ipf_return_stack (
+@@ -77,7 +93,7 @@ module ipf_return_stack (
      .enable     (spill | fetch),
      .write      (push),
      .address    (ram_address),
@@ -142,35 +148,39 @@ index e143ac0..4cdf385 100644
      .read_data  (ram_read_data)
    );
  
-@@ -92,6 +102,7 @@ module ipf_return_stack (
+@@ -92,6 +108,8 @@ module ipf_return_stack (
        wire       top_write;
        wire       top_clk;
        reg [47:3] top;
 +      reg        top_parity_bit;
++      reg        top_fail;          // top entry fails its parity check
        reg [3:0]  wave_depth;
        reg [2:0]  wave_pointer;
  
-@@ -111,6 +122,10 @@ module ipf_return_stack (
+@@ -111,6 +129,12 @@ module ipf_return_stack (
          top <= push_here ? push_pc : ram_read_data[47:3];
        end
  
++      // a pushed entry has fresh parity and cannot fail
 +      always @(posedge top_clk) begin
 +        top_parity_bit <= push_here ? push_parity : ram_read_data[48];
++        top_fail <= ~push_here & refill_parity_error;
 +      end
 +
        always @(posedge clk) begin
          if (reset) begin
            wave_depth <= 4'd0;
-@@ -122,6 +137,7 @@ module ipf_return_stack (
+@@ -122,6 +146,8 @@ module ipf_return_stack (
        end
  
        assign top_bus[w*45 +: 45] = top;
 +      assign top_parity_bus[w] = top_parity_bit;
++      assign top_fail_bus[w] = top_fail;
        assign depth_bus[w*4 +: 4] = wave_depth;
        assign pointer_bus[w*3 +: 3] = wave_pointer;
      end
 diff --git a/rtl/ipf_scanner.v b/rtl/ipf_scanner.v
-index 539160a..27d254c 100644
+index 539160a..fb2ebee 100644
 --- a/rtl/ipf_scanner.v
 +++ b/rtl/ipf_scanner.v
 @@ -18,7 +18,8 @@ module ipf_scanner (
@@ -183,7 +193,41 @@ index 539160a..27d254c 100644
  );
  
    // CYCLE 1: CLASSIFY AND PICK
-@@ -91,6 +92,8 @@ module ipf_scanner (
+@@ -80,6 +81,33 @@ module ipf_scanner (
+   assign has_target = found & ~first_opcode[2] & ~(first_opcode[1] & first_opcode[0]);
+   assign allowed = prefetch_enable & (line_depth < lookahead);
+ 
++  // parity of the next line
++  // The increment flips the run of trailing ones and the zero above it, so
++  // the parity changes when the run has even length. The run is measured
++  // by a halving tree on the address, because the incrementer's carry
++  // chain with an XOR tree behind it misses the cycle. Bits above the
++  // address are padded with ones, and an all-ones address wraps to zero
++  // with 42 bits flipped.
++  reg [63:0] run_all_ones;
++  reg [63:0] run_odd;
++  integer    width;
++  integer    j;
++
++  always @* begin
++    run_all_ones = {22'h3fffff, line_addr};
++    run_odd = run_all_ones;
++    for (width = 1; width < 64; width = width * 2) begin
++      for (j = 0; j < 64; j = j + 2 * width) begin
++        run_odd[j] = run_all_ones[j] ? (run_odd[j+width] ^ (width == 1)) : run_odd[j];
++        run_all_ones[j] = run_all_ones[j] & run_all_ones[j+width];
++      end
++    end
++  end
++
++  wire next_parity_flip;
++
++  assign next_parity_flip = ~run_odd[0] & ~run_all_ones[0];
++
+   reg         stage_valid;
+   reg         stage_target;    // jump, branch or call, candidates allowed
+   reg         stage_return;    // return, candidates allowed
+@@ -91,6 +119,8 @@ module ipf_scanner (
    reg [31:0]  stage_offset;
    reg [1:0]   stage_depth;
    reg [4:0]   stage_wave;
@@ -192,16 +236,16 @@ index 539160a..27d254c 100644
  
    always @(posedge clk) begin
      if (reset) begin
-@@ -116,6 +119,8 @@ module ipf_scanner (
+@@ -116,6 +146,8 @@ module ipf_scanner (
      stage_offset <= first_offset;
      stage_depth <= line_depth;
      stage_wave <= line_wave;
 +    stage_addr_parity <= ^line_addr;
-+    stage_next_parity <= ^(line_addr + 42'd1);
++    stage_next_parity <= ^line_addr ^ next_parity_flip;
    end
  
    // CYCLE 2: TARGET AND RETURN STACK
-@@ -160,32 +165,51 @@ module ipf_scanner (
+@@ -160,32 +192,51 @@ module ipf_scanner (
    assign next_addr = stage_addr + 42'd1;
    assign return_pc = (stage_slot == 3'd7) ? {next_addr, 3'd0} : {stage_addr, stage_slot + 3'd1};
  
