@@ -532,7 +532,7 @@ class Patch:
             buffered = driver is not None and re.match(r"^(BUF|HB)", driver[0].cell) is not None
             ranked.append((buffered, net, words))
         for buffered, net, words in sorted(ranked, key=lambda entry: entry[0]):
-            self.by_value.setdefault(words, net)
+            self.by_value.setdefault(words, []).append(net)
 
     # Whether a net of the patched netlist reaches back to a new register
     # through logic. Such a net can match no net of the database, however
@@ -596,7 +596,7 @@ class Patch:
                 continue
             counted.add(current)
             words = self.patched_sim.value(current)
-            if words in self.by_value and not self.fresh(current) and self.agrees(current, self.by_value[words]):
+            if self.match(current, words) is not None:
                 continue
             driver = self.patched.drivers.get(current)
             if driver is None or self.patched.kind(driver[0]) != "logic":
@@ -755,6 +755,16 @@ class Patch:
                 and self.prover.equal(self.patched, patched_net, self.frozen, frozen_net)
         return self.proofs[key]
 
+    # Several nets of the database can share a net's words without being
+    # equal to it (a macro output and a mux that passes it), so each is tried.
+    def match(self, net, words):
+        if self.fresh(net):
+            return None
+        for candidate in self.by_value.get(words, [])[:8]:
+            if self.agrees(net, candidate):
+                return candidate
+        return None
+
     def new_net(self, source=""):
         self.net_count += 1
         name = f"eco_net_{self.net_count}"
@@ -795,8 +805,9 @@ class Patch:
         words = self.patched_sim.value(net)
         if net in self.net_map:
             return ("new", self.net_map[net])
-        if words in self.by_value and not self.fresh(net) and self.agrees(net, self.by_value[words]):
-            return ("db", self.by_value[words])
+        matched = self.match(net, words)
+        if matched is not None:
+            return ("db", matched)
         driver = self.patched.drivers.get(net)
         if driver is None:
             raise NetlistError(f"net {net} of the patched netlist has no driver and no match")
