@@ -384,12 +384,18 @@ call pushes the address, and then moves with the entry. A spill writes the
 address to bits ``[47:3]`` of the stack macro word and the parity bit to
 bit 48, and a refill reads both back. Bits ``[63:49]`` and ``[2:0]`` of
 the word are written zero and never checked, because no prediction reads
-them. A flip of an odd number of the 46 bits, in the macro or in the
-flip-flops that hold the top entry, is seen. An even number is not, and
-a word that reads back as all zeros is a valid entry.
+them. A flip of an odd number of the 46 bits in the macro is seen. An
+even number is not, and a word that reads back as all zeros is a valid
+entry.
 
-The parity is checked when a return pops a stack that is not empty, on
-the entry that it pops. When the check fails:
+The check of an entry is made when it is read back from the macro, and
+its result is kept beside the top entry until the pop, which keeps the
+check out of the cycle in which the pop selects its wave's entry. A
+pushed entry passes. A flip in the flip-flops that hold the top entry is therefore
+seen only if the entry is spilled and read back before it is popped.
+
+A return that pops a stack that is not empty uses the check of the entry
+that it pops. When the entry fails:
 
 * the return gives no candidate, as a pop of an empty stack does, and
   no drop counter moves;
@@ -401,9 +407,9 @@ the entry that it pops. When the check fails:
   cycle and it pops only its origin wave's stack, so the counter moves by
   at most one a cycle.
 
-The check is made whether or not the line may give candidates
+The check is used whether or not the line may give candidates
 (``CTRL.PREFETCH_EN``, ``CTRL.LOOKAHEAD``), because the stacks follow
-every scanned line. An entry that is never popped is never checked. This
+every scanned line. An entry that is never popped is never counted. This
 covers an entry still on its stack, one dropped by a push onto a full
 stack and one emptied by reset. Redirects and register writes change no
 entry and no count.
