@@ -164,7 +164,7 @@ index 9819878..1045f59 100644
        index = int'((a - REG_WAVE_BASE) >> 3);
        check_wave(index, a[2], value, s);
 diff --git a/tb/ipf_tb.sv b/tb/ipf_tb.sv
-index 8f64a86..12552af 100644
+index 8f64a86..1200b8f 100644
 --- a/tb/ipf_tb.sv
 +++ b/tb/ipf_tb.sv
 @@ -666,6 +666,9 @@ module ipf_tb;
@@ -177,7 +177,7 @@ index 8f64a86..12552af 100644
      reg_read(REG_STATUS, word);
      if (word[12:8] != 0)
        bench_fail($sformatf("%s: STATUS shows %0d valid ORT entries at rest", where, word[12:8]));
-@@ -1440,9 +1443,284 @@ module ipf_tb;
+@@ -1440,9 +1443,315 @@ module ipf_tb;
      expected = '{probe, line, other};
      step_expect("return into slot 3 of an evicted line", 26, probe, expected);
  
@@ -457,12 +457,43 @@ index 8f64a86..12552af 100644
 +    begin_case("parity: counter after reset");
 +    reset_block(4);
 +    expect_parity_count("parity after reset", 0);
++
++    // A call in slot 7 pushes the next line's address with a parity made
++    // from the line's own and its run of trailing ones. The call lines
++    // end in runs of every length, with a zero above the run's zero, and
++    // the last is all ones and wraps to line 0. A second call spills each
++    // entry, so that its pop checks the parity read back from the macro.
++    begin_case("parity: next line's parity across every carry");
++    for (int run = 0; run <= 42; run++) begin
++      line = carry_line(run);
++      target = line ^ 42'h800_0000;   // within a call's reach
++      mem_override[line] = line_with(line, 7, ins_call(line, 7, pc_of(target, 0)));
++      expected = '{line, target};
++      step_expect($sformatf("parity carry %0d, call", run), 20, line, expected);
++      push_calls($sformatf("parity carry %0d, spill", run), 20, 1, 121, calls);
++      pop_expect($sformatf("parity carry %0d, pop of the spilling call", run), 20, 122, calls[0] + 42'd1);
++      pop_expect($sformatf("parity carry %0d, pop of the carried entry", run), 20, 123, line + 42'd1);
++    end
++    expect_parity_count("parity carry", 0);
 +  endtask
++
++  // bits [run-1:0] set and the two above them clear, on a pattern that
++  // keeps the lines apart from those of fresh_line
++  function automatic bit [41:0] carry_line(int run);
++    bit [41:0] line;
++    line = 42'h2A5_5A5A_5A5A ^ (42'(run) << 36);
++    for (int k = 0; k < 42; k++)
++      if (k < run)
++        line[k] = 1'b1;
++      else if (k < run + 2)
++        line[k] = 1'b0;
++    return line;
++  endfunction
 +
    // MERGES, HOLDS AND BACK-TO-BACK FILLS
  
    // Up to five hits with line_ready low fill the line output queue, so that
-@@ -2162,6 +2440,7 @@ module ipf_tb;
+@@ -2162,6 +2471,7 @@ module ipf_tb;
      expect_reg(REG_CTRL, 32'hCB, "CTRL after reset");
      for (int a = REG_LINES_SCANNED; a <= REG_DEMAND_RETRIES; a += 4)
        expect_reg(16'(a), 32'h0, "counter after reset");
@@ -470,7 +501,7 @@ index 8f64a86..12552af 100644
      reg_write_word(REG_CTRL, 32'h0000_00A7);
      expect_reg(REG_CTRL, 32'hA7, "CTRL written during the walk");
      reg_write_word(REG_CTRL, 32'h0000_00CB);
-@@ -2928,6 +3207,7 @@ module ipf_tb;
+@@ -2928,6 +3238,7 @@ module ipf_tb;
        "redirect":   test_redirect();
        "ort":        test_ort();
        "scan":       test_scan();
