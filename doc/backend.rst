@@ -400,17 +400,98 @@ and an untouched path to ``line_data[297]`` reads -9.6 ps. Earlier trials
 with the repair limited to the cells of failing paths read -620 to
 -844 ps.
 
+Trial on the database of snap12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Design review row P-16 moved the parity check off the selection of the
+popped entry. Trial E7 laid the RTL patch as of commit 07e6a8e onto a
+copy of ``build/snap12/final.odb``, the routed database of commit 118d93a
+(``make eco-layout ECO_FROZEN_DB=build/snap12/final.odb THREADS=4``).
+The patch first stopped at bit 20 of the stack macro's output, because
+another net of the database had the same simulated words and only the
+first such net was tried. The patch script now tries each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - snap12
+     - E7
+   * - New registers
+     -
+     - 99
+   * - Patch gates (copied and repair)
+     -
+     - 429
+   * - Standard cells added, removed, resized, moved
+     -
+     - 661, 3, 29, 24
+   * - Changed share of 55,340 standard cells
+     -
+     - 1.30%
+   * - Nets rerouted
+     -
+     - 1,222
+   * - Setup WNS (TNS) at SS
+     - +20.9 ps (0)
+     - -638.9 ps (-3,260.5 ps)
+   * - Setup WNS at FF
+     - +204.3 ps
+     - -23.6 ps
+   * - Hold WNS at FF
+     - +10.5 ps
+     - +9.9 ps
+   * - Slew violations at SS
+     - 0
+     - 244
+   * - Router markers
+     - 100
+     - 1,270 (1,132 at the notch)
+   * - Equivalence with the patched RTL
+     -
+     - proved, 24 s
+   * - Wall time, peak memory
+     -
+     - 7 min on four threads, 4.1 GB
+
+The XOR tree no longer follows the selection, but the parity paths still
+miss. The worst path now starts at the stack macro, whose clock arrives
+at 413 ps and whose data leaves at 652.8 ps, and runs through the check
+on the macro output, the flag selection and the gating of
+``taken_valid`` to arrive at 1,967.6 ps against 1,328.7 ps required.
+Its cells are LVT x1 cells on wires of up to 36 um, and an INVx1 of the
+database that already drove a top-entry mux takes 151 ps. The setup
+repair opened at -853.9 ps on this path and reported the six parity
+ends as far behind the rest. It set them apart and sized none of their
+cells, while the other 66 failing ends closed. Other misses are the
+parity counter's incrementer (-89.4 ps) and ``reg_rdata[23]``
+(-78.5 ps). The 244 slew violations lie on nets of the register
+read-out that the patch taps.
+
+The layout script routes with the notch pins at full length, while the
+flow's own routes stop them 0.1 um short of the edge since commit
+80f3d6c. The router therefore counts 1,132 markers between those pins
+and the notch, which it cannot mend.
+
+Trial E8 ran the same patch with a scratch copy of the layout script,
+not committed, that calls the setup repair a second time and shortens
+the notch pins around the routes as the flow's routes do. The second
+repair set the same six ends apart, and timing came out exactly as in
+E7. The router left 138 markers (100 on snap12, 142 in E6) in 8 min.
+
 Open items of the late change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Setup at SS fails on the parity paths by up to 378 ps, which sizing
-  cannot recover. The check of the top entry needs a stage of its own in
-  the RTL, or a parity check that does not sit behind the selection of
-  ``top_pc``.
+* Setup at SS fails on the parity paths by up to 638.9 ps in trial E7.
+  The check now sits on the macro output, but the repair sets these ends
+  apart and leaves their cells unsized.
 * Cells beside the register read-out are not in the ring around the stack
   macro (373 of the 538 patch cells of E6).
 * The chains are no longer balanced within one flop (570 to 603).
-* The router leaves 142 markers, against 135 on R6.
+* The router leaves 142 markers in E6, against 135 on R6, and 1,270 in
+  E7, 1,132 of them at notch pins that the layout script does not
+  shorten. With the pins shortened (E8) it leaves 138, against 100 on
+  snap12. The layout script still routes with the pins at full length.
 * An endpoint that differs only where no simulated word goes would be
   taken as unchanged. Equivalence would then fail, and the patch would
   need more seeds or words.

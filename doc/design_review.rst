@@ -377,12 +377,12 @@ oldest entry.
      - Thirty-two checkers exceed the 3% limit on changed cells, and a
        check in series on the candidate path costs the cycle.
      - moderate
-     - One checker on the selected wave's top entry, ahead of the
-       ``taken_valid`` register in scanner cycle 2, and one parity
-       flip-flop per wave. With the pushed address's parity made behind
-       the return-address incrementer, synthesis estimated the parity
-       flip-flops 80 ps short, so that parity now comes from two
-       line-address parities registered in cycle 1.
+     - One checker on the stack macro's output, and one parity
+       flip-flop and one failing flag per wave (P-16). With the pushed
+       address's parity made behind the return-address incrementer,
+       synthesis estimated the parity flip-flops 80 ps short, so that
+       parity now comes from two line-address parities registered in
+       cycle 1.
      - ``+test=workload`` on the patched copy (1.0 line scanned and 1.0
        delivered a cycle, latency 6, as frozen). The changed-cell share
        is a goal of the ``ipf_eco`` level, judged on the routed ECO.
@@ -390,7 +390,7 @@ oldest entry.
      - The new flip-flops are outside the scan chains, and a checker fed
        by the macro output cannot be controlled in capture.
      - moderate
-     - The 67 new flip-flops must join the existing chains in the
+     - The 99 new flip-flops must join the existing chains in the
        physical ECO. The macro stays idle while ``scan_en`` is high, as
        before, and the check reads the macro output only on the frozen
        refill path.
@@ -413,3 +413,27 @@ oldest entry.
        waves that no earlier case moved.
      - ``parity: even flip and spare bits`` (the flipped address reaches
        the request port).
+   * - P-16
+     - On the routed database (trial E6) setup at SS missed by 378.2 ps at
+       ``taken_valid``, 360.5 ps at ``stack_parity_error`` and 268.8 ps
+       at ``stage_next_parity``. The 46-bit XOR tree of the check came
+       after the 32-way selection of the popped wave's top entry, and the
+       next line's parity came after the incrementer's carry chain, which
+       synthesis had built as a chain of 18 OR gates.
+     - serious
+     - The check is made on the macro output, where a refilled entry
+       enters the top flip-flops, and a failing flag per wave keeps the
+       result. A push clears the flag. A pop selects its wave's flag
+       beside ``top_pc``, and in the refill cycle it takes the check of
+       the macro output. The next line's parity is the line's own parity,
+       inverted when its run of trailing ones has even length, which a
+       halving tree finds. A flip in the top flip-flops is now seen only
+       if the entry is spilled and read back, and the interface
+       specification says so.
+     - Synthesis (``make eco-synth``) lists no parity end among its 400
+       worst ends, which reach -37.7 ps. Sign-off runs
+       ``build/eco/signoff_lbd2`` and ``build/eco/signoff_all4`` (bench
+       15 of 15, mutants 30 of 30), with the case ``parity: next line's
+       parity across every carry``. Trial E7 (back-end notes, Late change)
+       took the XOR tree off the selection, but its cells on the macro
+       output were left unsized and the parity paths still miss. Open.

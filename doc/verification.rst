@@ -468,9 +468,24 @@ three things.
        caught 30 of 30 over all modules (one proved equivalent, two set
        aside at the RAMs) and 19 of 20 in control logic, with 98 as the
        survivor.
+   * - As above with the check of design review row P-16, ``--out
+       build/eco/signoff_lbd2``
+     - lock and design pass, bench 15 of 15 in 141 s, the same workload
+       figures.
+   * - As above, ``--out build/eco/signoff_mc2``
+     - Lines 99.7% (631 of 633), branches 98.1% (253 of 258). Mutants
+       caught 29 of 30 over all modules, with 25 as the survivor, and 19
+       of 20 in control logic, with 99 (the frozen block's 98) as the
+       survivor.
+   * - ``--only lock,design,bench,mutants,coverage -j 4 --out
+       build/eco/signoff_all4``, with the carry case below
+     - lock and design pass, bench 15 of 15, the same workload figures,
+       scan run at 15,444 cycles. Lines and branches as in
+       ``signoff_mc2``. Mutants caught 30 of 30 over all modules and 19
+       of 20 in control logic, with 99 as the survivor.
    * - ``make eco-sim-4state``
      - All twelve runs pass in four states, with the scan run at 7,227
-       cycles as in Verilator.
+       cycles as in Verilator. Not run again after P-16.
 
 Survivor 98 is the frozen block's mutant 98 (the lost reset of
 ``stage_valid``, now at line 99 of the patched scanner), and the argument
@@ -508,13 +523,49 @@ with ``+test=scan`` and ``+test=regs``. Each failed at least one run.
      - scan, parity counter after writes
 
 The check on the non-empty gate was added after the fifth change first
-passed every run.
+passed every run. These eight changes were made on the check as it stood
+before design review row P-16.
+
+Since P-16 a pushed entry's parity is checked only after a spill and a
+refill, so the next line's parity behind a call in slot 7 was no longer
+reached. Survivor 25 of ``signoff_mc2`` inverts line-address bit 25
+where that parity measures the run of trailing ones. The case ``parity:
+next line's parity across every carry`` was added at the end of the
+parity cases: call lines end in runs of 0 to 42 ones, and each return
+entry is spilled by a second call and read back before its pop. Its
+first form put the call targets beyond a call's reach and failed in
+``build/eco/signoff_all3``. Seven more changes to the new logic were then
+run in four states with ``+test=scan``, and each failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Change
+     - First failure
+   * - A push keeps the refill's check as its flag
+     - scan, ``reg_ack`` unknown at cycle 931
+   * - The refill-cycle pop takes the stored flag
+     - scan, request for a line that no wave asks for
+   * - A refill sets no flag
+     - scan, request for a line that no wave asks for
+   * - Next-line parity flip inverted
+     - scan, pop 1 of the stack cases
+   * - Next-line parity without the flip
+     - scan, pop 1 of the stack cases
+   * - All-ones line address not taken as a wrap
+     - scan, carry 42 (return to line 0 suppressed)
+   * - Odd run length not counted at the first pair
+     - scan, carry 1
+   * - Line-address bit 25 inverted in the run
+     - scan, carry 25
 
 Not checked on the late change:
 
 * Flips in the top-entry flip-flops. The bench can only flip macro words,
   so the flip-flop parity bits are reached only through entries that came
-  from the macro.
+  from the macro. Since design review row P-16 the design sees such a
+  flip only after a spill and refill, as the specification now says.
 * The wrap of ``STACK_PARITY_ERRORS``, a read in the cycle of an
   increment, and a redirect in the cycles next to a failing pop.
 * Gate-level simulation, equivalence and the other netlist and layout
