@@ -65,7 +65,10 @@ set old_nets {}
 set moved_endpoints {}
 
 # Fill comes out first, so that the ring around the stack macro is free.
+# The notch pins stop short of the edge while the router works, as in the
+# frozen block's route (see the back-end notes, Notch pins).
 remove_fillers
+shorten_notch_pins
 global_route -start_incremental
 
 # PATCH
@@ -523,6 +526,11 @@ foreach inst [$block getInsts] {
 # Setup repair sizes every open cell together, since the fence already
 # keeps it to the change: with -few_cells it resized 21 cells and left the
 # parity paths 720 ps short.
+# At the repair's default price of area the parity ends, far behind the
+# rest, were set apart and their cells left at the smallest size (trial E7:
+# -638.9 ps at SS). The change is small, so area is cheap here; the hook
+# sets the repair's price.
+run_hook eco_repair_start
 repair_design -max_utilization $cts_max_utilization
 repair_timing -setup -max_utilization $cts_max_utilization
 repair_hold $eco_layout_hold_margin
@@ -636,6 +644,7 @@ if {$markers > 0} {
 check_placement -verbose
 
 run_hook eco_layout_end
+restore_notch_pins
 save_stage final
 write_verilog -remove_cells [concat $decap_cells $filler_cells [list $tap_master]] $build_dir/final.v
 
