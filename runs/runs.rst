@@ -213,6 +213,22 @@ Sign-off runs
      - 179, 96 shorts
      - 182
      - ``signoff_r2.txt``
+   * - R12
+     - run R12 of netlist cade8bec (commit 80f3d6c)
+     - FAIL, 23 checks passed
+     - +26.0 (func, SS)
+     - +9.7 (func, FF)
+     - 97, 56 shorts
+     - 6
+     - ``signoff_r12.txt``
+   * - R19
+     - run R19 of netlist cade8bec (commit e48993f)
+     - PASS, 28 checks passed
+     - +23.9 (func, SS)
+     - +5.0 (func, FF)
+     - 0
+     - 0
+     - ``signoff_r19.txt``
 
 R2 was the first whole run. Timing, clocks, constraints, the bench with
 its coverage and mutants, gate-level simulation and both equivalence
@@ -236,6 +252,16 @@ checks passed. The failures, each listed in ``signoff/pending``, are:
 * Structure. The register port's write-data bits above 7 and
   ``reg_addr[1:0]`` are unread by design; they are now listed as allowed.
 * Record. The run was made without ``--record``.
+
+R12 and R19 are recorded in ``route_2.rst``. R12 failed only on router
+markers, LVS shorts and six M6.S.2 deck markers, all at the same places in
+the bank channels, with the IR drop at 1.55% and the electrical limits met;
+its failed ``ir`` and ``electrical`` items were pending rows that no longer
+had a fault behind them. R19 is the closing run: ``SIGNOFF PASS`` with 28
+checks passed, made with ``--record``, whose figures ``runs/signoff.csv``
+holds (IR drop 1.65%, 109.7 mW, clock skew 35.5 ps, 53,788 cells placed).
+The DRC deck draws 165 of the die's 825 windows in a run; R19's draw found
+nothing beyond a stock block's rules.
 
 Later passes R3 to R6 are recorded in ``route_1.rst``. R6, the ECO round
 on R5's routing, was checked with ``--only slack,electrical,clocks,routing``
