@@ -545,12 +545,11 @@ Liberty power plus the specification's figure (1.5 mW a line macro,
 Results
 -------
 
-Runs R5 (commit dcdc440) and R6 (its ECO round again at commit ebc6ef0)
-on the placement of netlist b6d8c71c, from the stage reports; the run
-record ``runs/route_1.rst`` has the runs before them. The sign-off
-command's slack and clocks groups pass on R6's layout.
-Setup is at SS and hold at FF in functional mode. Up to the global route
-the wires are estimated, then extracted.
+Run R19 (commit e48993f) on netlist cade8bec, from the stage reports; the
+run records ``runs/route_1.rst`` and ``runs/route_2.rst`` have the runs
+before it. Setup is at SS and hold at FF in functional mode. Up to the
+global route the wires are estimated, then extracted. The sign-off
+command's whole run on R19 passed (``runs/signoff_r19.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -565,68 +564,57 @@ the wires are estimated, then extracted.
      - Cell area (um2)
      - Wall time
    * - Clock tree
-     - -4.2
-     - -4.2
-     - +5.1
+     - -49.7
+     - -69.1
+     - +6.9
      - 
      - 
-     - 52,156
-     - 7,713
-     - 47 s
+     - 51,583
+     - 7,797
+     - 61 s
    * - Global route
-     - -61.0
-     - -244
-     - +8.0
+     - -8.0
+     - -47.3
+     - +2.5
      - 0
      - 
-     - 58,461
-     - 8,103
-     - 80 s
+     - 53,779
+     - 7,928
+     - 65 s
    * - Detailed route
-     - -24.1
-     - -83
-     - +7.6
+     - +21.9
+     - 0
+     - +6.0
      - 
-     - 79
-     - 58,461
-     - 8,103
-     - 22 min
+     - 0
+     - 53,779
+     - 7,928
+     - 73 s
    * - ECO round
-     - -5.6
-     - -6.9
-     - +7.4
+     - +21.9
+     - 0
+     - +6.0
      - 
-     - 135
-     - 58,887
-     - 8,148
-     - 11 min
+     - 0
+     - 53,788
+     - 7,931
+     - 34 s
 
 Cells leave out taps, decap and fill, and the area leaves out the macros
-too. Each stage peaked at 2.3 to 4.3 GB. On the final layout the registers
-on port paths clock within 16.6 ps of the mean arrival at SS (13.5 ps at
-TT, 12.1 ps at FF), and the clock pins see at most 37.6 ps of slew at TT.
-Four pins, none of the clock, stay over the slew limit at SS (the worst
-0.473 ns against 0.32).
+too. Each stage peaked at 2.4 to 3.5 GB on 8 threads. On the final layout
+the 1,918 registers on port paths clock within 20.3 ps of the mean arrival
+at SS (301.6 ps), and the clock pins see at most 55.5 ps of slew at SS. No
+pin is over a slew or load limit. The sign-off command read setup +23.9 ps
+and hold +5.0 ps, and a static drop of 1.65%.
 
 Open items
 ----------
 
-* The router leaves markers in the pin channels of bank groups 2 and 3,
-  mostly shorts on M6 (109 shorts in the sign-off check of R6), and 15 M5
-  wires at the notch floor keep too close to the notch. Over the macros M6 is the only horizontal layer,
-  and the grid's strap pairs take part of it. Bank 2's line outputs cross
-  its east column to the crossbar cells in the channel between the groups,
-  and bank 2's fill data crosses all of group 3. Repairs ahead of routing
-  push these channels past what the router closes, by an amount that
-  varies from run to run (79 markers in R2, over 10,000 in R3 and R4).
-  Keeping the crossbar and the line output queue in the south strip, as the
-  plan places them, or wider channels, would take this load off.
-* The grid's stacks from M5 to M8 land 1.536 um pads on M6 (M6.W.2) and
-  leave V7 short of M7 enclosure along y = 29 um (V7.M7.EN.1).
-* Static IR drop is over its limit (12.8% on VDD, 14.7% on VSS in R1 and
-  R2). The sign-off command adds the specification's macro powers to the
-  macros' own Liberty power, so the macros count 95.9 mW where the
-  specification gives 28.2 mW.
-* The enable paths of the clock gates pay for gates that sit about 180 ps
-  ahead of the mean arrival; ``line_ready`` into the line output queue's
-  gates had 18 ps to spare in R1.
+* The enable paths of the clock gates pay for gates that sit about 175 ps
+  ahead of the registers they feed (the clock skew report of R19: a fill
+  input register at 349.7 ps against its gate at 125.6 ps); they met with
+  the rest in R19.
+* The DRC deck draws 165 of the die's 825 windows in each run, so a run
+  checks a fifth of the die; R12's and R19's draws found nothing beyond a
+  stock block's rules apart from R12's six M6.S.2.
+
