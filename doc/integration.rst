@@ -89,3 +89,70 @@ corner. This is the order we propose to the cache owner. The floorplan stage
 writes the position of every pin, and the table from the last placement
 is kept in ``runs/ipf_pin_order.tsv`` (edge, port bit, layer and position
 along the edge).
+
+Versions
+--------
+
+Two versions of the block are handed over, each with the full set of
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Built from
+     - Differs from the frozen block in
+   * - Frozen
+     - the RTL and scripts of the repository, routed as run R19
+     - 
+   * - ECO (late change)
+     - the patches in ``eco/`` on a copy of the RTL, laid onto the frozen
+       routed database by ``flow/eco_layout.tcl``
+     - ``STACK_PARITY_ERRORS`` (0x0040) counts return predictions
+       suppressed for a parity mismatch, where the frozen version reads
+       zero; the stack macro's bits [63:48] hold the parity. Ports, pins,
+       pin order, outline and macros are unchanged. The timing views
+       differ only on paths through the register port and the return
+       stack.
+
+Views
+-----
+
+``make views`` builds the frozen version's views under
+``build/backend/views`` and ``make eco-views`` the ECO version's under
+``build/eco_backend/views``. Views are built, never committed; the pin
+table of the frozen floorplan is kept in ``runs/ipf_pin_order.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+   * - GDS
+     - ``final.gds``
+     - the final DEF streamed with the kit's layer map and merged with the
+       cells' layouts; the three memories stay empty cells, to be replaced
+       by their own layouts
+   * - Abstract
+     - ``views/ipf.lef``
+     - the place and route tool's abstract, every used layer blocked,
+       clipped to the two arms of the L
+   * - Timing model
+     - ``views/ipf_ss.lib``, ``ipf_tt.lib``, ``ipf_ff.lib``
+     - one session for each corner, from the extracted layout and the
+       functional SDC without its driving cells, so that no corner takes
+       another's clock-to-output
+   * - Netlist
+     - ``views/ipf.v``
+     - the final netlist without taps, decap and fill
+   * - Parasitics
+     - ``views/ipf_ss.spef``, ``ipf_tt.spef``, ``ipf_ff.spef``
+     - the kit's one set of extraction rules, so the three hold the same
+       values
+   * - Constraints
+     - ``views/ipf_func.sdc``, ``ipf_shift.sdc``
+     - written from the sessions of the two modes
+   * - Pin table
+     - ``views/ipf_pins.tsv``
+     - every pin shape with its layer and centre
