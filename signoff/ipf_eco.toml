@@ -2,9 +2,11 @@ include = "signoff/ipf.limits.toml"
 design = "build/eco/src/design.json"
 
 # The layout folder and the frozen start can be pointed elsewhere (-D layout=..., -D frozen_start=...).
+# The start is the frozen block's DEF, since the sign-off command's tools do
+# not read the place and route tool's database.
 [vars]
 layout = "build/eco_backend"
-frozen_start = "build/backend/final.odb"
+frozen_start = "build/backend/final.def"
 
 [files]
 synth = "build/eco/synth/ipf.v"
