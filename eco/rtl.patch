@@ -83,10 +83,10 @@ index 24c93f4..b6d7982 100644
        read_data = wave_read_pc[31:0];
      if (wave_selected & access_addr[2])
 diff --git a/rtl/ipf_return_stack.v b/rtl/ipf_return_stack.v
-index e143ac0..2a604ee 100644
+index e143ac0..ddc4585 100644
 --- a/rtl/ipf_return_stack.v
 +++ b/rtl/ipf_return_stack.v
-@@ -7,8 +7,10 @@ module ipf_return_stack (
+@@ -7,8 +7,12 @@ module ipf_return_stack (
    input  wire        pop,
    input  wire [4:0]  wave,
    input  wire [47:3] push_pc,
@@ -94,11 +94,13 @@ index e143ac0..2a604ee 100644
    output wire        top_valid,
 -  output wire [47:3] top_pc
 +  output wire [47:3] top_pc,
-+  output wire        top_parity_error
++  output wire        top_parity_error,
++  output wire        top_refill,
++  output wire        refill_parity_error
  );
  
    localparam WAVES = 32;
-@@ -16,6 +18,8 @@ module ipf_return_stack (
+@@ -16,6 +20,8 @@ module ipf_return_stack (
    // SELECTED WAVE
  
    wire [WAVES*45-1:0] top_bus;
@@ -107,7 +109,7 @@ index e143ac0..2a604ee 100644
    wire [WAVES*4-1:0]  depth_bus;
    wire [WAVES*3-1:0]  pointer_bus;
    wire [3:0]          depth;
-@@ -24,7 +28,7 @@ module ipf_return_stack (
+@@ -24,7 +30,7 @@ module ipf_return_stack (
    assign depth = depth_bus[wave*4 +: 4];
    assign pointer = pointer_bus[wave*3 +: 3];
  
@@ -116,18 +118,8 @@ index e143ac0..2a604ee 100644
    /* verilator lint_off UNUSEDSIGNAL */
    wire [63:0] ram_read_data;
    /* verilator lint_on UNUSEDSIGNAL */
-@@ -33,10 +37,22 @@ module ipf_return_stack (
-   reg [4:0] refill_wave;
-   wire      refill_selected;
+@@ -35,8 +41,11 @@ module ipf_return_stack (
  
-+  // The parity bit moves with its entry and is never recomputed. The check
-+  // is made on the macro output as a refilled entry enters the top flops,
-+  // and a flag per wave keeps its result, because an XOR tree behind the
-+  // wave selection misses the cycle.
-+  wire refill_parity_error;
-+
-+  assign refill_parity_error = ^ram_read_data[48:3];
-+
    // A popped entry reaches the top flops one cycle after its read, so the
    // macro output stands in for the top of that wave during that cycle.
 +  wire top_parity;
@@ -135,11 +127,48 @@ index e143ac0..2a604ee 100644
    assign refill_selected = refill_valid & (refill_wave == wave);
    assign top_pc = refill_selected ? ram_read_data[47:3] : top_bus[wave*45 +: 45];
 +  assign top_parity = refill_selected ? ram_read_data[48] : top_parity_bus[wave];
-+  assign top_parity_error = refill_selected ? refill_parity_error : top_fail_bus[wave];
    assign top_valid = (depth != 4'd0);
  
    // OPERATION
-@@ -77,7 +93,7 @@ module ipf_return_stack (
+@@ -65,6 +74,37 @@ module ipf_return_stack (
+       refill_wave <= wave;
+   end
+ 
++  // REFILL CHECK
++  // The macro output gets one level of 4-bit XORs before a register and the
++  // check ends a cycle later, because the macro's late clock leaves no room
++  // for the whole tree. A pop in the refill cycle is checked by the scanner
++  // in the next cycle, and a pop in the cycle after uses the result before
++  // the wave's flag holds it.
++  reg [11:0] refill_nibble_parity;
++  reg        check_pending;         // refilled entry still on top
++  reg [4:0]  check_wave;
++  wire       check_selected;
++  integer    n;
++
++  always @(posedge clk) begin
++    for (n = 0; n < 11; n = n + 1)
++      refill_nibble_parity[n] <= ^ram_read_data[4*n+3 +: 4];
++    refill_nibble_parity[11] <= ^ram_read_data[48:47];
++    check_wave <= refill_wave;
++  end
++
++  always @(posedge clk) begin
++    if (reset)
++      check_pending <= 1'b0;
++    else
++      check_pending <= refill_valid & ~(update & refill_selected);
++  end
++
++  assign refill_parity_error = ^refill_nibble_parity;
++  assign check_selected = check_pending & (check_wave == wave);
++  assign top_refill = refill_selected;
++  assign top_parity_error = ~refill_selected & (check_selected ? refill_parity_error : top_fail_bus[wave]);
++
+   // STACK MACRO
+ 
+   wire [7:0] ram_address;
+@@ -77,7 +117,7 @@ module ipf_return_stack (
      .enable     (spill | fetch),
      .write      (push),
      .address    (ram_address),
@@ -148,7 +177,7 @@ index e143ac0..2a604ee 100644
      .read_data  (ram_read_data)
    );
  
-@@ -92,6 +108,8 @@ module ipf_return_stack (
+@@ -92,6 +132,8 @@ module ipf_return_stack (
        wire       top_write;
        wire       top_clk;
        reg [47:3] top;
@@ -157,20 +186,26 @@ index e143ac0..2a604ee 100644
        reg [3:0]  wave_depth;
        reg [2:0]  wave_pointer;
  
-@@ -111,6 +129,12 @@ module ipf_return_stack (
+@@ -111,6 +153,18 @@ module ipf_return_stack (
          top <= push_here ? push_pc : ram_read_data[47:3];
        end
  
-+      // a pushed entry has fresh parity and cannot fail
 +      always @(posedge top_clk) begin
 +        top_parity_bit <= push_here ? push_parity : ram_read_data[48];
-+        top_fail <= ~push_here & refill_parity_error;
++      end
++
++      // a pushed entry has fresh parity and cannot fail
++      always @(posedge clk) begin
++        if (push_here)
++          top_fail <= 1'b0;
++        else if (check_pending & (check_wave == WAVE))
++          top_fail <= refill_parity_error;
 +      end
 +
        always @(posedge clk) begin
          if (reset) begin
            wave_depth <= 4'd0;
-@@ -122,6 +146,8 @@ module ipf_return_stack (
+@@ -122,6 +176,8 @@ module ipf_return_stack (
        end
  
        assign top_bus[w*45 +: 45] = top;
@@ -180,16 +215,24 @@ index e143ac0..2a604ee 100644
        assign pointer_bus[w*3 +: 3] = wave_pointer;
      end
 diff --git a/rtl/ipf_scanner.v b/rtl/ipf_scanner.v
-index 539160a..fb2ebee 100644
+index 539160a..3647d0d 100644
 --- a/rtl/ipf_scanner.v
 +++ b/rtl/ipf_scanner.v
-@@ -18,7 +18,8 @@ module ipf_scanner (
+@@ -11,14 +11,15 @@ module ipf_scanner (
+   input  wire [4:0]   line_wave,
+   input  wire         prefetch_enable,
+   input  wire [1:0]   lookahead,
+-  output reg          taken_valid,
++  output wire         taken_valid,
+   output reg  [41:0]  taken_addr,
+   output reg  [2:0]   taken_slot,
+   output reg          fall_valid,
    output reg  [41:0]  fall_addr,
    output reg  [1:0]   candidate_depth,
    output reg  [4:0]   candidate_wave,
 -  output reg          line_scanned
 +  output reg          line_scanned,
-+  output reg          stack_parity_error
++  output wire         stack_parity_error
  );
  
    // CYCLE 1: CLASSIFY AND PICK
@@ -245,7 +288,7 @@ index 539160a..fb2ebee 100644
    end
  
    // CYCLE 2: TARGET AND RETURN STACK
-@@ -160,32 +192,51 @@ module ipf_scanner (
+@@ -160,35 +192,72 @@ module ipf_scanner (
    assign next_addr = stage_addr + 42'd1;
    assign return_pc = (stage_slot == 3'd7) ? {next_addr, 3'd0} : {stage_addr, stage_slot + 3'd1};
  
@@ -260,6 +303,8 @@ index 539160a..fb2ebee 100644
    wire        top_valid;
    wire [47:3] top_pc;
 +  wire        top_parity_error;
++  wire        top_refill;
++  wire        refill_parity_error;
  
    ipf_return_stack u_return_stack (
 -    .clk       (clk),
@@ -271,17 +316,19 @@ index 539160a..fb2ebee 100644
 -    .push_pc   (return_pc),
 -    .top_valid (top_valid),
 -    .top_pc    (top_pc)
-+    .clk              (clk),
-+    .reset            (reset),
-+    .scan_en          (scan_en),
-+    .push             (stage_push),
-+    .pop              (stage_pop),
-+    .wave             (stage_wave),
-+    .push_pc          (return_pc),
-+    .push_parity      (return_parity),
-+    .top_valid        (top_valid),
-+    .top_pc           (top_pc),
-+    .top_parity_error (top_parity_error)
++    .clk                 (clk),
++    .reset               (reset),
++    .scan_en             (scan_en),
++    .push                (stage_push),
++    .pop                 (stage_pop),
++    .wave                (stage_wave),
++    .push_pc             (return_pc),
++    .push_parity         (return_parity),
++    .top_valid           (top_valid),
++    .top_pc              (top_pc),
++    .top_parity_error    (top_parity_error),
++    .top_refill          (top_refill),
++    .refill_parity_error (refill_parity_error)
    );
  
    // CYCLE 3: CANDIDATE REGISTERS
@@ -292,18 +339,36 @@ index 539160a..fb2ebee 100644
 +
 +  assign stack_parity_fail = stage_pop & top_valid & top_parity_error;
 +
++  reg taken_staged;
++  reg parity_fail_staged;
++  reg refill_pop;                   // popped entry still under check
++
    always @(posedge clk) begin
      if (reset) begin
-       taken_valid <= 1'b0;
+-      taken_valid <= 1'b0;
++      taken_staged <= 1'b0;
        fall_valid <= 1'b0;
        line_scanned <= 1'b0;
-+      stack_parity_error <= 1'b0;
++      parity_fail_staged <= 1'b0;
++      refill_pop <= 1'b0;
      end else begin
 -      taken_valid <= stage_target | (stage_return & top_valid);
-+      taken_valid <= stage_target | (stage_return & top_valid & ~top_parity_error);
++      taken_staged <= stage_target | (stage_return & top_valid & ~top_parity_error);
        fall_valid <= stage_fall;
        line_scanned <= stage_valid;
-+      stack_parity_error <= stack_parity_fail;
++      parity_fail_staged <= stack_parity_fail;
++      refill_pop <= stage_pop & top_valid & top_refill;
      end
    end
  
++  // An entry popped as it was refilled has its check ready only now, from
++  // registered data, so it gates the candidate and the count at the outputs.
++  wire refill_pop_fail;
++
++  assign refill_pop_fail = refill_pop & refill_parity_error;
++  assign taken_valid = taken_staged & ~refill_pop_fail;
++  assign stack_parity_error = parity_fail_staged | refill_pop_fail;
++
+   always @(posedge clk) begin
+     taken_addr <= stage_pop ? top_pc[47:6] : target[44:3];
+     taken_slot <= stage_pop ? top_pc[5:3] : target[2:0];
