@@ -1,26 +1,36 @@
 diff --git a/rtl/ipf.v b/rtl/ipf.v
-index d7add77..51fb199 100644
+index d7add77..f4c2e53 100644
 --- a/rtl/ipf.v
 +++ b/rtl/ipf.v
-@@ -103,6 +103,7 @@ module ipf #(
+@@ -103,6 +103,8 @@ module ipf #(
    wire [1:0]   candidate_depth;
    wire [4:0]   candidate_wave;
    wire         line_scanned;
 +  wire         stack_parity_error;
++  wire         taken_parity_fail;
  
    wire [3:0]   read_bank_busy;
    wire [3:0]   candidate_read_valid;
-@@ -253,7 +254,8 @@ module ipf #(
+@@ -202,6 +204,7 @@ module ipf #(
+     .fall_addr               (fall_addr),
+     .candidate_depth         (candidate_depth),
+     .candidate_wave          (candidate_wave),
++    .taken_parity_fail       (taken_parity_fail),
+     .read_bank_busy          (read_bank_busy),
+     .candidate_read_valid    (candidate_read_valid),
+     .candidate_read_set      (candidate_read_set),
+@@ -253,7 +256,9 @@ module ipf #(
      .fall_addr       (fall_addr),
      .candidate_depth (candidate_depth),
      .candidate_wave  (candidate_wave),
 -    .line_scanned    (line_scanned)
 +    .line_scanned    (line_scanned),
-+    .stack_parity_error (stack_parity_error)
++    .stack_parity_error (stack_parity_error),
++    .taken_parity_fail  (taken_parity_fail)
    );
  
    // DELIVERY
-@@ -424,6 +426,7 @@ module ipf #(
+@@ -424,6 +429,7 @@ module ipf #(
      .count_redirect_dropped  (redirect_dropped),
      .count_demand_merge      (count_demand_merge),
      .count_demand_retry      (count_demand_retry),
@@ -82,6 +92,66 @@ index 24c93f4..b6d7982 100644
      if (wave_selected & ~access_addr[2])
        read_data = wave_read_pc[31:0];
      if (wave_selected & access_addr[2])
+diff --git a/rtl/ipf_resolver.v b/rtl/ipf_resolver.v
+index 73253b3..21d4055 100644
+--- a/rtl/ipf_resolver.v
++++ b/rtl/ipf_resolver.v
+@@ -43,6 +43,7 @@ module ipf_resolver #(
+   input  wire [41:0]          fall_addr,
+   input  wire [1:0]           candidate_depth,
+   input  wire [4:0]           candidate_wave,
++  input  wire                 taken_parity_fail,
+ 
+   input  wire [3:0]           read_bank_busy,
+   output wire [3:0]           candidate_read_valid,
+@@ -236,7 +237,12 @@ module ipf_resolver #(
+   wire [7:0]   source_depth;
+   wire [19:0]  source_wave;
+ 
+-  assign source_valid = {fall_valid, taken_valid, held_fall_valid, held_taken_valid};
++  // A taken candidate whose stack entry failed its late parity check has
++  // already been arbitrated, so it is withdrawn here and in its lane.
++  wire held_taken_live;
++
++  assign held_taken_live = held_taken_valid & ~taken_parity_fail;
++  assign source_valid = {fall_valid, taken_valid, held_fall_valid, held_taken_live};
+   assign source_addr = {fall_addr, taken_addr, held_fall_addr, held_taken_addr};
+   assign source_slot = {3'd0, taken_slot, 3'd0, held_taken_slot};
+   assign source_depth = {candidate_depth, candidate_depth, held_depth, held_depth};
+@@ -309,7 +315,7 @@ module ipf_resolver #(
+     end else begin
+       held_taken_valid <= taken_valid & ~granted[2];
+       held_fall_valid <= fall_valid & ~granted[3];
+-      count_candidate_dropped <= {1'b0, held_taken_valid & ~granted[0]} + {1'b0, held_fall_valid & ~granted[1]};
++      count_candidate_dropped <= {1'b0, held_taken_live & ~granted[0]} + {1'b0, held_fall_valid & ~granted[1]};
+     end
+   end
+ 
+@@ -388,6 +394,7 @@ module ipf_resolver #(
+   wire [3:0] lane_entry_hit;
+   wire [3:0] lane_in_flight;
+   wire [3:0] lane_with_demand;
++  wire [3:0] lane_withdrawn;
+ 
+   generate
+     for (b = 0; b < 4; b = b + 1) begin : gen_match
+@@ -405,6 +412,7 @@ module ipf_resolver #(
+       assign lane_in_flight[b] = (lane_allocate[b] & (choose_addr[40*b +: 40] == address))
+                                | (demand_allocate & (demand_stage_addr == {address, b[1:0]}));
+       assign lane_with_demand[b] = demand_valid & (demand_addr == {address, b[1:0]});
++      assign lane_withdrawn[b] = taken_parity_fail & (lane_rank[2*b +: 2] == 2'd2);
+     end
+   endgenerate
+ 
+@@ -458,7 +466,7 @@ module ipf_resolver #(
+       choose_valid <= 4'd0;
+       demand_stage_valid <= 1'b0;
+     end else begin
+-      choose_valid <= lane_valid & ~lane_tag_hit & ~lane_entry_hit & ~lane_in_flight;
++      choose_valid <= lane_valid & ~lane_withdrawn & ~lane_tag_hit & ~lane_entry_hit & ~lane_in_flight;
+       demand_stage_valid <= demand_live;
+     end
+   end
 diff --git a/rtl/ipf_return_stack.v b/rtl/ipf_return_stack.v
 index e143ac0..ddc4585 100644
 --- a/rtl/ipf_return_stack.v
@@ -215,28 +285,21 @@ index e143ac0..ddc4585 100644
        assign pointer_bus[w*3 +: 3] = wave_pointer;
      end
 diff --git a/rtl/ipf_scanner.v b/rtl/ipf_scanner.v
-index 539160a..3647d0d 100644
+index 539160a..c3394e4 100644
 --- a/rtl/ipf_scanner.v
 +++ b/rtl/ipf_scanner.v
-@@ -11,14 +11,15 @@ module ipf_scanner (
-   input  wire [4:0]   line_wave,
-   input  wire         prefetch_enable,
-   input  wire [1:0]   lookahead,
--  output reg          taken_valid,
-+  output wire         taken_valid,
-   output reg  [41:0]  taken_addr,
-   output reg  [2:0]   taken_slot,
-   output reg          fall_valid,
+@@ -18,7 +18,9 @@ module ipf_scanner (
    output reg  [41:0]  fall_addr,
    output reg  [1:0]   candidate_depth,
    output reg  [4:0]   candidate_wave,
 -  output reg          line_scanned
 +  output reg          line_scanned,
-+  output wire         stack_parity_error
++  output wire         stack_parity_error,
++  output reg          taken_parity_fail
  );
  
    // CYCLE 1: CLASSIFY AND PICK
-@@ -80,6 +81,33 @@ module ipf_scanner (
+@@ -80,6 +82,33 @@ module ipf_scanner (
    assign has_target = found & ~first_opcode[2] & ~(first_opcode[1] & first_opcode[0]);
    assign allowed = prefetch_enable & (line_depth < lookahead);
  
@@ -270,7 +333,7 @@ index 539160a..3647d0d 100644
    reg         stage_valid;
    reg         stage_target;    // jump, branch or call, candidates allowed
    reg         stage_return;    // return, candidates allowed
-@@ -91,6 +119,8 @@ module ipf_scanner (
+@@ -91,6 +120,8 @@ module ipf_scanner (
    reg [31:0]  stage_offset;
    reg [1:0]   stage_depth;
    reg [4:0]   stage_wave;
@@ -279,7 +342,7 @@ index 539160a..3647d0d 100644
  
    always @(posedge clk) begin
      if (reset) begin
-@@ -116,6 +146,8 @@ module ipf_scanner (
+@@ -116,6 +147,8 @@ module ipf_scanner (
      stage_offset <= first_offset;
      stage_depth <= line_depth;
      stage_wave <= line_wave;
@@ -288,7 +351,7 @@ index 539160a..3647d0d 100644
    end
  
    // CYCLE 2: TARGET AND RETURN STACK
-@@ -160,35 +192,72 @@ module ipf_scanner (
+@@ -160,35 +193,79 @@ module ipf_scanner (
    assign next_addr = stage_addr + 42'd1;
    assign return_pc = (stage_slot == 3'd7) ? {next_addr, 3'd0} : {stage_addr, stage_slot + 3'd1};
  
@@ -339,21 +402,19 @@ index 539160a..3647d0d 100644
 +
 +  assign stack_parity_fail = stage_pop & top_valid & top_parity_error;
 +
-+  reg taken_staged;
 +  reg parity_fail_staged;
 +  reg refill_pop;                   // popped entry still under check
 +
    always @(posedge clk) begin
      if (reset) begin
--      taken_valid <= 1'b0;
-+      taken_staged <= 1'b0;
+       taken_valid <= 1'b0;
        fall_valid <= 1'b0;
        line_scanned <= 1'b0;
 +      parity_fail_staged <= 1'b0;
 +      refill_pop <= 1'b0;
      end else begin
 -      taken_valid <= stage_target | (stage_return & top_valid);
-+      taken_staged <= stage_target | (stage_return & top_valid & ~top_parity_error);
++      taken_valid <= stage_target | (stage_return & top_valid & ~top_parity_error);
        fall_valid <= stage_fall;
        line_scanned <= stage_valid;
 +      parity_fail_staged <= stack_parity_fail;
@@ -361,13 +422,21 @@ index 539160a..3647d0d 100644
      end
    end
  
-+  // An entry popped as it was refilled has its check ready only now, from
-+  // registered data, so it gates the candidate and the count at the outputs.
++  // CYCLE 4: LATE CHECK
++  // An entry popped in its refill cycle has left as a candidate before its
++  // check ends. The check is counted now and withdraws the candidate one
++  // stage later in the resolver, to keep the tree off the bank arbitration.
 +  wire refill_pop_fail;
 +
 +  assign refill_pop_fail = refill_pop & refill_parity_error;
-+  assign taken_valid = taken_staged & ~refill_pop_fail;
 +  assign stack_parity_error = parity_fail_staged | refill_pop_fail;
++
++  always @(posedge clk) begin
++    if (reset)
++      taken_parity_fail <= 1'b0;
++    else
++      taken_parity_fail <= refill_pop_fail;
++  end
 +
    always @(posedge clk) begin
      taken_addr <= stage_pop ? top_pc[47:6] : target[44:3];
