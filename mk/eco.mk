@@ -45,6 +45,17 @@ $(ECO_SYNTH_DIR)/ipf.v: $(ECO_SYNTH_DIR)/inputs.key
 	SYNTH='$(SYNTH)' tools/synth.sh out=$(ECO_SYNTH_DIR) $(ECO_SYNTH_WORDS)
 	@cp $< $(ECO_SYNTH_DIR)/reports/inputs.key
 
+# PARITY ENDS
+# Setup of the parity ends on the netlist, with the clock arrivals of the layout trial.
+.PHONY: eco-parity-paths
+
+eco-parity-paths: $(ECO_SYNTH_DIR)/reports/parity_paths.txt
+
+$(ECO_SYNTH_DIR)/reports/parity_paths.txt: $(ECO_SYNTH_DIR)/ipf.v scripts/eco_parity_paths.tcl constraints/ipf_func.sdc constraints/ipf_common.sdc
+	ECO_SYNTH_DIR=$(ECO_SYNTH_DIR) sta -no_splash -exit scripts/eco_parity_paths.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	grep -v '^Warning' $@.log > $@
+
 # FOUR-STATE RUNS OF THE PATCHED COPY
 # The patched bench under the simulator, as sim-4state runs the frozen one.
 ECO_SIM_DIR := $(ECO_DIR)/4state
