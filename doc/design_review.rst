@@ -377,8 +377,8 @@ oldest entry.
      - Thirty-two checkers exceed the 3% limit on changed cells, and a
        check in series on the candidate path costs the cycle.
      - moderate
-     - One checker on the stack macro's output, and one parity
-       flip-flop and one failing flag per wave (P-16). With the pushed
+     - One checker behind the stack macro's output, and one parity
+       flip-flop and one failing flag per wave (P-16, P-17). With the pushed
        address's parity made behind the return-address incrementer,
        synthesis estimated the parity flip-flops 80 ps short, so that
        parity now comes from two line-address parities registered in
@@ -390,10 +390,10 @@ oldest entry.
      - The new flip-flops are outside the scan chains, and a checker fed
        by the macro output cannot be controlled in capture.
      - moderate
-     - The 99 new flip-flops must join the existing chains in the
+     - The 119 new flip-flops must join the existing chains in the
        physical ECO. The macro stays idle while ``scan_en`` is high, as
-       before, and the check reads the macro output only on the frozen
-       refill path.
+       before, and the check reads the macro output only through the 12
+       flip-flops of its first XOR level (P-17).
      - Open: the scan shift simulation on the ECO netlist.
    * - P-14
      - A failing pop while ``PREFETCH_EN`` is 0, or at a depth at or
@@ -437,3 +437,34 @@ oldest entry.
        parity across every carry``. Trial E7 (back-end notes, Late change)
        took the XOR tree off the selection, but its cells on the macro
        output were left unsized and the parity paths still miss. Open.
+   * - P-17
+     - On the closed database of run R19 (trial E9) setup at SS missed by
+       325.7 ps at ``taken_valid``, 287.7 ps at ``stack_parity_error`` and
+       113.2 ps at ``gen_wave[4].top_fail``. Each path starts at the stack
+       macro's read data (clock at 374 ps, data at 614 ps), about 100 ps
+       after the scanner's registers are clocked, and runs through the
+       46-bit XOR tree. The worst is the refill-cycle bypass, where a pop
+       of the entry that the macro is returning used its check in the
+       same cycle.
+     - serious
+     - In the refill cycle the macro output passes one level of 4-bit
+       XORs into 12 flip-flops, and the check ends in the next cycle from
+       them. That cycle writes the wave's failing flag, and a pop in it
+       takes the check directly. A pop in the refill cycle leaves as a
+       candidate unchecked. Its failure is counted from the registered
+       check in the same cycle as before, and a registered fail bit
+       withdraws the candidate one stage later in the resolver, from the
+       held taken candidate or from its lookup lane. A return line has no
+       fall-through candidate, so the withdrawn candidate blocks no other
+       one at the tag banks. Behaviour at the ports and the registers is
+       unchanged.
+     - ``parity: flipped entry popped in its refill cycle`` (no request
+       for the flipped entry, count 3). Sign-off runs
+       ``build/eco/signoff_lbd3`` (bench 15 of 15, workload 1, 1 and 6)
+       and ``build/eco/signoff_mc3`` (mutants 30 of 30, and 19 of 20 in
+       control logic). ``make eco-parity-paths`` with
+       ideal wires puts the parity ends at +463.1 ps (``taken_valid``),
+       +420.5 ps (flags) and +504.6 ps (first XOR level), against
+       +157.8 ps, +278.4 ps and no such end for the previous patch. Open:
+       the layout of the change, and a case that pops a flipped entry in
+       the cycle after its refill.

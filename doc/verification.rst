@@ -483,9 +483,18 @@ three things.
        scan run at 15,444 cycles. Lines and branches as in
        ``signoff_mc2``. Mutants caught 30 of 30 over all modules and 19
        of 20 in control logic, with 99 as the survivor.
+   * - As above after design review row P-17, ``--out
+       build/eco/signoff_lbd3``
+     - lock and design pass, bench 15 of 15 in 147 s, the same workload
+       figures.
+   * - As above, ``--out build/eco/signoff_mc3``
+     - Lines 99.7% (649 of 651), branches 98.1% (258 of 263). Mutants
+       caught 30 of 30 over all modules (one proved equivalent, two set
+       aside at the RAMs) and 19 of 20 in control logic, with 100 (the
+       frozen block's 98) as the survivor.
    * - ``make eco-sim-4state``
      - All twelve runs pass in four states, with the scan run at 7,227
-       cycles as in Verilator. Not run again after P-16.
+       cycles as in Verilator. Not run again after P-16 or P-17.
 
 Survivor 98 is the frozen block's mutant 98 (the lost reset of
 ``stage_valid``, now at line 99 of the patched scanner), and the argument
@@ -559,6 +568,11 @@ run in four states with ``+test=scan``, and each failed.
      - scan, carry 1
    * - Line-address bit 25 inverted in the run
      - scan, carry 25
+
+Since P-17 a pop in the cycle after its entry's refill takes the check
+from the registered first XOR level before the wave's flag holds it. No
+case pops a flipped entry in that cycle, and no hand-made mutants of the
+P-17 logic have been run.
 
 Not checked on the late change:
 
