@@ -1,0 +1,143 @@
+Late change record
+==================
+
+The architects' late change adds even parity to each return-stack entry,
+held in the stack macro's spare bits, suppresses a return prediction whose
+entry fails it, and counts the suppression in ``STACK_PARITY_ERRORS``
+(0x0040). It went in as patches on a copy of the RTL and bench (``eco/``)
+and as a script on the closed routed database (``flow/eco_layout.tcl``),
+with the frozen block's RTL and flow untouched. The closed database is run
+R19's, which signed off (``signoff_r19.txt``). The ECO version is not
+signed off: no trial met both the clock and the 3% limit.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Database
+     - RTL patch and script
+     - Outcome
+   * - E6
+     - R6
+     - first patch (the check behind the popped wave's 32-way selection)
+     - setup -378.2 ps at SS on ``taken_valid``; 1.74% changed
+   * - E7
+     - R12
+     - check on the macro output as a refill enters the top flops, with a
+       flag per wave (07e6a8e)
+     - setup -638.9 ps: the repair set the six parity ends apart as far
+       behind the rest and left their cells at the smallest size
+   * - E9
+     - R19
+     - E7's patch; the notch pins short while routing and the repair
+       allowed to spend area (a9b5a47)
+     - setup -283.2 ps at SS (sign-off), the refill-cycle path from the
+       stack macro's read data through the check into ``taken_valid``;
+       1.27% changed; routing, DRC, LVS and IR pass
+   * - E10
+     - R19
+     - check registered a cycle after the refill, a pop in the refill
+       cycle withdrawn at the resolver's next stage (18ea093)
+     - the parity ends meet; the register read-out misses by 100.5 ps and
+       144 pins break the slew limit; 5.43% changed (962 cells of the
+       database swept), over the limit
+
+Where the cells went
+--------------------
+
+In E9 the patch added 529 cells, 99 of them registers: 50 in the 5 um
+ring that the floorplan keeps around the stack macro and 479 beside the
+logic they tap, most of them in the register read-out at the west edge.
+The 99 registers joined the nearest scan chains (570 to 603 flops a chain
+after it). 1,168 nets were rerouted. In E10 the patch added 1,500 cells,
+119 of them registers, 787 of them in the ring, and swept 962 cells of the
+database that its new cones replaced; 3,568 nets were rerouted.
+
+Before and after
+----------------
+
+Figures of R19 and E9 are the sign-off command's whole runs
+(``signoff_r19.txt``, ``signoff_eco_e9.txt``); E10's are its stage
+reports, since its sign-off run was not finished in this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R19 (frozen)
+     - E9
+     - E10
+   * - Cells added, removed, resized, moved
+     - 
+     - 657, 3, 21, 4
+     - 1,741, 962, 213, 2
+   * - Share of the frozen standard cells (limit 3%)
+     - 
+     - 1.27%
+     - 5.43%
+   * - Setup, func SS / TT / FF (ps)
+     - +23.9 / +138.0 / +201.9
+     - -283.2 / +8.8 / +171.0
+     - -100.5 / +129.0 / +189.6
+   * - Hold, func FF / SS / TT (ps)
+     - +5.0 / +29.3 / +17.4
+     - +3.1 / +14.2 / +8.2
+     - +4.5 / +17.7 / +10.1
+   * - Setup and hold, shift (ps)
+     - +7,401 / +5.0
+     - +7,409 / +3.1
+     - +7,394 / +4.5
+   * - Pins over the slew limit at SS
+     - 0
+     - 7
+     - 144
+   * - Router markers, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+     - 0 (router), not run
+   * - Static IR drop
+     - 1.65%
+     - 1.65%
+     - not run
+   * - Power
+     - 109.7 mW
+     - 109.8 mW
+     - not run
+   * - Cells placed, cell area
+     - 53,788, 7,931 um2
+     - 54,442, 8,022 um2
+     - 54,567, 8,044 um2
+   * - Wire length
+     - 1,229,735 um
+     - 1,247,534 um
+     - not taken
+
+E9's worst path, from the sign-off run:
+
+::
+
+    fail setup/func/SS: -0.28323 ns (at least 0),
+    u_scanner.u_return_stack.u_stack_ram.u_macro/rd_out[48] to u_scanner.taken_valid$_SDFF_PP0_/D;
+    63 of 23021 endpoints miss, by 3.437 ns in all
+
+The stack macro is clocked 102 ps after ``taken_valid`` (374.4 ps against
+272.3 ps at SS), its read data come 240 ps after its clock, and the check's
+tree of full adders and XORs, placed where the patch put it, took the rest.
+
+What failed or went unchecked
+-----------------------------
+
+* Setup at SS (E9) and the 3% limit (E10); the two fixes pull against each
+  other, since registering the check rewrote cones that the patch then
+  copied whole instead of repairing.
+* The frozen check of the sign-off command on E9 could not read the start
+  database (the place and route tool's .odb); the configuration now names
+  the frozen DEF. Start cells that the change removes are not yet listed
+  under the frozen table's ``except``.
+* No bench case pops a corrupted entry in the cycle just after its refill,
+  the path that E10's patch adds (design review, P-17).
+* The ECO version's views are built from E10's database; they are not
+  signed-off views.
