@@ -87,7 +87,7 @@ reports, since its sign-off run was not finished in this session.
      - +3.1 / +14.2 / +8.2
      - +4.5 / +17.7 / +10.1
    * - Setup and hold, shift (ps)
-     - +7,401 / +5.0
+     - +7,408 / +5.0
      - +7,409 / +3.1
      - +7,394 / +4.5
    * - Pins over the slew limit at SS
