@@ -91,10 +91,10 @@ the settings.
      - Place (um, lower left)
      - Orientation
    * - Bank 0 and 1 groups (upper row), bank 2 and 3 (lower row)
-     - group columns at x = 0 and 89, rows from y = 154.8 and 46.176
+     - group columns at x = 0 and 89, rows from y = 154.704 and 45.984
      - FN west column (bit half 0), N east column (bit half 1)
    * - Depth halves
-     - depth 0 below depth 1 in each column
+     - depth 0 below depth 1 in each column, 0.096 um apart
      -
    * - Tag pairs, banks 0 and 1 above, 2 and 3 below
      - x = 290.282 (FN) and 313.642 (N), y = 75.696 and 42.096
@@ -103,11 +103,15 @@ the settings.
      - (213.158, 67.296)
      - N, pins west toward the inner corner
 
-The bank field is 178 x 202.224 um. It leaves 15.158 um to the notch wall,
-and its bottom is at 46.176 um. The two columns of a group face each other
+The bank field is 178 x 202.416 um. It leaves 15.158 um to the notch wall,
+and its bottom is at 45.984 um. The two columns of a group face each other
 across a 22.5 um pin channel, and the two groups of a row stand back to
-back, the macro edges without pins abutting. The gap between the two group
-rows is 15.024 um, the 15 um rounded up to the M4 pitch. The upper tag pair
+back, the macro edges without pins abutting. The two depth halves of a
+column stand 0.096 um apart, two M4 pitches: the first read pin of a line
+macro lies 48 nm above its lower edge, and on a macro below it the wire
+into that pin, and the two macros' M4 obstructions, would break the kit's
+72 nm spacing to wide metal (runs R16 to R18). The gap between the two
+group rows is 15.024 um, the 15 um rounded up to the M4 pitch. The upper tag pair
 ends 15.135 um below the notch floor, since a macro must be flush with an
 edge or at least 15 um from it, and flush with the floor would put it under
 the fill pins. The lower pair therefore starts at 42.1 um, inside the
@@ -145,7 +149,10 @@ The data flow of one bank, and where it runs:
   shorted among the pins' vias (run R6: 106 of its 109 shorts).
 * Read data. Each bank's 512 select gates (a depth half and the bank's
   select, kept as one net per bit by the RTL) stand 3 um into the channel
-  beside the two read pins they take, and the four banks' results are
+  beside the lower of the two read pins they take, clear of the write
+  pins of the depth-0 macro (halfway between the read pins they stood in
+  front of those, where run R12 left 56 M6 shorts), and the four banks'
+  results are
   joined in the south strip, between the two channel centres, beside the
   line output queue. The lower channels carry their own bank's 512 bits
   and the upper bank's 512 south. In the first synthesis half of these
@@ -703,7 +710,8 @@ read.
        ``fill_`` and ``req_`` buses in bit order from the inner corner
    * - Macros
      - 21, at N or FN, on the manufacturing grid, abutting or at least
-       15 um from every edge of the L and from each other
+       15 um from every edge of the L and from each other, but for the
+       0.096 um between the two depth halves of a line macro column
    * - Scan
      - 16 chains traced from ``scan_in`` to ``scan_out`` through buffers,
        non-inverting, every scan flop on exactly one, lengths within one
