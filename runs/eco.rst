@@ -41,9 +41,10 @@ Trials
      - R19
      - check registered a cycle after the refill, a pop in the refill
        cycle withdrawn at the resolver's next stage (18ea093)
-     - the parity ends meet; the register read-out misses by 100.5 ps and
-       144 pins break the slew limit; 5.43% changed (962 cells of the
-       database swept), over the limit
+     - the parity ends meet; the register read-out misses by 80.3 ps at
+       SS (sign-off) and 59 pins break the slew limit; 5.43% changed (962
+       cells of the database swept), over the limit; routing, DRC, LVS and
+       IR pass
 
 Where the cells went
 --------------------
@@ -59,9 +60,9 @@ database that its new cones replaced; 3,568 nets were rerouted.
 Before and after
 ----------------
 
-Figures of R19 and E9 are the sign-off command's whole runs
-(``signoff_r19.txt``, ``signoff_eco_e9.txt``); E10's are its stage
-reports, since its sign-off run was not finished in this session.
+Figures are the sign-off command's whole runs (``signoff_r19.txt``,
+``signoff_eco_e9.txt``, ``signoff_eco_e10.txt``), the share and the cell
+counts from ``make eco-count``.
 
 .. list-table::
    :header-rows: 1
@@ -81,31 +82,31 @@ reports, since its sign-off run was not finished in this session.
    * - Setup, func SS / TT / FF (ps)
      - +23.9 / +138.0 / +201.9
      - -283.2 / +8.8 / +171.0
-     - -100.5 / +129.0 / +189.6
+     - -80.3 / +137.4 / +201.5
    * - Hold, func FF / SS / TT (ps)
      - +5.0 / +29.3 / +17.4
      - +3.1 / +14.2 / +8.2
-     - +4.5 / +17.7 / +10.1
+     - +4.0 / +17.7 / +10.1
    * - Setup and hold, shift (ps)
      - +7,408 / +5.0
      - +7,409 / +3.1
-     - +7,394 / +4.5
+     - +7,401 / +4.0
    * - Pins over the slew limit at SS
      - 0
      - 7
-     - 144
+     - 59
    * - Router markers, DRC, LVS
      - 0, pass, pass
      - 0, pass, pass
-     - 0 (router), not run
+     - 0, pass, pass
    * - Static IR drop
      - 1.65%
      - 1.65%
-     - not run
+     - 1.65%
    * - Power
      - 109.7 mW
      - 109.8 mW
-     - not run
+     - 109.9 mW
    * - Cells placed, cell area
      - 53,788, 7,931 um2
      - 54,442, 8,022 um2
@@ -113,7 +114,7 @@ reports, since its sign-off run was not finished in this session.
    * - Wire length
      - 1,229,735 um
      - 1,247,534 um
-     - not taken
+     - 1,321,789 um
 
 E9's worst path, from the sign-off run:
 
@@ -141,3 +142,5 @@ What failed or went unchecked
   the path that E10's patch adds (design review, P-17).
 * The ECO version's views are built from E10's database; they are not
   signed-off views.
+* The sign-off command's frozen check on E10 lists 1,001 start cells that
+  moved or went, which the frozen table does not name under ``except``.

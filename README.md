@@ -23,12 +23,12 @@ been made, since its bar is both levels signed off.
 
 Figures of `ipf` are from the whole sign-off run R19 unless another run is
 named; those of `ipf_eco` from its trials on R19's database, E9 (the
-sign-off command's whole run) and E10 (stage reports), in `runs/eco.rst`.
+sign-off command's whole runs), in `runs/eco.rst`.
 
 | Target | Specification | `ipf` (R19) | `ipf_eco` |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | -283.2 ps (E9), -100.5 ps (E10), open |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +3.1 ps (E9), +4.5 ps (E10) |
+| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | -283.2 ps (E9), -80.3 ps (E10), open |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +3.1 ps (E9), +4.0 ps (E10) |
 | Scan shift clock | 100 MHz | timed at 10 ns, met | |
 | Port budgets (fill/request, redirect/line, register) | 420, 570, 520 ps | in the SDC of both modes, port skew 19.1 ps | |
 | SLVT share | at most 25% of cells | 4.6% of the final netlist (`make cells`) | |
@@ -36,13 +36,13 @@ sign-off command's whole run) and E10 (stage reports), in `runs/eco.rst`.
 | Outline | L, north-east 40% x 50% left to the cache | 322.002 x 248.4 um, notch 40.0% x 49.9%, 79,985 um2 box | unchanged |
 | Pins by edge and bit order | fill and request at the notch, redirect and line south, register, clock and reset west | 23 of 23 floorplan checks pass on the routed block | unchanged |
 | Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | |
-| Static IR drop | at most 3% per rail | 1.65% (11.6 mV) at 109.7 mW | 1.65% at 109.8 mW (E9) |
+| Static IR drop | at most 3% per rail | 1.65% (11.6 mV) at 109.7 mW | 1.65% at 109.8 mW (E9), 109.9 mW (E10) |
 | Scan lines per cycle | at least 1.0 | 1.0 (bench workload) | 1.0 |
 | Delivered lines per cycle | at least 1.0 | 1.0 | 1.0 |
 | Fill to request | at most 7 cycles | 6 | 6 |
 | Duplicate check | all 16 entries in one cycle | one lane per tag bank matches all 16 entries | |
 | Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | |
-| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | clean (E9) |
+| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | clean (E9, E10) |
 | Scan chains | 16, balanced within one flop | 570 to 571 flops, shifted through in simulation | |
 | Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.27% (E9), 5.43% (E10, open); macros, pins and outline kept |
 
@@ -59,7 +59,8 @@ entry in the cycle of the stack macro's read and misses setup by 283 ps at
 SS (trial E9, which passes routing, DRC, LVS and IR and changes 1.27% of
 the cells); the second registers the check and meets the parity paths, but
 changes 5.43% of the cells, over the 3% limit, and misses the register
-read-out by 100 ps (E10). Both are open in `signoff/pending`.
+read-out by 80 ps (E10, `SIGNOFF OPEN` with every failure pending). Both
+are open in `signoff/pending`.
 
 Even parity over each return-stack entry, held in the stack macro's spare
 bits, suppresses a failing return prediction and counts it in
