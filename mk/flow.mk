@@ -1,5 +1,5 @@
 # FLOORPLAN THROUGH DETAILED PLACEMENT
-# One laypnr session a stage, each reading the previous stage's database.
+# One session of the place and route tool a stage, each reading the previous stage's database.
 # A stage's key file holds the hashes of its inputs and changes only when
 # they do, so a stage reruns exactly when its script, the settings, the
 # constraints or the database before it changed.
