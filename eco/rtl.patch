@@ -93,7 +93,7 @@ index 24c93f4..b6d7982 100644
        read_data = wave_read_pc[31:0];
      if (wave_selected & access_addr[2])
 diff --git a/rtl/ipf_resolver.v b/rtl/ipf_resolver.v
-index 73253b3..21d4055 100644
+index 73253b3..46d65ed 100644
 --- a/rtl/ipf_resolver.v
 +++ b/rtl/ipf_resolver.v
 @@ -43,6 +43,7 @@ module ipf_resolver #(
@@ -104,21 +104,23 @@ index 73253b3..21d4055 100644
  
    input  wire [3:0]           read_bank_busy,
    output wire [3:0]           candidate_read_valid,
-@@ -236,7 +237,12 @@ module ipf_resolver #(
+@@ -236,7 +237,14 @@ module ipf_resolver #(
    wire [7:0]   source_depth;
    wire [19:0]  source_wave;
  
 -  assign source_valid = {fall_valid, taken_valid, held_fall_valid, held_taken_valid};
 +  // A taken candidate whose stack entry failed its late parity check has
-+  // already been arbitrated, so it is withdrawn here and in its lane.
-+  wire held_taken_live;
++  // already been arbitrated, so it is withdrawn here and in its lane. The
++  // live flag and the withdrawn lanes stay nets of their own, so that the
++  // ECO patch finds them and puts each in front of the frozen logic.
++  (* keep *) wire held_taken_live;
 +
 +  assign held_taken_live = held_taken_valid & ~taken_parity_fail;
 +  assign source_valid = {fall_valid, taken_valid, held_fall_valid, held_taken_live};
    assign source_addr = {fall_addr, taken_addr, held_fall_addr, held_taken_addr};
    assign source_slot = {3'd0, taken_slot, 3'd0, held_taken_slot};
    assign source_depth = {candidate_depth, candidate_depth, held_depth, held_depth};
-@@ -309,7 +315,7 @@ module ipf_resolver #(
+@@ -309,7 +317,7 @@ module ipf_resolver #(
      end else begin
        held_taken_valid <= taken_valid & ~granted[2];
        held_fall_valid <= fall_valid & ~granted[3];
@@ -127,15 +129,15 @@ index 73253b3..21d4055 100644
      end
    end
  
-@@ -388,6 +394,7 @@ module ipf_resolver #(
+@@ -388,6 +396,7 @@ module ipf_resolver #(
    wire [3:0] lane_entry_hit;
    wire [3:0] lane_in_flight;
    wire [3:0] lane_with_demand;
-+  wire [3:0] lane_withdrawn;
++  (* keep *) wire [3:0] lane_withdrawn;
  
    generate
      for (b = 0; b < 4; b = b + 1) begin : gen_match
-@@ -405,6 +412,7 @@ module ipf_resolver #(
+@@ -405,6 +414,7 @@ module ipf_resolver #(
        assign lane_in_flight[b] = (lane_allocate[b] & (choose_addr[40*b +: 40] == address))
                                 | (demand_allocate & (demand_stage_addr == {address, b[1:0]}));
        assign lane_with_demand[b] = demand_valid & (demand_addr == {address, b[1:0]});
@@ -143,7 +145,7 @@ index 73253b3..21d4055 100644
      end
    endgenerate
  
-@@ -458,7 +466,7 @@ module ipf_resolver #(
+@@ -458,7 +468,7 @@ module ipf_resolver #(
        choose_valid <= 4'd0;
        demand_stage_valid <= 1'b0;
      end else begin
