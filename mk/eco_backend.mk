@@ -15,6 +15,10 @@ ECO_LIMIT_PCT := 3
 ECO_MACROS := fakeram7_64x256 fakeregfile_128x64 fakeram_256x64
 ECO_SCAN_TWINS := DFFHQNx1_ASAP7_75t_L=SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L=SDFHx2_ASAP7_75t_L \
   DFFHQNx3_ASAP7_75t_L=SDFHx3_ASAP7_75t_L
+# Where the change puts new logic in front of frozen logic, the loads of the
+# frozen register's output move to the new net, so that the arbitration
+# behind the withdrawn candidate stays as it was laid out.
+ECO_REWIRES := 'u_resolver.held_taken_valid$$_SDFF_PP0_:QN=!u_resolver.held_taken_live'
 ECO_ENV = PNR_DIR=$(ECO_BACKEND_DIR) PNR_HOOKS=$(PNR_HOOKS) ECO_FROZEN_DB=$(ECO_FROZEN_DB) \
   ECO_FROZEN_SPEF=$(ECO_FROZEN_SPEF) ECO_PATCH=$(ECO_BACKEND_DIR)/patch.tsv
 ECO_LAYOUT_INPUTS = flow/eco_layout.tcl flow/eco_settings.tcl $(BACKEND_COMMON) $(ECO_BACKEND_DIR)/patch.tsv \
@@ -29,13 +33,13 @@ eco-layout: $(addprefix $(ECO_BACKEND_DIR)/final.,odb def v spef gds)
 # Registers and changed endpoints of the patched synthesis, with the gates
 # to copy, matched against the netlist written from the closed database.
 $(ECO_BACKEND_DIR)/patch.key: $(ECO_SYNTH_DIR)/ipf.v FORCE
-	$(call update_key,echo $(ECO_MACROS) $(ECO_SCAN_TWINS); sha256sum scripts/eco_patch.py scripts/netlist.py \
+	$(call update_key,echo $(ECO_MACROS) $(ECO_SCAN_TWINS) $(ECO_REWIRES); sha256sum scripts/eco_patch.py scripts/netlist.py \
 	  $(ECO_FROZEN_NETLIST) $(ECO_SYNTH_DIR)/ipf.v $(ECO_SYNTH_DIR)/libraries.txt)
 
 $(ECO_BACKEND_DIR)/patch.tsv: $(ECO_BACKEND_DIR)/patch.key
 	python3 scripts/eco_patch.py $(ECO_FROZEN_NETLIST) $(ECO_SYNTH_DIR)/ipf.v \
 	  --libraries $(ECO_SYNTH_DIR)/libraries.txt $(addprefix --macro ,$(ECO_MACROS)) \
-	  $(addprefix --scan-twin ,$(ECO_SCAN_TWINS)) --skip-port 'scan_out\[\d+\]' \
+	  $(addprefix --scan-twin ,$(ECO_SCAN_TWINS)) $(addprefix --rewire ,$(ECO_REWIRES)) --skip-port 'scan_out\[\d+\]' \
 	  --out $@.new --report $(ECO_BACKEND_DIR)/patch_report.txt || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 

@@ -85,6 +85,7 @@ def compare(frozen_path, eco_path, limit_pct, macro_masters):
     resized = sorted(name for name in standard & eco_logic if frozen[name][0] != eco[name][0])
     moved = sorted(name for name in standard & eco_logic
                    if frozen[name][0] == eco[name][0] and frozen[name][1] != eco[name][1])
+    shifted = [name for name in resized if frozen[name][1] != eco[name][1]]
     changed = len(added) + len(removed) + len(resized) + len(moved)
     share = 100.0 * changed / len(standard) if standard else float("inf")
 
@@ -112,12 +113,15 @@ def compare(frozen_path, eco_path, limit_pct, macro_masters):
         f"resized {len(resized)}",
         f"moved {len(moved)}",
         f"changed {changed}, {share:.2f}% of the frozen standard cells, limit {limit_pct}%",
+        f"start cells removed or placed elsewhere {len(removed) + len(moved) + len(shifted)}"
+        f" ({len(shifted)} of them resized)",
     ]
     lines += [f"FAIL {failure}" for failure in failures]
     lines += [f"added {name} {eco[name][0]}" for name in added]
     lines += [f"removed {name} {frozen[name][0]}" for name in removed]
     lines += [f"resized {name} {frozen[name][0]} {eco[name][0]}" for name in resized]
     lines += [f"moved {name} {frozen[name][1]} {eco[name][1]}" for name in moved]
+    lines += [f"shifted {name} {frozen[name][1]} {eco[name][1]}" for name in shifted]
     return lines, failures
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import gzip
 import random
 import re
@@ -209,6 +210,7 @@ class Prover:
         self.trees = {}
         self.true = self.new()
         self.constant = [[self.true]]
+        self.known = []
 
     def new(self):
         self.count += 1
@@ -226,6 +228,9 @@ class Prover:
             return self.nets[key]
         if "'" in net:
             literal = self.true if constant_value(net) else -self.true
+        elif net in design.rewired:
+            patched_net, inverted = design.rewired[net]
+            literal = self.literal(design.partner, patched_net) * (-1 if inverted else 1)
         elif net in design.inputs:
             literal = self.leaf(f"port:{net}")
         elif net not in design.drivers:
@@ -289,6 +294,9 @@ class Prover:
             if net is None or "'" in net or (id(design), net) in seen:
                 continue
             seen.add((id(design), net))
+            if net in design.rewired:
+                self.cone_clauses(design.partner, [design.rewired[net][0]], clauses, seen)
+                continue
             driver = design.drivers.get(net)
             if driver is None or design.kind(driver[0]) != "logic":
                 continue
@@ -298,7 +306,7 @@ class Prover:
 
     # Whether two literals can differ, given the cones of the nets listed.
     def differ(self, first, second, cones, extra=()):
-        clauses = list(self.constant) + list(extra)
+        clauses = list(self.constant) + list(self.known) + list(extra)
         seen = set()
         for design, nets in cones:
             self.cone_clauses(design, nets, clauses, seen)
@@ -312,6 +320,26 @@ class Prover:
         first = self.literal(patched, patched_net)
         second = self.literal(frozen, frozen_net)
         return self.differ(first, second, [(patched, [patched_net]), (frozen, [frozen_net])]) is False
+
+    # A proved equality joins every later proof as a cut, so that two large
+    # cones built differently are compared a level at a time.
+    def learn(self, patched, patched_net, frozen, frozen_net):
+        first = self.literal(patched, patched_net)
+        second = self.literal(frozen, frozen_net)
+        self.known += [[-first, second], [first, -second]]
+
+    # Whether both nets can be high at once.
+    def overlap(self, first_design, first_net, second_design, second_net, extra_cones=(), extra=()):
+        first = self.literal(first_design, first_net)
+        second = self.literal(second_design, second_net)
+        clauses = list(self.constant) + list(self.known) + list(extra) + [[first], [second]]
+        seen = set()
+        for design, nets in [(first_design, [first_net]), (second_design, [second_net])] + list(extra_cones):
+            self.cone_clauses(design, nets, clauses, seen)
+        result = pycosat.solve(clauses, prop_limit=self.limit)
+        if result == "UNKNOWN":
+            return None
+        return result != "UNSAT"
 
 
 # NETLIST MODEL
@@ -344,6 +372,33 @@ class Design:
             self.pins[instance.name] = bits
         self.inputs = {bit for bit, direction in self.netlist.ports.items() if direction == "input"}
         self.outputs = {bit for bit, direction in self.netlist.ports.items() if direction == "output"}
+        self.rewired = {}
+        self.partner = None
+
+    # A net of this design whose loads read a net of the partner design.
+    # Scan inputs keep the old net, and so do buffers that feed only them,
+    # so that the chains shift as before.
+    def scan_only(self, instance, bit):
+        kind = self.kind(instance)
+        if kind == "register":
+            return bit in SCAN_PINS
+        if kind != "logic" or not re.match(r"^(BUF|HB)", instance.cell):
+            return False
+        outputs = [net for name, net in self.pins[instance.name].items()
+                   if self.cells[instance.cell].directions.get(name) == "output" and net is not None]
+        return all(self.loads.get(net) and all(self.scan_only(load, load_bit) for load, load_bit in self.loads[net])
+                   for net in outputs)
+
+    def rewire(self, net, name, partner_net, inverted):
+        moved = [(instance, bit) for instance, bit in self.loads.get(net, []) if not self.scan_only(instance, bit)]
+        if not moved:
+            raise NetlistError(f"net {net} has no load to move")
+        for instance, bit in moved:
+            self.pins[instance.name][bit] = name
+        self.loads[net] = [load for load in self.loads[net] if load not in moved]
+        self.loads[name] = moved
+        self.rewired[name] = (partner_net, inverted)
+        return moved
 
     def expand(self, pin, net):
         if isinstance(net, tuple):
@@ -383,7 +438,8 @@ def constant_value(text):
 # Both netlists see the same random words on every leaf: input ports,
 # register outputs, clock gate outputs and macro outputs, keyed by name.
 class Simulator:
-    def __init__(self, design, seed):
+    def __init__(self, design, seed, partner=None):
+        self.partner = partner
         self.design = design
         self.values = {}
         self.seed = seed
@@ -428,6 +484,11 @@ class Simulator:
                 raise NetlistError("an open pin in a cone")
             if "'" in current:
                 self.values[current] = constant_value(current)
+                stack.pop()
+                continue
+            if current in self.design.rewired:
+                patched_net, inverted = self.design.rewired[current]
+                self.values[current] = self.partner.value(patched_net) ^ (MASK if inverted else 0)
                 stack.pop()
                 continue
             if current in self.design.inputs:
@@ -512,6 +573,7 @@ class Patch:
         self.repair_tries = 20
         self.inverter = "INVx1_ASAP7_75t_L"
         self.and_or = "AO22x1_ASAP7_75t_L"
+        self.and_or_one = "AO21x1_ASAP7_75t_L"
         self.both = "AND2x2_ASAP7_75t_L"
         self.either = "OR2x2_ASAP7_75t_L"
         self.copies = {}
@@ -520,6 +582,10 @@ class Patch:
         self.new_registers = {}
         self.cell_count = 0
         self.net_count = 0
+        self.frozen_fresh_nets = {}
+        self.swept = set()
+        self.inverted = {}
+        self.fresh_db_allowed = True
 
         # Nets of the database by their words, a net driven by logic other
         # than a buffer first.
@@ -566,12 +632,48 @@ class Patch:
             stack.pop()
         return self.fresh_nets[net]
 
-    # Nets of the patched cone behind a net, through logic, the leaves included.
+    # Whether a net of the database reaches back to a rewired net through
+    # logic, so that it carries some of the patched netlist's new state.
+    def frozen_fresh(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.frozen_fresh_nets:
+                stack.pop()
+                continue
+            if current is None or "'" in current:
+                self.frozen_fresh_nets[current] = False
+                stack.pop()
+                continue
+            if current in self.frozen.rewired:
+                self.frozen_fresh_nets[current] = True
+                stack.pop()
+                continue
+            driver = self.frozen.drivers.get(current)
+            if driver is None or self.frozen.kind(driver[0]) != "logic":
+                self.frozen_fresh_nets[current] = False
+                stack.pop()
+                continue
+            instance, _ = driver
+            inputs = [input_net for bit, input_net in self.frozen.pins[instance.name].items()
+                      if input_net is not None and "'" not in input_net
+                      and self.frozen.cells[instance.cell].directions.get(bit.split("[")[0]) == "input"]
+            waiting = [input_net for input_net in inputs if input_net not in self.frozen_fresh_nets]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            self.frozen_fresh_nets[current] = any(self.frozen_fresh_nets[input_net] for input_net in inputs)
+            stack.pop()
+        return self.frozen_fresh_nets[net]
+
+    # Nets of the patched cone behind a net, through logic, the leaves
+    # included, nearest first, so that a large cone cut at the limit still
+    # holds the nets next to its endpoint.
     def cone(self, net, limit=4000):
         seen = set()
-        work = [net]
+        work = collections.deque([net])
         while work and len(seen) < limit:
-            current = work.pop()
+            current = work.popleft()
             if current in seen or current is None or "'" in current:
                 continue
             seen.add(current)
@@ -614,10 +716,50 @@ class Patch:
     # REPAIR OF A CHANGED ENDPOINT
     # Rather than the whole new cone, the endpoint may keep its old net and
     # take a new value only where some net s of the new cone is high:
-    # (old & !s) | (s & x). Candidates come from the simulated words, the
-    # cheapest in copied gates first, and the first that the solver proves
-    # is kept.
+    # (old & !s) | (s & x), or old | (s & x) with one gate where the old net
+    # is low wherever s is high (a register that read as zero). Candidates
+    # come from the simulated words, the cheapest in copied gates first,
+    # and the first that the solver proves is kept.
+    # Nets of the patched cone in order from the leaves, each one matched
+    # to a net of the database where the solver proves them equal, with the
+    # matches below it already known to the solver.
+    def sweep(self, net):
+        order = []
+        seen = set()
+        stack = [(net, False)]
+        while stack:
+            current, done = stack.pop()
+            if done:
+                order.append(current)
+                continue
+            if current in seen or current is None or "'" in current:
+                continue
+            seen.add(current)
+            stack.append((current, True))
+            driver = self.patched.drivers.get(current)
+            if driver is None or self.patched.kind(driver[0]) != "logic":
+                continue
+            instance = driver[0]
+            cell = self.patched.cells[instance.cell]
+            for bit, input_net in self.patched.pins[instance.name].items():
+                if cell.directions.get(bit.split("[")[0]) == "input" and input_net not in seen:
+                    stack.append((input_net, False))
+        learned = 0
+        for current in order:
+            if current in self.swept:
+                continue
+            self.swept.add(current)
+            driver = self.patched.drivers.get(current)
+            if driver is None or self.patched.kind(driver[0]) != "logic":
+                continue
+            matched = self.match(current, self.patched_sim.value(current))
+            if matched is not None:
+                self.prover.learn(self.patched, current, self.frozen, matched)
+                learned += 1
+        return learned
+
     def repair(self, old_net, new_net):
+        self.sweep(new_net)
         old_words = self.frozen_sim.value(old_net)
         new_words = self.patched_sim.value(new_net)
         difference = old_words ^ new_words
@@ -645,11 +787,13 @@ class Patch:
                 select_cost = sum(self.cost(entry[1]) + int(entry[2]) for entry in select) + len(select) - 1
                 terms = [(entry[1], entry[2]) for entry in select]
                 if target in (0, select_words):
-                    candidates.append((select_cost + 1, terms, "const", "0" if target == 0 else "1"))
+                    candidates.append((select_cost + 1, terms, "const", "0" if target == 0 else "1", "mux"))
                 for net in nets:
                     for inverted in (False, True):
                         if ((values[net] ^ (MASK if inverted else 0)) & select_words) == target:
-                            candidates.append((select_cost + self.cost(net) + int(inverted) + 2, terms, net, inverted))
+                            value_cost = select_cost + self.cost(net) + int(inverted)
+                            candidates.append((value_cost + 2, terms, net, inverted, "mux"))
+                            candidates.append((value_cost + 1, terms, net, inverted, "or"))
             tried = 0
             for candidate in sorted(candidates, key=lambda entry: entry[0]):
                 if not self.repair_holds(old_net, new_net, candidate):
@@ -662,7 +806,7 @@ class Patch:
         return None
 
     def repair_holds(self, old_net, new_net, candidate):
-        _, terms, value_net, value_inverted = candidate
+        _, terms, value_net, value_inverted, form = candidate
         for frozen_sim, patched_sim in self.checks:
             select_words = MASK
             for net, inverted in terms:
@@ -671,13 +815,14 @@ class Patch:
                 value_words = MASK if value_inverted == "1" else 0
             else:
                 value_words = patched_sim.value(value_net) ^ (MASK if value_inverted else 0)
-            result = (frozen_sim.value(old_net) & ~select_words | select_words & value_words) & MASK
+            kept = frozen_sim.value(old_net) & (MASK if form == "or" else ~select_words)
+            result = (kept | select_words & value_words) & MASK
             if result != patched_sim.value(new_net):
                 return False
         return True
 
     def repair_proved(self, old_net, new_net, candidate):
-        _, terms, value_net, value_inverted = candidate
+        _, terms, value_net, value_inverted, form = candidate
         prover = self.prover
         old = prover.literal(self.frozen, old_net)
         literals = [prover.literal(self.patched, net) * (-1 if inverted else 1) for net, inverted in terms]
@@ -692,8 +837,11 @@ class Patch:
         kept = prover.new()
         taken = prover.new()
         result = prover.new()
-        extra += [[-kept, old], [-kept, -select_literal], [kept, -old, select_literal],
-                  [-taken, select_literal], [-taken, value], [taken, -select_literal, -value],
+        if form == "or":
+            extra += [[-kept, old], [kept, -old]]
+        else:
+            extra += [[-kept, old], [-kept, -select_literal], [kept, -old, select_literal]]
+        extra += [[-taken, select_literal], [-taken, value], [taken, -select_literal, -value],
                   [-result, kept, taken], [result, -kept], [result, -taken]]
         differs = prover.differ(result, prover.literal(self.patched, new_net),
                                 [(self.patched, nets), (self.frozen, [old_net])], extra)
@@ -702,7 +850,10 @@ class Patch:
     def invert(self, reference):
         if reference[0] == "const":
             return ("const", "0" if reference[1] == "1" else "1")
+        if reference in self.inverted:
+            return self.inverted[reference]
         net = self.new_net()
+        self.inverted[reference] = ("new", net)
         self.cell_count += 1
         name = f"eco_cell_{self.cell_count}"
         self.lines.append(("cell", name, self.inverter))
@@ -712,7 +863,7 @@ class Patch:
 
     # A constant value needs one gate less: old & !s, or old | s.
     def apply_repair(self, old_net, choice):
-        _, terms, value_net, value_inverted = choice
+        _, terms, value_net, value_inverted, form = choice
         references = []
         for net, inverted in terms:
             reference = self.reference(net)
@@ -728,8 +879,12 @@ class Patch:
             value_reference = self.reference(value_net)
             if value_inverted:
                 value_reference = self.invert(value_reference)
-            reference = self.gate(self.and_or, [("A1", ("db", old_net)), ("A2", self.invert(select_reference)),
-                                                ("B1", select_reference), ("B2", value_reference)])
+            if form == "or":
+                reference = self.gate(self.and_or_one, [("A1", select_reference), ("A2", value_reference),
+                                                        ("B", ("db", old_net))])
+            else:
+                reference = self.gate(self.and_or, [("A1", ("db", old_net)), ("A2", self.invert(select_reference)),
+                                                    ("B1", select_reference), ("B2", value_reference)])
         self.repairs += 1
         return reference
 
@@ -757,10 +912,16 @@ class Patch:
 
     # Several nets of the database can share a net's words without being
     # equal to it (a macro output and a mux that passes it), so each is tried.
+    # A net that reaches a new register matches only a net of the database
+    # behind a rewired net, and while a rewired net's own value is built,
+    # none of those, since that would close a loop.
     def match(self, net, words):
-        if self.fresh(net):
+        fresh = self.fresh(net)
+        if fresh and not self.fresh_db_allowed:
             return None
-        for candidate in self.by_value.get(words, [])[:8]:
+        candidates = [candidate for candidate in self.by_value.get(words, [])
+                      if self.frozen_fresh(candidate) == fresh]
+        for candidate in candidates[:8]:
             if self.agrees(net, candidate):
                 return candidate
         return None
@@ -846,6 +1007,8 @@ def main():
     parser.add_argument("--macro", action="append", default=[], help="macro master")
     parser.add_argument("--scan-twin", action="append", default=[], help="PLAIN=SCAN flop masters")
     parser.add_argument("--skip-port", action="append", default=[], help="output ports left out, a regular expression")
+    parser.add_argument("--rewire", action="append", default=[],
+                        help="INSTANCE:PIN=[!]NET: the loads of a database output read a net of the patched netlist")
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--checks", type=int, default=3, help="further seeds that every match must pass")
     parser.add_argument("--prop-limit", type=int, default=20000000, help="solver propagations for one proof")
@@ -862,8 +1025,32 @@ def main():
         print(f"eco_patch: {error}", file=sys.stderr)
         return 2
     sys.setrecursionlimit(100000)
-    frozen_sim = Simulator(frozen, args.seed)
+
+    # REWIRES
+    # The loads of a database output move to a net of the patched netlist,
+    # where the change puts new logic in front of frozen logic. Both the
+    # simulation and the solver see the database with the loads moved.
+    frozen.partner = patched
+    rewires = []
+    try:
+        for index, text in enumerate(args.rewire):
+            source, target = text.split("=", 1)
+            instance_name, pin = source.rsplit(":", 1)
+            if instance_name not in frozen.netlist.instances or frozen.pins[instance_name].get(pin) is None:
+                raise NetlistError(f"rewire {text}: the database has no pin {source}")
+            inverted = target.startswith("!")
+            target = target.lstrip("!")
+            if target not in patched.drivers:
+                raise NetlistError(f"rewire {text}: the patched netlist has no net {target}")
+            name = f"eco_rewire_{index}"
+            moved = frozen.rewire(frozen.pins[instance_name][pin], name, target, inverted)
+            rewires.append((text, name, target, inverted, moved))
+    except (NetlistError, ValueError) as error:
+        print(f"eco_patch: {error}", file=sys.stderr)
+        return 2
+
     patched_sim = Simulator(patched, args.seed)
+    frozen_sim = Simulator(frozen, args.seed, patched_sim)
     twins = dict(pair.split("=") for pair in args.scan_twin)
 
     # CHANGED ENDPOINTS
@@ -871,14 +1058,26 @@ def main():
     new_points = endpoints(patched, args.skip_port)
     removed = sorted(set(old_points) - set(new_points))
     added = sorted(set(new_points) - set(old_points))
-    checks = [(Simulator(frozen, f"{args.seed}.{index}"), Simulator(patched, f"{args.seed}.{index}"))
-              for index in range(args.checks)]
+    checks = []
+    for index in range(args.checks):
+        check_patched = Simulator(patched, f"{args.seed}.{index}")
+        checks.append((Simulator(frozen, f"{args.seed}.{index}", check_patched), check_patched))
     prover = Prover(args.prop_limit)
     patch = Patch(frozen, patched, frozen_sim, patched_sim, twins, checks, prover)
-    changed = sorted(key for key in set(old_points) & set(new_points)
-                     if patch.fresh(new_points[key])
-                     or any(frozen_words.value(old_points[key]) != patched_words.value(new_points[key])
-                            for frozen_words, patched_words in [(frozen_sim, patched_sim)] + checks))
+
+    # An endpoint whose cone reaches a new register is unchanged only if its
+    # old cone reaches a rewired net and the solver proves the two equal.
+    def endpoint_changed(key):
+        old_net, new_net = old_points[key], new_points[key]
+        if any(frozen_words.value(old_net) != patched_words.value(new_net)
+               for frozen_words, patched_words in [(frozen_sim, patched_sim)] + checks):
+            return True
+        fresh = patch.fresh(new_net)
+        if fresh != patch.frozen_fresh(old_net):
+            return True
+        return fresh and not prover.equal(patched, new_net, frozen, old_net)
+
+    changed = sorted(key for key in set(old_points) & set(new_points) if endpoint_changed(key))
     removed_registers = sorted({key.split(":")[1] for key in removed if key.startswith("register:")})
     if removed:
         print(f"eco_patch: {len(removed)} endpoints of the database are gone from the patched netlist, "
@@ -892,6 +1091,19 @@ def main():
             print(f"eco_patch: new endpoint {key} is not a register", file=sys.stderr)
             return 1
         patch.register(patched.netlist.instances[name])
+    # The rewired nets' values come first, built without any database net
+    # behind a rewired net.
+    patch.fresh_db_allowed = False
+    for text, name, target, inverted, moved in rewires:
+        before = patch.cell_count
+        reference = patch.reference(target)
+        if inverted:
+            reference = patch.invert(reference)
+        for instance, bit in moved:
+            patch.lines.append(("reconnect", instance.name, bit, *reference))
+        patch.notes.append(f"rewired {text} {len(moved)} loads {patch.cell_count - before} gates")
+    patch.fresh_db_allowed = True
+
     for key in changed:
         kind, name = key.split(":")[:2]
         old_net = old_points[key]
