@@ -1,9 +1,10 @@
 # ARGUMENTS
-# out=DIR waves=N threads=N [inc=DIR ..] then the RTL files
+# out=DIR waves=N threads=N [inc=DIR ..] [sdc=FILE ..] then the RTL files
 set out build/synth
 set waves 32
 set threads 4
 set includes {}
+set extra_sdc {}
 set files {}
 foreach word $argv {
     switch -glob -- $word {
@@ -11,6 +12,7 @@ foreach word $argv {
         waves=*   { set waves [string range $word 6 end] }
         threads=* { set threads [string range $word 8 end] }
         inc=*     { lappend includes [string range $word 4 end] }
+        sdc=*     { lappend extra_sdc [string range $word 4 end] }
         default   { lappend files $word }
     }
 }
@@ -96,6 +98,9 @@ read_rtl {*}$read_options {*}$files
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/ipf_func.sdc
+foreach file $extra_sdc {
+    read_sdc $file
+}
 
 # The RTL places every clock gate, so none may be removed or resized.
 set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L" *.u_cell]
