@@ -164,7 +164,7 @@ index 9819878..1045f59 100644
        index = int'((a - REG_WAVE_BASE) >> 3);
        check_wave(index, a[2], value, s);
 diff --git a/tb/ipf_tb.sv b/tb/ipf_tb.sv
-index 8f64a86..1200b8f 100644
+index 8f64a86..61aa42c 100644
 --- a/tb/ipf_tb.sv
 +++ b/tb/ipf_tb.sv
 @@ -666,6 +666,9 @@ module ipf_tb;
@@ -177,7 +177,7 @@ index 8f64a86..1200b8f 100644
      reg_read(REG_STATUS, word);
      if (word[12:8] != 0)
        bench_fail($sformatf("%s: STATUS shows %0d valid ORT entries at rest", where, word[12:8]));
-@@ -1440,9 +1443,315 @@ module ipf_tb;
+@@ -1440,9 +1443,341 @@ module ipf_tb;
      expected = '{probe, line, other};
      step_expect("return into slot 3 of an evicted line", 26, probe, expected);
  
@@ -244,11 +244,12 @@ index 8f64a86..1200b8f 100644
 +    return call_line(0, set, target);
 +  endfunction
 +
-+  // Two scanned lines of one wave in consecutive cycles: the taken target
-+  // and the fall-through of a branch, filled back to back.
-+  task automatic back_to_back(string what, int wave, bit [41:0] line, bit [41:0] first, bit [41:0] second, bit [41:0] expected [$]);
-+    int req_from;
-+    int fill_from;
++  // Two scanned lines of one wave, gap cycles apart: the taken target and
++  // the fall-through of a branch, filled back to back for a gap of 1.
++  task automatic back_to_back(string what, int wave, bit [41:0] line, bit [41:0] first, bit [41:0] second, bit [41:0] expected [$], int gap = 1);
++    int     req_from;
++    int     fill_from;
++    longint apart;
 +    hold(first);
 +    hold(second);
 +    req_from = model.req_log_line.size();
@@ -258,12 +259,13 @@ index 8f64a86..1200b8f 100644
 +    wait_until_sent(second);
 +    tick(10);
 +    release_line(first);
-+    tick();
++    tick(gap);
 +    release_line(second);
 +    drain(what);
 +    expect_requests(what, req_from, expected);
-+    if (fill_cycle(fill_from, second) - fill_cycle(fill_from, first) != 1)
-+      bench_fail($sformatf("%s: the two fills were not in consecutive cycles", what));
++    apart = fill_cycle(fill_from, second) - fill_cycle(fill_from, first);
++    if (apart != gap)
++      bench_fail($sformatf("%s: the two fills were %0d cycles apart, expected %0d", what, apart, gap));
 +  endtask
 +
 +  task automatic test_parity();
@@ -475,6 +477,30 @@ index 8f64a86..1200b8f 100644
 +      pop_expect($sformatf("parity carry %0d, pop of the carried entry", run), 20, 123, line + 42'd1);
 +    end
 +    expect_parity_count("parity carry", 0);
++
++    // The flipped entry is popped two cycles after the pop that reads it
++    // from the macro, so the pop takes the check that ends that cycle,
++    // before the wave's flag holds it. The returns are filled two cycles
++    // apart, and the bench fails if the fills do not land so.
++    begin_case("parity: flipped entry popped in the cycle after its refill");
++    push_calls("parity after refill", 21, 3, 26, calls);
++    flip_stack_word(21, 1, FLIP_ADDRESS);
++    line = fresh_line(0, 29);
++    target = fresh_line(2, 29);
++    mem_override[line] = line_with(line, 0, ins_branch(line, 0, pc_of(target, 0)));
++    mem_override[target] = line_with(target, 0, ins_return());
++    mem_override[line + 42'd1] = line_with(line + 42'd1, 0, ins_return());
++    expected = '{line, target, line + 42'd1, calls[2] + 42'd1};
++    req_from = model.req_log_line.size();
++    back_to_back("parity after refill", 21, line, target, line + 42'd1, expected, 2);
++    if (requests_of(req_from, flipped_line(calls[1] + 42'd1, FLIP_ADDRESS)) != 0)
++      bench_fail("parity after refill: the flipped return address was requested");
++    expect_parity_count("parity after refill", 1);
++
++    // depth 1 left, holding the oldest entry
++    pop_expect("parity after refill, pop of the oldest", 21, 30, calls[0] + 42'd1);
++    pop_expect("parity after refill, pop of the empty stack", 21, 31, '1);
++    expect_parity_count("parity after refill, stack empty", 1);
 +  endtask
 +
 +  // bits [run-1:0] set and the two above them clear, on a pattern that
@@ -493,7 +519,7 @@ index 8f64a86..1200b8f 100644
    // MERGES, HOLDS AND BACK-TO-BACK FILLS
  
    // Up to five hits with line_ready low fill the line output queue, so that
-@@ -2162,6 +2471,7 @@ module ipf_tb;
+@@ -2162,6 +2497,7 @@ module ipf_tb;
      expect_reg(REG_CTRL, 32'hCB, "CTRL after reset");
      for (int a = REG_LINES_SCANNED; a <= REG_DEMAND_RETRIES; a += 4)
        expect_reg(16'(a), 32'h0, "counter after reset");
@@ -501,7 +527,7 @@ index 8f64a86..1200b8f 100644
      reg_write_word(REG_CTRL, 32'h0000_00A7);
      expect_reg(REG_CTRL, 32'hA7, "CTRL written during the walk");
      reg_write_word(REG_CTRL, 32'h0000_00CB);
-@@ -2928,6 +3238,7 @@ module ipf_tb;
+@@ -2928,6 +3264,7 @@ module ipf_tb;
        "redirect":   test_redirect();
        "ort":        test_ort();
        "scan":       test_scan();
