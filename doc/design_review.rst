@@ -459,12 +459,21 @@ oldest entry.
        one at the tag banks. Behaviour at the ports and the registers is
        unchanged.
      - ``parity: flipped entry popped in its refill cycle`` (no request
-       for the flipped entry, count 3). Sign-off runs
-       ``build/eco/signoff_lbd3`` (bench 15 of 15, workload 1, 1 and 6)
-       and ``build/eco/signoff_mc3`` (mutants 30 of 30, and 19 of 20 in
-       control logic). ``make eco-parity-paths`` with
-       ideal wires puts the parity ends at +463.1 ps (``taken_valid``),
-       +420.5 ps (flags) and +504.6 ps (first XOR level), against
-       +157.8 ps, +278.4 ps and no such end for the previous patch. Open:
-       the layout of the change, and a case that pops a flipped entry in
-       the cycle after its refill.
+       for the flipped entry, count 3). ``parity: flipped entry popped
+       in the cycle after its refill`` fills two returns of one wave two
+       cycles apart and fails unless the fills land so. The second pop
+       takes the check of the refill flip-flops before the wave's flag
+       holds it. The case checks that the flipped address is not
+       requested, that the counter and the model both reach 1, and that
+       the oldest entry pops next and the stack is then empty. On a copy
+       of the patched RTL with ``check_selected`` forced to 0 it fails,
+       and the other parity cases pass. It passes
+       ``make eco-sim-4state`` with ``parity``, ``scan`` and
+       ``workload``, and has not been in a sign-off run. The sign-off
+       runs ``build/eco/signoff_lbd3`` (bench 15 of 15, workload 1, 1
+       and 6) and ``build/eco/signoff_mc3`` (mutants 30 of 30, and 19 of
+       20 in control logic) were made before the case was added.
+       ``make eco-parity-paths`` with ideal wires puts the parity ends
+       at +463.1 ps (``taken_valid``), +420.5 ps (flags) and +504.6 ps
+       (first XOR level), against +157.8 ps, +278.4 ps and no such end
+       for the previous patch. Open: the layout of the change.
