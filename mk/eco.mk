@@ -32,13 +32,14 @@ $(ECO_DESIGN): $(ECO_DIR)/src.key
 
 # SYNTHESIS OF THE PATCHED COPY
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))' 2>/dev/null)
-ECO_SYNTH_WORDS = waves=$(NUM_WAVES) threads=$(SYNTH_THREADS) $(ECO_RTL)
+ECO_SYNTH_SDC := eco/synth.sdc
+ECO_SYNTH_WORDS = waves=$(NUM_WAVES) threads=$(SYNTH_THREADS) sdc=$(ECO_SYNTH_SDC) $(ECO_RTL)
 
 eco-synth: $(ECO_SYNTH_DIR)/ipf.v
 
 $(ECO_SYNTH_DIR)/inputs.key: $(ECO_DESIGN) FORCE
 	$(call update_key,tools/versions.sh '$(SYNTH)'; echo NUM_WAVES=$(NUM_WAVES); \
-	  sha256sum $(ECO_DESIGN) $(ECO_RTL) tools/synth.sh tools/synth.tcl constraints/ipf_func.sdc constraints/ipf_common.sdc)
+	  sha256sum $(ECO_DESIGN) $(ECO_RTL) tools/synth.sh tools/synth.tcl constraints/ipf_func.sdc constraints/ipf_common.sdc $(ECO_SYNTH_SDC))
 
 $(ECO_SYNTH_DIR)/ipf.v: $(ECO_SYNTH_DIR)/inputs.key
 	@rm -f $@
