@@ -257,10 +257,46 @@ proc ring_point {position} {
     return [list $::ring_x0 [expr {round($::ring_y1 - $along)}]]
 }
 
+# A cell that drives endpoints of the database goes beside them, since the
+# late input of an endpoint's repair is the old net, which reached the
+# endpoint before. Drawn to the mean of its pins, one read-out repair
+# gate stood 100 um from its register (trial E12).
+set endpoint_names {}
+foreach iterm $moved_endpoints {
+    dict set endpoint_names [plain [[$iterm getInst] getName]] 1
+}
 set placed {}
+set anchored {}
+dict for {name inst} $added {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {[$other isInputSignal] && [dict exists $endpoint_names [plain [$other_inst getName]]]} {
+                lassign [centre [$other getBBox]] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+    }
+    if {$count} {
+        dict set placed $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        dict set anchored $name 1
+    }
+}
 lassign [centre $stack_box] stack_x stack_y
 for {set pass 0} {$pass < 4} {incr pass} {
     dict for {name inst} $added {
+        if {[dict exists $anchored $name]} {
+            continue
+        }
         set sum_x 0
         set sum_y 0
         set count 0
@@ -301,30 +337,21 @@ proc box_distance {x y box} {
     return [expr {$dx + $dy}]
 }
 
+# A cell bound for the ring goes to the ring point nearest its mean, and
+# the legalizer spreads cells that share a point. Spread evenly along the
+# ring, the check's gates of one path stood up to 60 um apart (E12).
 set order {}
-set ring_cells 0
 dict for {name point} $placed {
     set inst [dict get $added $name]
     lassign $point x y
-    if {[box_distance $x $y $stack_box] <= [um $eco_ring_reach]} {
-        lappend order [list [ring_position $x $y] $name]
-        continue
+    if {![dict exists $anchored $name] && [box_distance $x $y $stack_box] <= [um $eco_ring_reach]} {
+        lassign [ring_point [ring_position $x $y]] x y
+        lappend order $name
     }
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
-if {[llength $order]} {
-    set step [expr {double($ring_length) / [llength $order]}]
-}
-set index 0
-foreach entry [lsort -real -index 0 $order] {
-    set inst [dict get $added [lindex $entry 1]]
-    lassign [ring_point [expr {($index + 0.5) * $step}]] x y
-    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    incr index
-}
-puts "eco: [llength $order] new cells in the ring around the stack macro, [expr {[dict size $added] - [llength $order]}] beside their logic"
+puts "eco: [llength $order] new cells in the ring around the stack macro, [dict size $anchored] beside the endpoints that they drive, [expr {[dict size $added] - [llength $order] - [dict size $anchored]}] beside their logic"
 
 # CLOCK AND SCAN ENABLE OF NEW REGISTERS
 # A new register takes the clock net of the nearest register that shares
@@ -530,11 +557,16 @@ foreach inst [$block getInsts] {
 # rest, were set apart and their cells left at the smallest size (trial E7:
 # -638.9 ps at SS). The change is small, so area is cheap here; the hook
 # sets the repair's price.
+# The repair works on estimated wires, and the routed change read up to
+# 66 ps over the slew limit and 24 ps short on a wave select that the
+# change loads (trial E13), so it keeps margins.
 run_hook eco_repair_start
-repair_design -max_utilization $cts_max_utilization
-repair_timing -setup -max_utilization $cts_max_utilization
+repair_design -slew_margin $eco_layout_slew_margin -cap_margin $eco_layout_slew_margin \
+    -max_utilization $cts_max_utilization
+repair_timing -setup -setup_margin $eco_layout_setup_margin -max_utilization $cts_max_utilization
 repair_hold $eco_layout_hold_margin
-repair_design -max_utilization $cts_max_utilization
+repair_design -slew_margin $eco_layout_slew_margin -cap_margin $eco_layout_slew_margin \
+    -max_utilization $cts_max_utilization
 foreach inst $fenced_cells {
     $inst setDoNotTouch 0
 }

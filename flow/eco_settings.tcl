@@ -7,4 +7,6 @@ set eco_ring_reach 30.0         ;# um, a new cell whose pins centre this near th
 # Hold is repaired on estimates with a margin, since the extracted block
 # read -0.1 ps at a new register after a repair without one.
 set eco_layout_hold_margin 5.0  ;# ps
+set eco_layout_setup_margin 40.0 ;# ps
+set eco_layout_slew_margin 20    ;# percent of the slew and load limits
 set eco_area_per_period 20.0   ;# percent of area that 1% of the period is worth in the repair
