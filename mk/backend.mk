@@ -132,7 +132,7 @@ timing-check: $(BACKEND_DIR)/final.def
 # take a netlist get that level's final one. A check whose target is missing
 # fails like any other.
 SIGNOFF_OWN_CHECKS := check-floorplan check-floorplan-routed cells scan-shift reset-x
-SIGNOFF_ECO_CHECKS := eco-check-floorplan eco-count eco-equiv eco-scan-shift
+SIGNOFF_ECO_CHECKS := eco-check-floorplan eco-count eco-except-check eco-equiv eco-scan-shift
 
 signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views
 	@failed=""; \

@@ -74,6 +74,26 @@ eco-count: $(ECO_BACKEND_DIR)/final.def
 	  > $(ECO_BACKEND_DIR)/reports/eco_count.txt; status=$$?; \
 	  grep -v "^\(added\|removed\|resized\|moved\) [^0-9]" $(ECO_BACKEND_DIR)/reports/eco_count.txt; exit $$status
 
+# FROZEN EXCEPTIONS
+# The frozen table of the ECO level lists the start cells that the change
+# removes or places elsewhere. eco-except writes the list into the
+# configuration, to be committed with the layout that it describes, and
+# eco-except-check fails when the committed list is not the layout's.
+.PHONY: eco-except eco-except-check eco-except-case
+
+eco-except: eco-count
+	python3 scripts/eco_frozen_except.py $(ECO_BACKEND_DIR)/reports/eco_count.txt signoff/ipf_eco.toml
+
+eco-except-check: eco-count
+	python3 scripts/eco_frozen_except.py $(ECO_BACKEND_DIR)/reports/eco_count.txt signoff/ipf_eco.toml --check
+
+# The check must refuse a configuration whose list misses a removed cell.
+eco-except-case:
+	@mkdir -p $(ECO_BACKEND_DIR)/cases
+	python3 scripts/eco_frozen_except.py tests/cases/eco_except_count.txt tests/cases/eco_except_stale.toml --check \
+	  > $(ECO_BACKEND_DIR)/cases/eco_except_stale.txt; test $$? -eq 1
+	@grep "^FAIL" $(ECO_BACKEND_DIR)/cases/eco_except_stale.txt
+
 # The count must refuse a change with a moved macro and pin, another
 # outline and more than the limit of changed cells.
 eco-count-case:

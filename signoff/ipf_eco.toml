@@ -57,11 +57,17 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 # The change goes in on the routed frozen block, so its ports, pin shapes,
 # pin order, outline and every start cell's place must survive. Placement
 # also holds the 21 macros where they stand, since no figure of the run
-# gives macro moves alone. A start cell that the physical change removes
-# must be listed under except, by the name that the check prints.
+# gives macro moves alone. Start cells that the change removes, and those
+# that the repair resizes and the legalizer then shifts, are listed under
+# except from the change list of make eco-count (make eco-except writes
+# them; make eco-except-check fails on a list older than the layout).
 [frozen]
 start = "$frozen_start"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# BEGIN except, written by scripts/eco_frozen_except.py from make eco-count; do not edit
+except = [
+]
+# END except
 reason = "netlist and logic are left out because the change adds registers and gates and rewires the return-stack and register read cones. clock_tree is left out because the new parity flip-flops join the top-entry clock gates and the counter joins the core clock. base_layers is left out because the new cells need base layers."
 
 # OWN TARGETS OF THE CHANGE
