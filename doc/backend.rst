@@ -261,11 +261,34 @@ matched by function:
   three further seeds and then exhaustively. Near-constant decodes agreed
   with the wrong net on all but one to three words of 4,096, so simulation
   alone is not enough.
+* Where the change puts new logic in front of frozen logic, the loads of
+  the frozen net move to the new net (a rewire, ``ECO_REWIRES`` in
+  ``mk/eco_backend.mk``). The held taken candidate's live flag
+  (``held_taken_valid & ~taken_parity_fail``) so feeds the resolver's
+  arbitration as laid out, and scan inputs keep the old net. Both the
+  simulation and the solver see the database with the loads moved, and an
+  endpoint behind a rewire is unchanged once the solver proves it equal to
+  its patched twin. Without the rewire the arbitration behind the flag
+  changed 160 lane registers and four tag macro inputs, and their copied
+  cones swept 962 cells of the database (trial E10).
 * Where cheaper, the endpoint keeps its old net and is repaired as
   ``(old & !s) | (s & x)``, with ``s`` (one net or the AND of two) and
-  ``x`` from the patched cone, again proved by the solver. The register
-  read-out was synthesized afresh around the new address. Copied whole it
-  cost 1,709 gates, and repaired it costs 4 gates a bit and 9 shared.
+  ``x`` from the patched cone, again proved by the solver. Where the old
+  net is low wherever ``s`` is high, as for a register that read zero, the
+  repair is ``old | (s & x)``, one AND-OR gate. The register read-out
+  costs one such gate and an inverter a bit, and the withdrawn lanes one
+  AND gate each.
+* Two large cones built differently (a lane's choice, for example) were
+  left undecided by the solver at its limit of 20 million propagations.
+  Ahead of a repair the patched cone is matched net by net from its leaves
+  up, and every proved match is given to the solver as a cut for the later
+  proofs, which then decide in seconds.
+
+The patched RTL is synthesized with ``eco/synth.sdc`` on
+top of the functional constraints. It gives the parity counter's own
+paths 500 ps, which synthesis alone reads, because the counter's increment
+was built as a chain of 19 gates that synthesis timed as met and the
+routed block missed by 140.3 ps at SS (trial E11).
 
 The patch is a table of new cells, nets and connections, and of the
 endpoints that move onto new nets. New registers are scan flops, twins of
