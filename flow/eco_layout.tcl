@@ -673,6 +673,92 @@ if {$markers > 0} {
     route_with_retries
     set markers [count_markers $report_dir/eco_layout_drc.rpt]
 }
+
+# ROUTED REPAIR
+# The change is repaired on estimated wires, and routed it read up to 73 ps
+# over the slew limit and 25 ps short on a wave select that it loads, on
+# cells outside the repair's fence (trial E14). One round as in the frozen
+# block's last stage follows on the extracted block, open to every cell
+# but kept to the paths and nets that fail, and what it changes counts as
+# part of the change.
+proc cell_state {} {
+    set state {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            dict set state [plain [$inst getName]] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        }
+    }
+    return $state
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build_dir/routed_change.spef
+read_spef $build_dir/routed_change.spef
+read_modes
+set setup_wns [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -max -scene $scene}]]
+set hold_wns [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -min -scene $scene}]]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: routed, setup %.1f ps, hold %.1f ps, %d slew or load violations" $setup_wns $hold_wns $electrical]
+set routed_rounds 0
+if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
+    incr routed_rounds
+    set before [cell_state]
+    remove_fillers
+    global_route -start_incremental
+    # Only sizes and new buffers, so that every net whose pins change
+    # belongs to a changed cell: a swapped pin, a clone or a removed buffer
+    # would leave old wires on a net that no changed cell names.
+    repair_design -max_utilization $cts_max_utilization
+    repair_timing -setup -few_cells -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves \
+        -skip_remap -max_utilization $cts_max_utilization
+    repair_hold $eco_layout_hold_margin -hold_missed_only
+    repair_design -max_utilization $cts_max_utilization
+    set after [cell_state]
+    set round_cells {}
+    dict for {name state} $after {
+        if {![dict exists $before $name]} {
+            dict set added $name [$block findInst [database_name $name]]
+            dict set round_cells $name 1
+        } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+            if {![dict exists $added $name]} {
+                dict set resized $name [$block findInst [database_name $name]]
+            }
+            dict set round_cells $name 1
+        }
+    }
+    legalize
+    set after [cell_state]
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+            dict set round_cells $name 1
+        }
+    }
+    set round_nets {}
+    foreach name [dict keys $round_cells] {
+        foreach iterm [[$block findInst [database_name $name]] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set round_nets [$net getName] $net
+                touch $net
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+        }
+    }
+    puts "eco: routed repair changed [dict size $round_cells] cells, [dict size $round_nets] nets rerouted"
+    global_route -end_incremental
+    route_with_retries
+    filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
+    global_connect
+    route_with_retries
+    set markers [count_markers $report_dir/eco_layout_drc.rpt]
+    if {$markers > 0} {
+        route_with_retries
+        set markers [count_markers $report_dir/eco_layout_drc.rpt]
+    }
+}
 check_placement -verbose
 
 run_hook eco_layout_end
@@ -711,6 +797,7 @@ puts $channel "repair_cells $repair_cells"
 puts $channel "resized [dict size $resized]"
 puts $channel "shifted [dict size $shifted]"
 puts $channel "rerouted_nets [dict size $touched]"
+puts $channel "routed_repair_rounds $routed_rounds"
 puts $channel "chain_lengths $lengths"
 dict for {name master} $removed {
     puts $channel "swept $name $master"

@@ -134,10 +134,14 @@ timing-check: $(BACKEND_DIR)/final.def
 SIGNOFF_OWN_CHECKS := check-floorplan check-floorplan-routed cells scan-shift reset-x
 SIGNOFF_ECO_CHECKS := eco-check-floorplan eco-count eco-except-check eco-equiv eco-scan-shift
 
+# SIGNOFF_FLAGS passes --release, or --record after a change that moves
+# the recorded figures.
+SIGNOFF_FLAGS ?=
+
 signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views
 	@failed=""; \
-	signoff run signoff/ipf.toml --out $(BUILD)/signoff/ipf || failed="$$failed sign-off:ipf"; \
-	signoff run signoff/ipf_eco.toml --out $(BUILD)/signoff/ipf_eco || failed="$$failed sign-off:ipf_eco"; \
+	signoff run signoff/ipf.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf || failed="$$failed sign-off:ipf"; \
+	signoff run signoff/ipf_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf_eco || failed="$$failed sign-off:ipf_eco"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check NETLIST=$(BACKEND_DIR)/final.v SCAN_TABLE=$(BACKEND_REPORTS)/scan_chains.tsv || failed="$$failed $$check"; \
 	done; \
