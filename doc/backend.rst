@@ -304,32 +304,40 @@ Each new register takes the clock net of the nearest register that shares
 its clock in the patched netlist, so that it hangs on a leaf of the built
 tree, and the scan enable net of the nearest scan flop.
 
-A new cell is drawn to the mean of the placed pins that it reaches. Where
-that mean lies within 30 um of the stack macro, the cell goes into the
-5 um ring that the floorplan keeps free around the macro, spread evenly
-along the ring. The other cells, most of them of the register read-out at
-the west edge, go to the free sites nearest their pins. On the first trial
-every new cell went into the ring, and the 2,135 nets of the database
-that the patch of that trial tapped asked the global route for up to 275%
-of the tracks beside the macro. The router started from 87,296 markers
-there. All cells of the database are locked while the placer legalizes
-the new ones, and are placed again behind it.
+A new cell is drawn to the mean of the placed pins that it reaches. A
+cell that drives endpoints of the database goes beside them instead,
+because the late input of an endpoint's repair is the old net, which
+reached the endpoint before (drawn to its mean, one read-out repair gate
+stood 100 um from its register in trial E12). Where the mean lies within
+30 um of the stack macro, the cell goes to the nearest point of the 5 um
+ring that the floorplan keeps free around the macro, and the placer
+spreads cells that share a point. Spread evenly along the ring, the
+refill check's gates of one path stood up to 60 um apart (E12). On the
+first trial every new cell went into the ring, and the 2,135 nets of the
+database that the patch of that trial tapped asked the global route for up
+to 275% of the tracks beside the macro. All cells of the database are
+locked while the placer legalizes the new ones, and are placed again
+behind it.
 
-The chains are traced back from ``scan_out``. A new register joins the
-chain of the nearest scan flop, at the scan input of the flop after it,
-and a group of odd length ends on an inverter, so that every flop behind
-it keeps its polarity. Buffers and inverters on a chain may also drive
-logic, so the chain is never cut at one of them. The layout script writes
-the chain table of the new netlist to
+The chains are traced back from ``scan_out``. Each chain takes a quota of
+the new registers that brings it to the common length, so that the chains
+stay balanced within one flop, and the pairs of a register and a chain
+are taken nearest first while the chain's quota lasts. A register joins
+its chain at the scan input of the flop after the nearest flop of that
+chain, and a group of odd length ends on an inverter, so that every flop
+behind it keeps its polarity. Buffers and inverters on a chain may also
+drive logic, so the chain is never cut at one of them. Joined to the
+nearest chain alone, the chains ran from 570 to 614 flops (E15). The
+layout script writes the chain table of the new netlist to
 ``build/eco_backend/reports/scan_chains.tsv``, traced from the database.
-The chains are then no longer balanced within one flop (570 to 603 flops).
 
 The new cells, the new nets, and the nets of the database that new cells
 load, with their drivers, are then repaired for slew, load, setup and hold
-in both modes. Every other cell and net is kept from the repair for the
-session, so that paths that the change does not touch stay as they are.
-Cells that the repair resized or shifted count as changed, and their nets
-are rerouted.
+in both modes, with margins of 40 ps of setup and 20% of the slew and
+load limits for the wires to come. Every other cell and net is kept from
+the repair for the session, so that paths that the change does not touch
+stay as they are. Cells that the repair resized or shifted count as
+changed, and their nets are rerouted.
 
 Every net whose pins changed loses its wires, and the incremental global
 route and the router redraw those nets alone. A detailed route that stops
@@ -337,6 +345,15 @@ on a pin without access (DRT-1231) gets the nets of the instances that it
 names opened as well, and runs again. No trial has stopped so far, so
 this retry has not run. Decap and fill go back behind the first route,
 and a second route mends their neighbourhood, as in the ECO round.
+
+Routed, the change still broke the slew limit on 26 pins and a wave
+select that it loads missed setup by 25.5 ps at SS, on cells outside the
+repair's fence (E14). One repair round then follows on the extracted
+block, as in the frozen block's last stage, open to every cell but kept to
+sizes and new buffers, so that every net whose pins change belongs to a
+changed cell. Its cells count as part of the change, and their nets are
+routed again. In E15 it changed 44 cells and took setup at SS to +3.9 ps
+and the slew misses to none.
 
 Checks
 ~~~~~~
@@ -347,6 +364,12 @@ Checks
   fails when they exceed 3% of the frozen standard cells, or when a macro,
   a pin or the outline differs. ``make eco-count-case`` shows it refusing
   ``tests/cases/eco_count_bad.def``, which breaks all four rules.
+* ``make eco-except`` writes the start cells that the change removes, or
+  resizes and the legalizer shifts, into the frozen table's ``except``
+  list of ``signoff/ipf_eco.toml``, from the change list of ``make
+  eco-count``. ``make eco-except-check`` fails when the committed list is
+  not the layout's, and ``make eco-except-case`` shows it refusing a list
+  that misses a removed cell.
 * ``make eco-equiv`` proves ``final.v`` equal to the patched RTL, with the
   patched synthesis as hints.
 * ``make eco-scan-shift`` runs the scan shift simulation on ``final.v``

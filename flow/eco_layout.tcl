@@ -439,6 +439,7 @@ proc trace_chain {chain} {
 }
 
 set target_of {}
+set chain_flops {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set flops {}
     foreach element [trace_chain $chain] {
@@ -450,13 +451,43 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     foreach inst $flops next [lrange $flops 1 end] {
         dict set target_of [$inst getName] [expr {$next eq "" ? $inst : $next}]
     }
+    dict set chain_flops $chain $flops
 }
 
-set groups {}
-set chained_flops [lmap name [dict keys $target_of] {$block findInst $name}]
+# The chains stay balanced within one flop: each takes a quota of the new
+# registers that brings it to the common length, and the pairs of register
+# and chain are taken nearest first while the chain's quota lasts. Joined
+# to the nearest chain alone, the chains ran from 570 to 614 flops (E15).
+set total [dict size $new_registers]
+dict for {chain flops} $chain_flops {
+    incr total [llength $flops]
+}
+set longer [expr {$total % $scan_chain_count}]
+set quota {}
+foreach chain [lsort -integer [dict keys $chain_flops]] {
+    set length [expr {$total / $scan_chain_count + ($chain < $longer)}]
+    dict set quota $chain [expr {$length - [llength [dict get $chain_flops $chain]]}]
+}
+if {[tcl::mathop::+ {*}[dict values $quota]] != [dict size $new_registers] || [tcl::mathfunc::min {*}[dict values $quota]] < 0} {
+    error "new registers cannot balance the chains: quotas [dict values $quota]"
+}
+set pairs {}
 dict for {name inst} $new_registers {
-    set target [dict get $target_of [[nearest $inst $chained_flops] getName]]
-    dict lappend groups [$target getName] $inst
+    dict for {chain flops} $chain_flops {
+        set flop [nearest $inst $flops]
+        lappend pairs [list [distance $inst $flop] $name $chain [$flop getName]]
+    }
+}
+set groups {}
+set joined {}
+foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair gap name chain flop
+    if {[dict exists $joined $name] || [dict get $quota $chain] == 0} {
+        continue
+    }
+    dict set joined $name 1
+    dict incr quota $chain -1
+    dict lappend groups [[dict get $target_of $flop] getName] [dict get $new_registers $name]
 }
 set inverter_master [$db findMaster $scan_tail_inverter]
 set scan_inverters 0
@@ -691,16 +722,23 @@ proc cell_state {} {
     return $state
 }
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $build_dir/routed_change.spef
-read_spef $build_dir/routed_change.spef
-read_modes
-set setup_wns [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -max -scene $scene}]]
-set hold_wns [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -min -scene $scene}]]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: routed, setup %.1f ps, hold %.1f ps, %d slew or load violations" $setup_wns $hold_wns $electrical]
+proc routed_figures {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
+    write_spef $::build_dir/routed_change.spef
+    read_spef $::build_dir/routed_change.spef
+    read_modes
+    set setup [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -max -scene $scene}]]
+    set hold [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -min -scene $scene}]]
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "eco: routed, setup %.1f ps, hold %.1f ps, %d slew or load violations" $setup $hold $electrical]
+    return [list $setup $hold $electrical]
+}
+
+# A second round mends what the first one's own new buffers left: on E16
+# a wave select still missed by 6.1 ps behind two of them.
+lassign [routed_figures] setup_wns hold_wns electrical
 set routed_rounds 0
-if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
+while {$routed_rounds < $eco_routed_rounds && ($setup_wns < 0 || $hold_wns < 0 || $electrical > 0)} {
     incr routed_rounds
     set before [cell_state]
     remove_fillers
@@ -758,6 +796,7 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
         route_with_retries
         set markers [count_markers $report_dir/eco_layout_drc.rpt]
     }
+    lassign [routed_figures] setup_wns hold_wns electrical
 }
 check_placement -verbose
 

@@ -9,4 +9,5 @@ set eco_ring_reach 30.0         ;# um, a new cell whose pins centre this near th
 set eco_layout_hold_margin 5.0  ;# ps
 set eco_layout_setup_margin 40.0 ;# ps
 set eco_layout_slew_margin 20    ;# percent of the slew and load limits
+set eco_routed_rounds 2          ;# repair rounds on the extracted routed change
 set eco_area_per_period 20.0   ;# percent of area that 1% of the period is worth in the repair

@@ -45,6 +45,48 @@ Trials
        SS (sign-off) and 59 pins break the slew limit; 5.43% changed (962
        cells of the database swept), over the limit; routing, DRC, LVS and
        IR pass
+   * - E11
+     - R19
+     - E10's patch with the live flag and the withdrawn lanes kept as nets
+       (67c747d); the held flag's loads rewired to the live flag, cut
+       points for the solver, one-gate read-out repair (61a0734)
+     - 1.65% changed (3 cells swept); the parity counter's increment, a
+       chain of 19 gates, misses by 140.3 ps at SS (layout's own timing)
+   * - E12
+     - R19
+     - the counter's own paths given 500 ps in synthesis (d2117b1)
+     - counter met; the refill check (full adders) misses by 70.5 ps at
+       ``taken_valid``, its gates spread along the ring, and a read-out
+       repair gate stood 100 um from its register
+   * - E13
+     - R19
+     - the refill check given 600 ps in synthesis; a gate that drives an
+       endpoint goes beside it, ring cells to their nearest ring point
+       (4677146)
+     - the change meets (+7.3 ps at SS into the change), but a wave
+       select that the change loads misses by 23.9 ps and 26 pins break
+       the slew limit after routing; 1.79% changed
+   * - E14
+     - R19
+     - repair margins of 40 ps and 20% of the slew and load limits
+     - into the change +47.7 ps at SS, but the wave select still misses by
+       25.5 ps and 26 pins break the slew limit: those cells lie outside
+       the repair's fence; 1.82% changed
+   * - E15
+     - R19
+     - one repair round on the extracted routed change, sizes and new
+       buffers only (b74cbc0)
+     - +3.9 ps at SS, no slew miss, 1.89% changed; the quick sign-off run
+       passes slack and electrical, the project's chain check fails (570
+       to 614 flops a chain), and the frozen check reads no pattern with
+       ``?`` in it
+   * - E16
+     - R19
+     - new registers shared out so that the chains stay balanced, except
+       patterns with ``*``
+     - chains of 577 and 578 flops; the longer scan wires moved the
+       repair, and a wave select misses by 6.1 ps at SS behind two
+       buffers of the routed round
 
 Where the cells went
 --------------------

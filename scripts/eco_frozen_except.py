@@ -37,12 +37,12 @@ def changed_start_cells(count_path):
     return sorted(names)
 
 
-# A DEF name escapes brackets and other marks with a backslash; the check
-# prints the plain name, and a bracket in a pattern would open a class, so
-# each bracket matches as one character of any kind.
+# A DEF name escapes brackets and other marks with a backslash, and the
+# check prints the plain name. A bracket in a pattern would open a class
+# and a question mark matched nothing, so each bracket becomes a star.
 def pattern(name):
     plain = name.replace("\\", "")
-    return re.sub(r"[\[\]]", "?", plain)
+    return re.sub(r"[\[\]]", "*", plain)
 
 
 def block(names):
