@@ -382,15 +382,73 @@ foreach inst [$block getInsts] {
         lappend scan_flops $inst
     }
 }
+set clock_groups {}
 dict for {name inst} $new_registers {
     set siblings [lmap sibling [dict get $clock_siblings $name] {frozen_inst $sibling}]
     set clock [[pin_of [nearest $inst $siblings] CLK] getNet]
-    [pin_of $inst CLK] connect $clock
-    touch $clock
+    dict lappend clock_groups [$clock getName] $inst
     set enable [[pin_of [nearest $inst $scan_flops] SE] getNet]
     [pin_of $inst SE] connect $enable
     touch $enable
 }
+
+# A leaf that would take more than a few new registers gets a twin of its
+# buffer instead, on the same parent net, for each group of up to a leaf's
+# size, placed among them. All on the nearest leaf, one leaf took 36 new
+# registers to 56 sinks and broke the clock slew limit at TT (63.3 ps for
+# 60, E17).
+set leaf_buffers 0
+dict for {net_name members} $clock_groups {
+    set clock [$block findNet $net_name]
+    set driver [$clock getFirstOutput]
+    set driver_inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    set inputs {}
+    if {$driver_inst ne "NULL"} {
+        foreach iterm [$driver_inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+    }
+    if {[llength $members] <= $eco_leaf_new_sinks || [llength $inputs] != 1} {
+        foreach inst $members {
+            [pin_of $inst CLK] connect $clock
+        }
+        touch $clock
+        continue
+    }
+    set parent [[lindex $inputs 0] getNet]
+    set members [lsort -command {apply {{a b} {
+        expr {[lindex [centre [$a getBBox]] 0] - [lindex [centre [$b getBBox]] 0]}
+    }}} $members]
+    set groups [expr {([llength $members] + $eco_leaf_size - 1) / $eco_leaf_size}]
+    set size [expr {([llength $members] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+        set group [lrange $members $first [expr {$first + $size - 1}]]
+        set name eco_clock_leaf_[incr leaf_buffers]
+        set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
+        set sum_x 0
+        set sum_y 0
+        foreach inst $group {
+            lassign [centre [$inst getBBox]] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        dict set added $name $buffer
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        [pin_of $buffer [[[lindex $inputs 0] getMTerm] getName]] connect $parent
+        [pin_of $buffer [[$driver getMTerm] getName]] connect $leaf
+        foreach inst $group {
+            [pin_of $inst CLK] connect $leaf
+        }
+        touch $leaf
+    }
+    touch $parent
+}
+puts "eco: $leaf_buffers new clock leaf buffers"
 
 # SCAN CHAINS
 # Chains are traced back from scan_out through buffers, inverters and scan

@@ -10,4 +10,6 @@ set eco_layout_hold_margin 5.0  ;# ps
 set eco_layout_setup_margin 40.0 ;# ps
 set eco_layout_slew_margin 20    ;# percent of the slew and load limits
 set eco_routed_rounds 2          ;# repair rounds on the extracted routed change
+set eco_leaf_new_sinks 8         ;# new registers a clock leaf takes before it gets a twin
+set eco_leaf_size 20             ;# sinks of a twin leaf at most, as the tree's clusters
 set eco_area_per_period 20.0   ;# percent of area that 1% of the period is worth in the repair
