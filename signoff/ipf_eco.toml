@@ -66,6 +66,40 @@ start = "$frozen_start"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # BEGIN except, written by scripts/eco_frozen_except.py from make eco-count; do not edit
 except = [
+    "_42367_",
+    "_42662_",
+    "_42672_",
+    "_42690_",
+    "_42702_",
+    "_42711_",
+    "_42730_",
+    "_42735_",
+    "_42740_",
+    "_42743_",
+    "_42751_",
+    "_42754_",
+    "_42763_",
+    "_42766_",
+    "_42911_",
+    "_45642_",
+    "_46094_",
+    "_61410_",
+    "_63573_",
+    "_72139_",
+    "_72140_",
+    "hold17585",
+    "rebuffer11608",
+    "rebuffer3853",
+    "rebuffer3865",
+    "rebuffer3870",
+    "rebuffer5892",
+    "rebuffer5893",
+    "rebuffer705",
+    "rebuffer713",
+    "rebuffer8325",
+    "u_resolver.u_fill_input.first_addr*22*$_DFF_P_",
+    "u_resolver.u_fill_input.first_addr*23*$_DFF_P_",
+    "u_scanner.u_return_stack.u_stack_ram.u_macro_9328",
 ]
 # END except
 reason = "netlist and logic are left out because the change adds registers and gates and rewires the return-stack and register read cones. clock_tree is left out because the new parity flip-flops join the top-entry clock gates and the counter joins the core clock. base_layers is left out because the new cells need base layers."
