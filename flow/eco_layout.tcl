@@ -592,6 +592,48 @@ proc legalize {} {
     }
 }
 
+# SCAN ENABLE REPEATERS
+# The router reworks nets beside the change, and one upper net of the
+# scan_en tree came back 16% longer and 23 ps over the slew limit at SS
+# (E18, E19). The timer reads no slew there while the modes hold scan_en,
+# and freed it still left the net alone, so each net that sign-off found
+# over the limit gets a repeater for its farther half of loads, which the
+# router then draws as two lighter nets.
+set scan_enable_repeaters 0
+foreach net_name $eco_scan_enable_splits {
+    set net [frozen_net $net_name]
+    lassign [centre [[[$net getFirstOutput] getInst] getBBox]] x0 y0
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [centre [[$iterm getInst] getBBox]] x y
+            lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
+        }
+    }
+    set far [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set sum_x $x0
+    set sum_y $y0
+    foreach load $far {
+        incr sum_x [lindex $load 2]
+        incr sum_y [lindex $load 3]
+    }
+    set count [expr {[llength $far] + 1}]
+    set name eco_scan_en_repeater_[incr scan_enable_repeaters]
+    insert_buffer -buffer_cell $scan_enable_port_buffer \
+        -load_pins [lmap load $far {sta::db_to_sta_pin [lindex $load 1]}] \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]] \
+        -buffer_name $name -net_name ${name}_net
+    foreach repeater [$block getInsts] {
+        if {[string match ${name}* [$repeater getName]]} {
+            dict set added [plain [$repeater getName]] $repeater
+            foreach iterm [$repeater getITerms] {
+                touch [$iterm getNet]
+            }
+        }
+    }
+}
+puts "eco: $scan_enable_repeaters scan enable repeaters"
+
 set resized {}
 legalize
 
@@ -780,14 +822,29 @@ proc cell_state {} {
     return $state
 }
 
+# Both modes hold scan_en by case analysis, and the timer then gives its
+# tree no slew, though sign-off limits it: a rerouted net of the tree read
+# 343 ps for 320 (E18). Slew and load are counted and repaired with the
+# functional mode read from the flow's constraints, which leave scan_en
+# free, and the modes are read again for timing.
+proc free_scan_enable {} {
+    read_sdc -mode func constraints/ipf_flow.sdc
+    foreach net [$::block getNets] {
+        if {[string match scan_en* [$net getName]] && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+        }
+    }
+}
+
 proc routed_figures {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
     write_spef $::build_dir/routed_change.spef
     read_spef $::build_dir/routed_change.spef
+    free_scan_enable
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     read_modes
     set setup [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -max -scene $scene}]]
     set hold [tcl::mathfunc::min {*}[lmap scene [scene_names] {sta::worst_slack -min -scene $scene}]]
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts [format "eco: routed, setup %.1f ps, hold %.1f ps, %d slew or load violations" $setup $hold $electrical]
     return [list $setup $hold $electrical]
 }
@@ -804,11 +861,15 @@ while {$routed_rounds < $eco_routed_rounds && ($setup_wns < 0 || $hold_wns < 0 |
     # Only sizes and new buffers, so that every net whose pins change
     # belongs to a changed cell: a swapped pin, a clone or a removed buffer
     # would leave old wires on a net that no changed cell names.
+    free_scan_enable
     repair_design -max_utilization $cts_max_utilization
+    read_modes
     repair_timing -setup -few_cells -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves \
         -skip_remap -max_utilization $cts_max_utilization
     repair_hold $eco_layout_hold_margin -hold_missed_only
+    free_scan_enable
     repair_design -max_utilization $cts_max_utilization
+    read_modes
     set after [cell_state]
     set round_cells {}
     dict for {name state} $after {

@@ -82,13 +82,13 @@ except = [
     "_42766_",
     "_42911_",
     "_45642_",
-    "_46094_",
     "_61410_",
     "_63573_",
     "_72139_",
     "_72140_",
     "hold17585",
     "rebuffer11608",
+    "rebuffer11912",
     "rebuffer3853",
     "rebuffer3865",
     "rebuffer3870",
