@@ -14,3 +14,19 @@ ipf,setup_slack_ns,0.023895
 ipf,synth_cells,39912
 ipf,timed_endpoints,46937
 ipf,wire_length_um,1.22973e+06
+ipf_eco,bench_delivered_lines_per_cycle,1
+ipf_eco,bench_fill_to_request_cycles,6
+ipf_eco,bench_scan_lines_per_cycle,1
+ipf_eco,cell_area_um2,8048.77
+ipf_eco,changed_cells_pct,1.84985
+ipf_eco,core_area_um2,79985.3
+ipf_eco,die_area_um2,79985.3
+ipf_eco,excepted_endpoints,0
+ipf_eco,exceptions,2
+ipf_eco,hold_slack_ns,0.004237
+ipf_eco,period_ns,1.0416
+ipf_eco,power_mw,109.902
+ipf_eco,setup_slack_ns,0.020731
+ipf_eco,synth_cells,40714
+ipf_eco,timed_endpoints,47415
+ipf_eco,wire_length_um,1.26128e+06
