@@ -524,20 +524,19 @@ E7. The router left 138 markers (100 on snap12, 142 in E6) in 8 min.
 Open items of the late change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Setup at SS fails on the parity paths by up to 638.9 ps in trial E7.
-  The check now sits on the macro output, but the repair sets these ends
-  apart and leaves their cells unsized.
+The trials above (E6 to E8) came before the change closed. Trial E20
+signed off (whole sign-off run, ``runs/signoff_eco_e20.txt``), and the
+late change record gives the trials in between. What stays open:
+
 * Cells beside the register read-out are not in the ring around the stack
-  macro (373 of the 538 patch cells of E6).
-* The chains are no longer balanced within one flop (570 to 603).
-* The router leaves 142 markers in E6, against 135 on R6, and 1,270 in
-  E7, 1,132 of them at notch pins that the layout script does not
-  shorten. With the pins shortened (E8) it leaves 138, against 100 on
-  snap12. The layout script still routes with the pins at full length.
+  macro. The issue asked for new cells in the ring, and 579 of E20's 744
+  patch cells sit beside the logic they tap, because drawn into the ring
+  they crowded its tracks (first trial) and missed timing (E12).
+* The scan_en repeater names one net found by a sign-off run, since the
+  flow's timer reads no slew on the scan_en tree.
 * An endpoint that differs only where no simulated word goes would be
   taken as unchanged. Equivalence would then fail, and the patch would
-  need more seeds or words.
-* The sign-off command has not been run on the changed layout.
+  need more seeds or words. ``make eco-equiv`` proved E20.
 
 Hand-off views
 --------------

@@ -476,4 +476,6 @@ oldest entry.
        ``make eco-parity-paths`` with ideal wires puts the parity ends
        at +463.1 ps (``taken_valid``), +420.5 ps (flags) and +504.6 ps
        (first XOR level), against +157.8 ps, +278.4 ps and no such end
-       for the previous patch. Open: the layout of the change.
+       for the previous patch. The layout of the change closed in
+       trial E20, whose whole sign-off run passed the bench (15 of 15,
+       this case included) and the mutants (late change record).

@@ -107,13 +107,15 @@ views.
      - 
    * - ECO (late change)
      - the patches in ``eco/`` on a copy of the RTL, laid onto the frozen
-       routed database by ``flow/eco_layout.tcl``
+       routed database by ``flow/eco_layout.tcl``, trial E20
      - ``STACK_PARITY_ERRORS`` (0x0040) counts return predictions
        suppressed for a parity mismatch, where the frozen version reads
        zero; the stack macro's bits [63:48] hold the parity. Ports, pins,
-       pin order, outline and macros are unchanged. The timing views
-       differ only on paths through the register port and the return
-       stack.
+       pin order, outline and macros are unchanged. Setup at SS is
+       +20.7 ps against +23.9 ps, hold at FF +4.2 ps against +5.0 ps,
+       and port skew 17.4 ps against 19.1 ps (sign-off runs on E20 and
+       R19), so the views differ a little in the arcs of every port. The
+       scan chains hold 577 or 578 flops instead of 570 or 571.
 
 Views
 -----

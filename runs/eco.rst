@@ -7,8 +7,16 @@ entry fails it, and counts the suppression in ``STACK_PARITY_ERRORS``
 (0x0040). It went in as patches on a copy of the RTL and bench (``eco/``)
 and as a script on the closed routed database (``flow/eco_layout.tcl``),
 with the frozen block's RTL and flow untouched. The closed database is run
-R19's, which signed off (``signoff_r19.txt``). The ECO version is not
-signed off: no trial met both the clock and the 3% limit.
+R19's, which signed off (``signoff_r19.txt``). Trial E20 (commit 14c7f7b)
+signed off: the sign-off command's whole run gave ``SIGNOFF PASS`` with 29
+checks passed, made with ``--record`` (``signoff_eco_e20.txt``), with
+1.85% of the cells changed.
+
+E9 and E10 missed either the clock or the 3% limit, because the patch step
+copied whole cones where a small repair of the old nets would do. E11 to
+E20 keep the RTL patch and close the change with a smaller patch, tighter
+synthesis budgets for the new logic, placement beside the logic the new
+cells drive, and repair rounds on the routed change.
 
 Trials
 ------
@@ -87,6 +95,27 @@ Trials
      - chains of 577 and 578 flops; the longer scan wires moved the
        repair, and a wave select misses by 6.1 ps at SS behind two
        buffers of the routed round
+   * - E17
+     - R19
+     - up to two routed repair rounds (8f0adff)
+     - setup +11.9 ps and hold +3.0 ps in the quick sign-off run, no slew
+       miss, 1.95% changed; the clock slew at TT breaks its limit on 14
+       pins (63.3 ps for 60) of one leaf that took 36 new registers
+   * - E18
+     - R19
+     - a twin of the leaf buffer for each group of up to 20 new
+       registers where a leaf would take more than eight (488a380)
+     - setup +22.1 ps, hold +9.4 ps, clocks pass in the quick sign-off
+       run; one upper net of the scan_en tree, lengthened by the router
+       beside the change, 23 ps over the slew limit at SS
+   * - E19
+     - R19
+     - the scan_en tree's slew counted and repaired with scan_en freed
+     - the same net over the limit by the same 23 ps: the repair left it
+   * - E20
+     - R19
+     - a repeater for that net's far half of loads (14c7f7b)
+     - signed off, see below
 
 Where the cells went
 --------------------
@@ -99,12 +128,26 @@ after it). 1,168 nets were rerouted. In E10 the patch added 1,500 cells,
 119 of them registers, 787 of them in the ring, and swept 962 cells of the
 database that its new cones replaced; 3,568 nets were rerouted.
 
+In E20 the patch added 744 cells, 119 of them registers, and swept 3 cells
+of the database. The held taken candidate's flag feeds the frozen
+arbitration through one rewired gate, each withdrawn lane is one AND gate
+on its old choice, and each read-out bit is one AND-OR gate beside its
+register. 126 new cells went to the ring, 39 beside the endpoints that
+they drive and 579 beside the logic they tap. Four clock leaves got a twin
+buffer for their new registers, and the 119 registers were shared out so
+that the 16 chains hold 577 or 578 flops. The repair on estimated wires
+added 135 cells and resized 61 of the database, and two repair rounds on
+the routed change changed 31 more; 1,542 nets were rerouted in the first
+pass. The upper scan_en net got one repeater.
+
 Before and after
 ----------------
 
 Figures are the sign-off command's whole runs (``signoff_r19.txt``,
-``signoff_eco_e9.txt``, ``signoff_eco_e10.txt``), the share and the cell
-counts from ``make eco-count``.
+``signoff_eco_e9.txt``, ``signoff_eco_e10.txt``, ``signoff_eco_e20.txt``),
+the share and the cell counts from ``make eco-count``. The command counts
+31 start cells as moved in E20: they are the resized cells that the
+legalizer shifted, listed under the frozen table's ``except``.
 
 .. list-table::
    :header-rows: 1
@@ -113,31 +156,39 @@ counts from ``make eco-count``.
      - R19 (frozen)
      - E9
      - E10
+     - E20
    * - Cells added, removed, resized, moved
      - 
      - 657, 3, 21, 4
      - 1,741, 962, 213, 2
+     - 922, 3, 87, 0
    * - Share of the frozen standard cells (limit 3%)
      - 
      - 1.27%
      - 5.43%
+     - 1.88% (the command: 1.85% of the cells placed)
    * - Setup, func SS / TT / FF (ps)
      - +23.9 / +138.0 / +201.9
      - -283.2 / +8.8 / +171.0
      - -80.3 / +137.4 / +201.5
+     - +20.7 / +138.1 / +201.4
    * - Hold, func FF / SS / TT (ps)
      - +5.0 / +29.3 / +17.4
      - +3.1 / +14.2 / +8.2
      - +4.0 / +17.7 / +10.1
+     - +4.2 / +29.6 / +17.4
    * - Setup and hold, shift (ps)
      - +7,408 / +5.0
      - +7,409 / +3.1
      - +7,401 / +4.0
+     - +7,407 / +4.2
    * - Pins over the slew limit at SS
      - 0
      - 7
      - 59
+     - 0
    * - Router markers, DRC, LVS
+     - 0, pass, pass
      - 0, pass, pass
      - 0, pass, pass
      - 0, pass, pass
@@ -145,18 +196,22 @@ counts from ``make eco-count``.
      - 1.65%
      - 1.65%
      - 1.65%
+     - 1.65%
    * - Power
      - 109.7 mW
      - 109.8 mW
+     - 109.9 mW
      - 109.9 mW
    * - Cells placed, cell area
      - 53,788, 7,931 um2
      - 54,442, 8,022 um2
      - 54,567, 8,044 um2
+     - 54,707, 8,049 um2
    * - Wire length
      - 1,229,735 um
      - 1,247,534 um
      - 1,321,789 um
+     - 1,261,285 um
 
 E9's worst path, from the sign-off run:
 
@@ -173,16 +228,18 @@ tree of full adders and XORs, placed where the patch put it, took the rest.
 What failed or went unchecked
 -----------------------------
 
-* Setup at SS (E9) and the 3% limit (E10); the two fixes pull against each
-  other, since registering the check rewrote cones that the patch then
-  copied whole instead of repairing.
-* The frozen check of the sign-off command on E9 could not read the start
-  database (the place and route tool's .odb); the configuration now names
-  the frozen DEF. Start cells that the change removes are not yet listed
-  under the frozen table's ``except``.
-* No bench case pops a corrupted entry in the cycle just after its refill,
-  the path that E10's patch adds (design review, P-17).
-* The ECO version's views are built from E10's database; they are not
-  signed-off views.
-* The sign-off command's frozen check on E10 lists 1,001 start cells that
-  moved or went, which the frozen table does not name under ``except``.
+* E9 missed setup at SS and E10 the 3% limit. E11 to E19 missed in turn
+  the counter, the refill check, a wave select that the change loads,
+  the chain balance, the clock slew of one leaf and the slew of one
+  scan_en net. The record above gives each trial's figures.
+* The scan_en net's repeater (``eco_scan_enable_splits``) names a net that
+  the sign-off run found. The flow's timer reads no slew on that tree
+  while the modes hold scan_en, and a repair with scan_en freed left the
+  net alone, so another layout of the change could need another name.
+* The case that pops a flipped entry in the cycle after its refill runs in
+  the sign-off bench of E20 (``parity``, bench 15 of 15). It was seen to
+  fail on a copy of the RTL with that check forced off; the copy is not
+  kept.
+* Hold at FF is +4.2 ps, against +5.0 ps in the frozen block.
+* The ECO version's views are built from E20's database with the scripts
+  of the frozen block's views.

@@ -11,40 +11,41 @@ outline whose north-east corner is left to the instruction cache.
 
 ![Routed layout, run R19](runs/ipf_routed.png)
 
-**Status.** The frozen block `ipf` is signed off: the whole run of the
-sign-off command on run R19's layout (commit e48993f) gave `SIGNOFF PASS`
-with 28 checks passed, made with `--record` (`runs/signoff.csv`,
-`runs/signoff_r19.txt`), and the project's own checks pass on it. The late
-change (stack parity) is built as an ECO on that database, but the ECO
-version `ipf_eco` is **not signed off**: see below. Release 1.0 has not
-been made, since its bar is both levels signed off.
+**Status.** Both versions are signed off. The frozen block `ipf`: the
+whole run of the sign-off command on run R19's layout (commit e48993f) gave
+`SIGNOFF PASS` with 28 checks passed, made with `--record`
+(`runs/signoff.csv`, `runs/signoff_r19.txt`). The ECO version `ipf_eco`
+(the stack parity change laid onto R19's routed database): the whole run
+on trial E20 (commit 14c7f7b) gave `SIGNOFF PASS` with 29 checks passed,
+made with `--record` (`runs/signoff_eco_e20.txt`). The project's own
+checks pass on both. Release 1.0 and its `--release` runs are described
+under Release below.
 
 ## Targets and results
 
-Figures of `ipf` are from the whole sign-off run R19 unless another run is
-named; those of `ipf_eco` from its trials on R19's database, E9 (the
-sign-off command's whole runs), in `runs/eco.rst`.
+Figures of `ipf` are from the whole sign-off run on R19, those of `ipf_eco`
+from the whole run on E20, unless another run is named.
 
-| Target | Specification | `ipf` (R19) | `ipf_eco` |
+| Target | Specification | `ipf` (R19) | `ipf_eco` (E20) |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | -283.2 ps (E9), -80.3 ps (E10), open |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +3.1 ps (E9), +4.0 ps (E10) |
-| Scan shift clock | 100 MHz | timed at 10 ns, met | |
-| Port budgets (fill/request, redirect/line, register) | 420, 570, 520 ps | in the SDC of both modes, port skew 19.1 ps | |
-| SLVT share | at most 25% of cells | 4.6% of the final netlist (`make cells`) | |
-| Starting utilization of the L | 52% | 52.2% at the outline's freeze (run R1) | |
-| Outline | L, north-east 40% x 50% left to the cache | 322.002 x 248.4 um, notch 40.0% x 49.9%, 79,985 um2 box | unchanged |
-| Pins by edge and bit order | fill and request at the notch, redirect and line south, register, clock and reset west | 23 of 23 floorplan checks pass on the routed block | unchanged |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | |
-| Static IR drop | at most 3% per rail | 1.65% (11.6 mV) at 109.7 mW | 1.65% at 109.8 mW (E9), 109.9 mW (E10) |
+| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | +20.7 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +4.2 ps (FF), +29.6 ps (SS) |
+| Scan shift clock | 100 MHz | timed at 10 ns, met | timed at 10 ns, met |
+| Port budgets (fill/request, redirect/line, register) | 420, 570, 520 ps | in the SDC of both modes, port skew 19.1 ps | same SDC, port skew 17.4 ps |
+| SLVT share | at most 25% of cells | 4.6% of the final netlist (`make cells`) | passes `make cells` on the ECO netlist |
+| Starting utilization of the L | 52% | 52.2% at the outline's freeze (run R1) | unchanged floorplan |
+| Outline | L, north-east 40% x 50% left to the cache | 322.002 x 248.4 um, notch 40.0% x 49.9%, 79,985 um2 box | unchanged (frozen check) |
+| Pins by edge and bit order | fill and request at the notch, redirect and line south, register, clock and reset west | 23 of 23 floorplan checks pass on the routed block | unchanged (frozen check), 23 of 23 |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | no signal wire above M7 |
+| Static IR drop | at most 3% per rail | 1.65% (11.6 mV) at 109.7 mW | 1.65% (11.6 mV) at 109.9 mW |
 | Scan lines per cycle | at least 1.0 | 1.0 (bench workload) | 1.0 |
 | Delivered lines per cycle | at least 1.0 | 1.0 | 1.0 |
 | Fill to request | at most 7 cycles | 6 | 6 |
-| Duplicate check | all 16 entries in one cycle | one lane per tag bank matches all 16 entries | |
-| Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | |
-| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | clean (E9, E10) |
-| Scan chains | 16, balanced within one flop | 570 to 571 flops, shifted through in simulation | |
-| Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.27% (E9), 5.43% (E10, open); macros, pins and outline kept |
+| Duplicate check | all 16 entries in one cycle | one lane per tag bank matches all 16 entries | unchanged |
+| Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | 40,714 synthesized, 54,707 placed and routed |
+| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | the same |
+| Scan chains | 16, balanced within one flop | 570 to 571 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation |
+| Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.88% by `make eco-count` (922 added, 3 removed, 87 resized), 1.85% by the command; macros, pins, pin order and outline kept |
 
 The sign-off command measures utilization over the bounding box (43.6%);
 the project's floorplan check measures it over the L. Figures that rest
@@ -54,21 +55,27 @@ deck draws 165 of the die's 825 windows in a run.
 
 ## The late change
 
-The ECO version is not signed off. Its first RTL patch checks the refilled
-entry in the cycle of the stack macro's read and misses setup by 283 ps at
-SS (trial E9, which passes routing, DRC, LVS and IR and changes 1.27% of
-the cells); the second registers the check and meets the parity paths, but
-changes 5.43% of the cells, over the 3% limit, and misses the register
-read-out by 80 ps (E10, `SIGNOFF OPEN` with every failure pending). Both
-are open in `signoff/pending`.
-
 Even parity over each return-stack entry, held in the stack macro's spare
 bits, suppresses a failing return prediction and counts it in
 `STACK_PARITY_ERRORS` (0x0040). Its specification is in
 `doc/interface.rst`, its review in `doc/design_review.rst`, the RTL and
 bench changes are the patches in `eco/`, which `make` applies to a copy,
 and the ECO script on the routed database is `flow/eco_layout.tcl`. The
-record is `runs/eco.rst`.
+record of the twenty trials is `runs/eco.rst`: E9 and E10 missed the clock
+or the 3% limit, and E20 signed off after the patch was cut to repairs of
+the old nets, the new logic got tighter synthesis budgets, and the routed
+change got its own repair rounds.
+
+## Release
+
+Release 1.0 is the commit that carries both `SIGNOFF PASS` records. The
+release bars of the sign-off command (`--release`) were run on both levels
+after the records; their outcome is in `runs/release.txt` once both runs
+have ended. `make signoff` rebuilds both levels and runs the command and
+the own checks on each; `make signoff SIGNOFF_FLAGS=--release` runs the
+release bars. A clean checkout rebuilt the frozen block's final DEF bit
+for bit at 8 threads (this session); the clean rebuild of the ECO version
+is recorded in `runs/release.txt` as well.
 
 ## Using the repository
 
