@@ -229,6 +229,17 @@ Sign-off runs
      - 0
      - 0
      - ``signoff_r19.txt``
+   * - E20 (``ipf_eco``)
+     - the late change on R19's database (commit 14c7f7b)
+     - PASS, 29 checks passed
+     - +20.7 (func, SS)
+     - +4.2 (func, FF)
+     - 0
+     - 0
+     - ``signoff_eco_e20.txt``
+
+The ECO trials E6 to E20 and their sign-off runs (E9, E10, E20) are
+recorded in ``eco.rst``.
 
 R2 was the first whole run. Timing, clocks, constraints, the bench with
 its coverage and mutants, gate-level simulation and both equivalence
