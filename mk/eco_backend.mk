@@ -153,3 +153,13 @@ $(ECO_VIEWS_DIR)/ipf.lef: $(ECO_BACKEND_DIR)/final.odb flow/views.tcl $(BACKEND_
 eco-check-floorplan: $(ECO_BACKEND_DIR)/final.def
 	@mkdir -p $(ECO_BACKEND_DIR)/reports
 	CHECK_DEF=$< CHECK_REPORT=$(ECO_BACKEND_DIR)/reports/check_floorplan.txt $(CHECK_FLOORPLAN)
+
+# PICTURE
+# The routed ECO version, drawn as the frozen block's picture is.
+.PHONY: eco-picture
+
+eco-picture: runs/ipf_eco_routed.png
+
+runs/ipf_eco_routed.png: $(ECO_BACKEND_DIR)/final.def scripts/routed_picture.tcl
+	PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=480 $(ROUTED_PICTURE) > $(ECO_BACKEND_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_BACKEND_DIR)/picture.log; exit 1; }

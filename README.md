@@ -11,6 +11,8 @@ outline whose north-east corner is left to the instruction cache.
 
 ![Routed layout, run R19](runs/ipf_routed.png)
 
+The ECO version, trial E20, is drawn in `runs/ipf_eco_routed.png` (`make eco-picture`).
+
 **Status.** Both versions are signed off. The frozen block `ipf`: the
 whole run of the sign-off command on run R19's layout (commit e48993f) gave
 `SIGNOFF PASS` with 28 checks passed, made with `--record`
