@@ -20,8 +20,8 @@ whole run of the sign-off command on run R19's layout (commit e48993f) gave
 (the stack parity change laid onto R19's routed database): the whole run
 on trial E20 (commit 14c7f7b) gave `SIGNOFF PASS` with 29 checks passed,
 made with `--record` (`runs/signoff_eco_e20.txt`). The project's own
-checks pass on both. Release 1.0 and its `--release` runs are described
-under Release below.
+checks pass on both, and both pass the command's release bars (release
+1.0, below).
 
 ## Targets and results
 
@@ -70,14 +70,16 @@ change got its own repair rounds.
 
 ## Release
 
-Release 1.0 is the commit that carries both `SIGNOFF PASS` records. The
-release bars of the sign-off command (`--release`) were run on both levels
-after the records; their outcome is in `runs/release.txt` once both runs
-have ended. `make signoff` rebuilds both levels and runs the command and
+Release 1.0 is signed off. The sign-off command's release bars
+(`--release`, nothing may be open, every figure within the record) passed
+on both levels: `ipf` with 29 checks passed and `ipf_eco` with 30, on the
+layouts of R19 and E20 (`runs/release.txt`). A clean clone at commit
+4a71c1a rebuilt both levels to GDS and views at 8 threads, and its final
+DEFs and ECO netlist are identical, byte for byte, to the ones that were
+signed off. The release runs themselves ran on the working build, not in
+that clone. `make signoff` rebuilds both levels and runs the command and
 the own checks on each; `make signoff SIGNOFF_FLAGS=--release` runs the
-release bars. A clean checkout rebuilt the frozen block's final DEF bit
-for bit at 8 threads (this session); the clean rebuild of the ECO version
-is recorded in `runs/release.txt` as well.
+release bars.
 
 ## Using the repository
 
