@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: tools/synth.sh out=DIR waves=N threads=N [inc=DIR ..] [sdc=FILE ..] RTL_FILES..
+# Usage: tools/synth.sh out=DIR waves=N threads=N [inc=DIR ..] [func_sdc=FILE] [sdc=FILE ..] RTL_FILES..
 set -uo pipefail
 
 SYNTH=${SYNTH:-gatesyn}

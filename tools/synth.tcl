@@ -1,10 +1,13 @@
 # ARGUMENTS
-# out=DIR waves=N threads=N [inc=DIR ..] [sdc=FILE ..] then the RTL files
+# out=DIR waves=N threads=N [inc=DIR ..] [func_sdc=FILE] [sdc=FILE ..] then the RTL files
+# func_sdc names the level's functional constraints (the 960 MHz ones by
+# default); sdc adds files read after it.
 set out build/synth
 set waves 32
 set threads 4
 set includes {}
 set extra_sdc {}
+set func_sdc constraints/ipf_func.sdc
 set files {}
 foreach word $argv {
     switch -glob -- $word {
@@ -12,6 +15,7 @@ foreach word $argv {
         waves=*   { set waves [string range $word 6 end] }
         threads=* { set threads [string range $word 8 end] }
         inc=*     { lappend includes [string range $word 4 end] }
+        func_sdc=* { set func_sdc [string range $word 9 end] }
         sdc=*     { lappend extra_sdc [string range $word 4 end] }
         default   { lappend files $word }
     }
@@ -97,7 +101,7 @@ foreach dir $includes {
 read_rtl {*}$read_options {*}$files
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/ipf_func.sdc
+read_sdc -read_dir /opt/signoff $func_sdc
 foreach file $extra_sdc {
     read_sdc $file
 }
