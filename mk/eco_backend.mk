@@ -21,7 +21,7 @@ ECO_SCAN_TWINS := DFFHQNx1_ASAP7_75t_L=SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L=S
 ECO_REWIRES := 'u_resolver.held_taken_valid$$_SDFF_PP0_:QN=!u_resolver.held_taken_live'
 ECO_ENV = PNR_DIR=$(ECO_BACKEND_DIR) PNR_HOOKS=$(PNR_HOOKS) ECO_FROZEN_DB=$(ECO_FROZEN_DB) \
   ECO_FROZEN_SPEF=$(ECO_FROZEN_SPEF) ECO_PATCH=$(ECO_BACKEND_DIR)/patch.tsv
-ECO_LAYOUT_INPUTS = flow/eco_layout.tcl flow/eco_settings.tcl $(BACKEND_COMMON) $(ECO_BACKEND_DIR)/patch.tsv \
+ECO_LAYOUT_INPUTS = flow/eco_layout.tcl flow/eco_settings.tcl $(BACKEND_COMMON) constraints/ipf_flow.sdc $(ECO_BACKEND_DIR)/patch.tsv \
   $(ECO_FROZEN_DB) $(ECO_FROZEN_SPEF)
 
 .PHONY: eco-patch eco-layout eco-count eco-count-case eco-equiv eco-scan-shift
@@ -32,12 +32,14 @@ eco-layout: $(addprefix $(ECO_BACKEND_DIR)/final.,odb def v spef gds)
 # PATCH
 # Registers and changed endpoints of the patched synthesis, with the gates
 # to copy, matched against the netlist written from the closed database.
+# The patch imports modules that python-modules installs.
 $(ECO_BACKEND_DIR)/patch.key: $(ECO_SYNTH_DIR)/ipf.v FORCE
-	$(call update_key,echo $(ECO_MACROS) $(ECO_SCAN_TWINS) $(ECO_REWIRES); sha256sum scripts/eco_patch.py scripts/netlist.py \
+	$(call update_key,echo $(ECO_MACROS) $(ECO_SCAN_TWINS) $(ECO_REWIRES); echo $(PY_PACKAGES); \
+	  sha256sum scripts/eco_patch.py scripts/netlist.py \
 	  $(ECO_FROZEN_NETLIST) $(ECO_SYNTH_DIR)/ipf.v $(ECO_SYNTH_DIR)/libraries.txt)
 
-$(ECO_BACKEND_DIR)/patch.tsv: $(ECO_BACKEND_DIR)/patch.key
-	python3 scripts/eco_patch.py $(ECO_FROZEN_NETLIST) $(ECO_SYNTH_DIR)/ipf.v \
+$(ECO_BACKEND_DIR)/patch.tsv: $(ECO_BACKEND_DIR)/patch.key | $(PY_MODULES)
+	$(PY_ENV) $(PYTHON) scripts/eco_patch.py $(ECO_FROZEN_NETLIST) $(ECO_SYNTH_DIR)/ipf.v \
 	  --libraries $(ECO_SYNTH_DIR)/libraries.txt $(addprefix --macro ,$(ECO_MACROS)) \
 	  $(addprefix --scan-twin ,$(ECO_SCAN_TWINS)) $(addprefix --rewire ,$(ECO_REWIRES)) --skip-port 'scan_out\[\d+\]' \
 	  --out $@.new --report $(ECO_BACKEND_DIR)/patch_report.txt || { rm -f $@.new; exit 1; }
