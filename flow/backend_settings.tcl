@@ -3,10 +3,9 @@
 # functional mode also has TT, for the clock slew limit. Shift mode needs no
 # setup repair at 10 ns, but its scan paths need hold repair, which the
 # functional mode does not time.
-set backend_scenes {
-    func  constraints/ipf_func.sdc  {ss tt ff}
-    shift constraints/ipf_shift.sdc {ss ff}
-}
+set backend_scenes [list \
+    func  $func_sdc  {ss tt ff} \
+    shift $shift_sdc {ss ff}]
 
 # PORT BUFFERS
 set scan_enable_port_buffer BUFx12f_ASAP7_75t_L
@@ -71,3 +70,6 @@ set eco_route_time_limit 1200       ;# s, each detailed route of an ECO round
 # Registers on port paths must clock within 5% of the period or 30 ps of
 # the mean arrival. The report judges the stricter 30 ps.
 set port_register_window 30.0       ;# ps
+
+# The level's own values come last here too.
+read_level_settings

@@ -10,6 +10,13 @@ set cell_lefs [list \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeram7_64x256 fakeregfile_128x64 fakeram_256x64}
 
+# CONSTRAINTS
+# The level's functional, shift and shared constraint files. Placement reads
+# the file that PNR_SDC names, the later stages these.
+set func_sdc constraints/ipf_func.sdc
+set shift_sdc constraints/ipf_shift.sdc
+set common_sdc constraints/ipf_common.sdc
+
 # Slow corner only at placement. LVT first, so that it sets the units.
 set slow_libs [list \
     $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
@@ -175,3 +182,13 @@ set corner_reach 40.0           ;# half side of the box judged at the inner corn
 set repair_max_fanout 24
 set setup_margin 0
 set max_utilization 70
+
+# LEVEL SETTINGS
+# A level that the same flow lays out with other values (the speed grade)
+# names a file of its own in FLOW_LEVEL_SETTINGS, read after these.
+proc read_level_settings {} {
+    if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+        uplevel #0 [list source $::env(FLOW_LEVEL_SETTINGS)]
+    }
+}
+read_level_settings

@@ -16,9 +16,9 @@ read_db [stage_database final]
 # the view, so the functional SDC is read from a copy without them.
 set sdc_dir $views_dir/sdc_$corner
 file mkdir $sdc_dir
-foreach name {ipf_func.sdc ipf_common.sdc} {
-    set source [open constraints/$name]
-    set target [open $sdc_dir/$name w]
+foreach file [list $func_sdc $common_sdc] {
+    set source [open $file]
+    set target [open $sdc_dir/[file tail $file] w]
     foreach line [split [read $source] \n] {
         if {![string match "set_driving_cell *" [string trim $line]]} {
             puts $target $line
@@ -28,7 +28,7 @@ foreach name {ipf_func.sdc ipf_common.sdc} {
     close $target
 }
 set ::clock_tree_built 1
-read_sdc $sdc_dir/ipf_func.sdc
+read_sdc $sdc_dir/[file tail $func_sdc]
 source $platform/setRC.tcl
 
 # PARASITICS AND VIEW
@@ -38,5 +38,5 @@ source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $views_dir/ipf_$corner.spef
 read_spef $views_dir/ipf_$corner.spef
-read_sdc $sdc_dir/ipf_func.sdc
+read_sdc $sdc_dir/[file tail $func_sdc]
 write_timing_model -library_name ipf_$corner -cell_name ipf $views_dir/ipf_$corner.lib

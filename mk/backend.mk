@@ -7,9 +7,14 @@
 BACKEND_DIR ?= $(BUILD)/backend
 BACKEND_REPORTS := $(BACKEND_DIR)/reports
 BACKEND_ENV = PNR_DIR=$(BACKEND_DIR) PLACE_DB=$(PNR_DIR)/place.odb PNR_HOOKS=$(PNR_HOOKS) \
+  FLOW_LEVEL_SETTINGS=$(FLOW_LEVEL_SETTINGS) \
   $(if $(ROUTE_OVERFLOW_LIMIT),ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT))
+# The constraint files that the stages after placement read: the level's
+# functional and shift files (func_sdc and shift_sdc in the settings) and
+# the shared one.
+BACKEND_SDCS ?= constraints/ipf_func.sdc constraints/ipf_shift.sdc constraints/ipf_common.sdc
 BACKEND_COMMON = flow/load.tcl flow/settings.tcl flow/backend_load.tcl flow/backend_settings.tcl \
-  $(wildcard constraints/*.sdc) $(wildcard $(PNR_HOOKS)/*.tcl)
+  $(BACKEND_SDCS) $(FLOW_LEVEL_SETTINGS) $(wildcard $(PNR_HOOKS)/*.tcl)
 
 cts_SCRIPT := flow/cts.tcl
 cts_INPUTS = $(PNR_DIR)/place.odb

@@ -14,7 +14,14 @@ PNR_SDC ?= constraints/ipf_func.sdc
 PNR_HOOKS := tools/hooks
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_HOOKS=$(PNR_HOOKS)
 
-PNR_COMMON := flow/load.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(wildcard $(PNR_HOOKS)/*.tcl)
+# A level laid out with other values names its settings file here.
+FLOW_LEVEL_SETTINGS ?=
+PNR_ENV += FLOW_LEVEL_SETTINGS=$(FLOW_LEVEL_SETTINGS)
+# Each stage is keyed on the files that it reads: placement reads PNR_SDC,
+# which reads the shared constraints, and no other constraint file, so that
+# another level's constraint files leave these stages as they are.
+PNR_SDCS ?= $(PNR_SDC) constraints/ipf_common.sdc
+PNR_COMMON = flow/load.tcl flow/settings.tcl $(PNR_SDCS) $(FLOW_LEVEL_SETTINGS) $(wildcard $(PNR_HOOKS)/*.tcl)
 
 floorplan_SCRIPT := flow/floorplan.tcl
 floorplan_INPUTS := $(PNR_NETLIST)
