@@ -594,14 +594,23 @@ proc legalize {} {
 
 # SCAN ENABLE REPEATERS
 # The router reworks nets beside the change, and one upper net of the
-# scan_en tree came back 16% longer and 23 ps over the slew limit at SS
-# (E18, E19). The timer reads no slew there while the modes hold scan_en,
-# and freed it still left the net alone, so each net that sign-off found
-# over the limit gets a repeater for its farther half of loads, which the
-# router then draws as two lighter nets.
+# scan_en tree came back 16% longer (429 um) and 23 ps over the slew limit
+# at SS (E18, E19). The timer reads no slew there while the modes hold
+# scan_en. Any scan_en net whose routed wire in the database is longer than
+# scan_enable_max_wire, the length that leaves room for that growth under
+# the limit, gets a repeater for its farther half of loads, which the router
+# then draws as two lighter nets.
+set long_enable_nets {}
+foreach net [$block getNets] {
+    if {[string match scan_en* [$net getName]] && [$net getWire] ne "NULL"
+        && [[$net getWire] getLength] > [um $scan_enable_max_wire]} {
+        lappend long_enable_nets $net
+        puts [format "eco: scan enable net %s has %.1f um of wire" [$net getName] \
+            [ord::dbu_to_microns [[$net getWire] getLength]]]
+    }
+}
 set scan_enable_repeaters 0
-foreach net_name $eco_scan_enable_splits {
-    set net [frozen_net $net_name]
+foreach net $long_enable_nets {
     lassign [centre [[[$net getFirstOutput] getInst] getBBox]] x0 y0
     set loads {}
     foreach iterm [$net getITerms] {

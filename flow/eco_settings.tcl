@@ -12,5 +12,7 @@ set eco_layout_slew_margin 20    ;# percent of the slew and load limits
 set eco_routed_rounds 2          ;# repair rounds on the extracted routed change
 set eco_leaf_new_sinks 8         ;# new registers a clock leaf takes before it gets a twin
 set eco_leaf_size 20             ;# sinks of a twin leaf at most, as the tree's clusters
-set eco_scan_enable_splits {scan_en_tree_2_0_out}  ;# over the slew limit at sign-off after rerouting (E18)
+# E18 rerouted a scan_en net to 429 um, 23 ps over the slew limit at SS, so
+# the limit lies near 400 um; a sixth of growth by the router leaves 350.
+set scan_enable_max_wire 350.0  ;# um of routed scan_en wire a driver keeps
 set eco_area_per_period 20.0   ;# percent of area that 1% of the period is worth in the repair
