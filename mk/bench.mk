@@ -79,7 +79,7 @@ sim-random: $(BENCH_DIR)/files.f
 
 # DELIBERATE BUG
 # The patch breaks a copy of the RTL; the target passes only when the bench
-# fails on that copy.
+# fails on that copy. The late change's kept case (eco-sim-bug) runs with it.
 sim-bug: $(BENCH_BUG)
 	@rm -rf $(BENCH_DIR)/bug && mkdir -p $(BENCH_DIR)/bug
 	@cp -r rtl models $(BENCH_DIR)/bug/
@@ -94,3 +94,4 @@ sim-bug: $(BENCH_BUG)
 	  else echo "fail  $$run: $$(grep -m1 ERROR $$log)"; caught=1; fi; \
 	done; \
 	test $$caught = 1 || { echo "the bench passed on the broken copy"; exit 1; }
+	@$(MAKE) --no-print-directory eco-sim-bug

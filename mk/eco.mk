@@ -79,3 +79,32 @@ eco-sim-4state: $(ECO_SIM_DIR)/files.f
 	  else echo "FAIL  4-state $$run ($$log)"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# DELIBERATE BUG IN THE PATCHED COPY
+# The bad-input step of the bench for the late change: the patch forces the
+# refill check off in a copy of the patched RTL, and the target passes only
+# when the parity run of the patched bench ends in BENCH FAIL on that copy;
+# a copy that does not build or run is no catch.
+ECO_BUG := tests/cases/eco_bug_refill_check.patch
+ECO_BUG_DIR := $(ECO_DIR)/bug
+ECO_BUG_RUNS := parity
+
+.PHONY: eco-sim-bug
+
+eco-sim-bug: $(ECO_DESIGN) $(ECO_BUG)
+	@rm -rf $(ECO_BUG_DIR) && mkdir -p $(ECO_BUG_DIR)
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/models $(ECO_SRC)/tb $(ECO_BUG_DIR)/
+	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_BUG_DIR) < $(ECO_BUG) \
+	  || { echo "eco-sim-bug: $(ECO_BUG) does not apply"; exit 1; }
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  print("\n".join(sys.argv[2] + f[len(sys.argv[3]):] for f in d["files"] + d["bench"]["files"]))' \
+	  $(ECO_DESIGN) $(ECO_BUG_DIR) $(ECO_SRC) > $(ECO_BUG_DIR)/files.f
+	@ls $(ECO_BUG_DIR)/models/*.v >> $(ECO_BUG_DIR)/files.f
+	@caught=0; \
+	for run in $(ECO_BUG_RUNS); do \
+	  log=$(ECO_BUG_DIR)/$$run.log; \
+	  timeout 600 $(call SIM_RUN,$(ECO_BUG_DIR)/files.f,$(BENCH_TOP)) +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$log; then echo "fail  $$run: $$(grep -m1 ERROR $$log)"; caught=1; \
+	  else echo "no catch in $$run ($$log)"; fi; \
+	done; \
+	test $$caught = 1 || { echo "the patched bench did not fail on the broken copy"; exit 1; }
