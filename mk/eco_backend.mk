@@ -32,13 +32,14 @@ eco-layout: $(addprefix $(ECO_BACKEND_DIR)/final.,odb def v spef gds)
 # PATCH
 # Registers and changed endpoints of the patched synthesis, with the gates
 # to copy, matched against the netlist written from the closed database.
-# The patch imports modules that python-modules installs.
+# The patch imports modules that python-modules installs; its fragment is read
+# after this one, so the prerequisite is expanded in the second phase.
 $(ECO_BACKEND_DIR)/patch.key: $(ECO_SYNTH_DIR)/ipf.v FORCE
 	$(call update_key,echo $(ECO_MACROS) $(ECO_SCAN_TWINS) $(ECO_REWIRES); echo $(PY_PACKAGES); \
 	  sha256sum scripts/eco_patch.py scripts/netlist.py \
 	  $(ECO_FROZEN_NETLIST) $(ECO_SYNTH_DIR)/ipf.v $(ECO_SYNTH_DIR)/libraries.txt)
 
-$(ECO_BACKEND_DIR)/patch.tsv: $(ECO_BACKEND_DIR)/patch.key | $(PY_MODULES)
+$(ECO_BACKEND_DIR)/patch.tsv: $(ECO_BACKEND_DIR)/patch.key | $$(PY_MODULES)
 	$(PY_ENV) $(PYTHON) scripts/eco_patch.py $(ECO_FROZEN_NETLIST) $(ECO_SYNTH_DIR)/ipf.v \
 	  --libraries $(ECO_SYNTH_DIR)/libraries.txt $(addprefix --macro ,$(ECO_MACROS)) \
 	  $(addprefix --scan-twin ,$(ECO_SCAN_TWINS)) $(addprefix --rewire ,$(ECO_REWIRES)) --skip-port 'scan_out\[\d+\]' \
