@@ -21,6 +21,93 @@ foreach iterm [$clock getITerms] {
 }
 puts "macro clock pins taken off the clock: [llength [concat {*}[dict values $macro_pins]]]"
 
+# CLOCK GATES BY REGISTER GROUP
+# A gate with at least clock_gate_clone_min registers is cloned, one copy
+# for each group of clock_gate_group_size registers by location, each beside
+# its group and driven by the gate's clock, enable and test enable. Each
+# copy then clocks near the leaves, instead of a tree of buffers deep under
+# one gate, which clocks the gate well ahead of its registers and takes that
+# time from its enable path. Off (0) in the 960 MHz levels.
+proc sink_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_groups {items count} {
+    if {$count <= 1 || [llength $items] <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+    set low [expr {$count / 2}]
+    set cut [expr {int(round([llength $sorted] * double($low) / $count))}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+                [split_groups [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
+
+set gate_copies 0
+if {$clock_gate_clone_min > 0} {
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set gated [[$gate findITerm GCLK] getNet]
+        set sinks [lsort -index 0 [lmap iterm [clock_sinks $gated] {
+            list [[$iterm getInst] getName] {*}[sink_centre $iterm] $iterm
+        }]]
+        if {[llength $sinks] < $clock_gate_clone_min} {
+            continue
+        }
+        set count [expr {([llength $sinks] + $clock_gate_group_size - 1) / $clock_gate_group_size}]
+        set groups [split_groups $sinks $count]
+        set index 0
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            if {$index == 0} {
+                # the gate itself takes the first group and stays on its net
+                $gate setLocation $x $y
+                $gate setPlacementStatus PLACED
+                incr index
+                continue
+            }
+            set name "[$gate getName]_group$index"
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {CLK ENA} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            # The test enable comes from the scan_en leaf of the group's first
+            # register, since the gate's own leaf was sized for it alone.
+            set enable_net [[$gate findITerm SE] getNet]
+            set first_enable [[[lindex [lindex $group 0] 3] getInst] findITerm SE]
+            if {$first_enable ne "NULL" && [$first_enable getNet] ne "NULL"} {
+                set enable_net [$first_enable getNet]
+            }
+            set held [$enable_net isDoNotTouch]
+            $enable_net setDoNotTouch 0
+            [$copy findITerm SE] connect $enable_net
+            $enable_net setDoNotTouch $held
+            set net [odb::dbNet_create $block ${name}_gclk]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach item $group {
+                set iterm [lindex $item 3]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr index
+            incr gate_copies
+        }
+    }
+    detailed_placement
+}
+puts "clock gate copies by register group: $gate_copies"
+
 # TREE
 set_wire_rc -clock -layer $clock_wire_layer
 set_cts_config -apply_ndr none
@@ -61,6 +148,28 @@ estimate_parasitics -placement
 balance_macro_branch placement $report_dir/cts_macro_clocks.txt
 global_connect
 detailed_placement
+
+# USEFUL SKEW AT CLOCK GATES
+# Delay stages in front of a clock gate's clock pin, its registers behind
+# it, where the gate's enable path needs the time and its registers have it
+# to give: clock_gate_delays pairs a gate with its number of stages of
+# clock_gate_delay_cell. None in the 960 MHz levels.
+foreach {gate_name stages} $clock_gate_delays {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        error "clock_gate_delays names $gate_name, which the design does not hold"
+    }
+    lassign [$gate getLocation] x y
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        insert_buffer -buffer_cell $clock_gate_delay_cell -load_pins [sta::db_to_sta_pin [$gate findITerm CLK]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${gate_name}_delay$stage -net_name ${gate_name}_delay${stage}_clk
+    }
+    puts "clock gate $gate_name delayed by $stages stages"
+}
+if {[llength $clock_gate_delays]} {
+    detailed_placement
+}
 
 # SCAN ORDER BY CLOCK LEAF
 # A scan hop has no logic between its flops, so it misses hold wherever the
