@@ -22,8 +22,6 @@ set clock_buffer_distance 60.0      ;# um, longest wire between two tree cells
 set clock_ndr CLOCK_2S
 set clock_ndr_layers M5:M7
 
-set clock_gate_clone_min 0          ;# registers of a clock gate that is cloned by group, 0 for none
-set clock_gate_group_size 40        ;# registers of each copy
 set clock_gate_delays {}            ;# gate and delay stages in front of its clock pin
 set clock_gate_delay_cell BUFx2_ASAP7_75t_L
 
