@@ -131,8 +131,9 @@ timing-check: $(BACKEND_DIR)/final.def
 	signoff run signoff/ipf.toml --only slack,electrical,clocks --out $(BACKEND_DIR)/timing_check
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS and views, then the sign-off
-# command on each and the project's own checks on each, every one run even
+# The three levels (the block, the ECO version and the speed grade) from a
+# clean checkout to GDS and views, then the sign-off command on each and
+# the project's own checks on each, every one run even
 # when an earlier one failed. Any failure fails the target. The checks that
 # take a netlist get that level's final one. A check whose target is missing
 # fails like any other.
@@ -143,10 +144,11 @@ SIGNOFF_ECO_CHECKS := eco-check-floorplan eco-count eco-except-check eco-equiv e
 # the recorded figures.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views
+signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views grade-gds grade-views
 	@failed=""; \
 	signoff run signoff/ipf.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf || failed="$$failed sign-off:ipf"; \
 	signoff run signoff/ipf_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf_eco || failed="$$failed sign-off:ipf_eco"; \
+	signoff run signoff/ipf_1100.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf_1100 || failed="$$failed sign-off:ipf_1100"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check NETLIST=$(BACKEND_DIR)/final.v SCAN_TABLE=$(BACKEND_REPORTS)/scan_chains.tsv || failed="$$failed $$check"; \
 	done; \
@@ -156,5 +158,6 @@ signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views
 	for check in $(SIGNOFF_ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: both levels and their own checks passed"
+	echo "signoff: the three levels and their own checks passed"

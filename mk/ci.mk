@@ -1,10 +1,11 @@
 # CONTINUOUS INTEGRATION
 # The sign-off command's lock, design, bench, coverage and mutant checks, the
-# same lock, design and bench checks on the patched copy of the late change,
+# same lock, design and bench checks on the patched copy of the late change
+# and on the speed grade with its flow through placement and early sign-off,
 # the flow through global placement, equivalence of the placed netlist, the
 # early sign-off and the floorplan check. Each step stops the run on failure.
 
-.PHONY: ci ci-signoff ci-eco
+.PHONY: ci ci-signoff ci-eco ci-grade
 
 ci-signoff:
 	signoff run signoff/ipf.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/signoff
@@ -12,8 +13,15 @@ ci-signoff:
 ci-eco: eco-src
 	signoff run signoff/ipf_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/signoff_eco
 
+# The speed grade: its lock, design and bench, then its flow through
+# placement and the early sign-off of the placed grade.
+ci-grade: eco-src
+	signoff run signoff/ipf_1100.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/signoff_grade
+	$(MAKE) grade-early THREADS=$(THREADS)
+
 ci: ci-signoff
 	$(MAKE) ci-eco
+	$(MAKE) ci-grade
 	$(MAKE) place THREADS=$(THREADS)
 	$(MAKE) equiv NETLIST=$(BUILD)/pnr/place.v
 	$(MAKE) early
