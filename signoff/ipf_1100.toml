@@ -71,10 +71,12 @@ start = "$frozen_start"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade is a new layout of the released ECO version, not a change to it: netlist, logic, placement, clock tree and base layers are its own. Ports, pins, pin order and outline are kept, since the chip floorplan and the pin assignment agreed with the neighbours do not change."
 
+# POWER
+# The workload runs at the grade's period, which the bench takes as a plusarg.
+# The feed pins are the block's grid's, which the grade builds by the same
+# rules; the list is the frozen level's, from make ir-sources.
 [power]
-workload = "test=workload"
-# Feed pins of the frozen grid, which the change leaves as it is. The list
-# is the frozen level's, from make ir-sources.
+workload = "test=workload +period_ns=0.909"
 sources.VDD = [
     ["M9", 32.720, 17.800], ["M9", 32.720, 25.000], ["M9", 32.720, 32.200],
     ["M9", 31.680, 17.800], ["M9", 31.680, 25.000], ["M9", 31.680, 32.200],
