@@ -5,7 +5,7 @@
 # the flow through global placement, equivalence of the placed netlist, the
 # early sign-off and the floorplan check. Each step stops the run on failure.
 
-.PHONY: ci ci-signoff ci-eco ci-grade
+.PHONY: ci ci-signoff ci-eco ci-grade ci-grade-signoff
 
 ci-signoff:
 	signoff run signoff/ipf.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/signoff
@@ -15,13 +15,17 @@ ci-eco: eco-src
 
 # The speed grade: its lock, design and bench, then its flow through
 # placement and the early sign-off of the placed grade.
-ci-grade: eco-src
+ci-grade-signoff: eco-src
 	signoff run signoff/ipf_1100.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/signoff_grade
+
+ci-grade: ci-grade-signoff
 	$(MAKE) grade-early THREADS=$(THREADS)
 
-ci: ci-signoff
-	$(MAKE) ci-eco
-	$(MAKE) ci-grade
+# The three levels' sign-off checks run side by side, four cores each.
+ci:
+	$(MAKE) eco-src
+	$(MAKE) -j 3 --output-sync=target ci-signoff ci-eco ci-grade-signoff
+	$(MAKE) grade-early THREADS=$(THREADS)
 	$(MAKE) place THREADS=$(THREADS)
 	$(MAKE) equiv NETLIST=$(BUILD)/pnr/place.v
 	$(MAKE) early
