@@ -479,3 +479,67 @@ oldest entry.
        for the previous patch. The layout of the change closed in
        trial E20, whose whole sign-off run passed the bench (15 of 15,
        this case included) and the mutants (late change record).
+
+Findings on the speed grade
+---------------------------
+
+The Speed grade section of the architecture plan and the grade's limits
+were reviewed by one reviewer with no part in them, working from run
+R19's figures, before the grade was laid out (the shared design review,
+SG-1 to SG-4). The runs are those of the speed grade record
+(``runs/grade_1100.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - ``line_ready`` to the line output's clock gates used 419 ps inside
+       at 960 MHz, about 175 ps of it the gates clocking ahead of the
+       mean arrival. At 909 ps 361 ps remain, so the path misses by about
+       58 ps as laid out.
+     - serious
+     - The plan cloned the gates into their register groups. On the
+       grade's own layout (G1) the first gate clocked 208 ps ahead and
+       missed by 19.7 ps at sign-off; copies by group clocked 117 to
+       138 ps ahead but lengthened the enable by 83 to 117 ps and missed
+       by 30 to 64 ps (G2 to G5). The grade puts two delay stages in front
+       of the first gate instead (``clock_gate_delays``), which clock the
+       gate and its registers about 35 ps later; their other paths had
+       +80 ps (launch) and +124 ps (capture).
+     - G0 timed the released layout at -56.5 ps on this class; G6 and
+       the grade's sign-off runs meet it (speed grade record).
+   * - SG-2
+     - ``fill_id`` to the fill input's first address used 568 ps and gets
+       511 ps at 909 ps. DR-11 keeps this read of the outstanding-request
+       table in cycle 0, and the locked bench holds the port's cycle
+       behaviour.
+     - serious
+     - No retiming; the budget stays. The first SLVT and placement
+       target, about 60 ps to find.
+     - G0: -50.7 ps on the released layout. Synthesis at 909 ps and
+       repair with SLVT (9.4% of the grade's cells, ``make cells``) gave
+       +10.5 ps in G1 and -0.2 ps in the flow's own timing of G6, which
+       the sign-off runs meet.
+   * - SG-3
+     - Budgets scaled by the period (498 and 454 ps) for the redirect,
+       line and register ports would leave a chip-level path about 19 ps
+       short, with both sides signed off.
+     - serious
+     - The limits keep the top-level wire: 517 ps (redirect, line) and
+       467 ps (register, reset, scan).
+     - ``constraints/ipf_1100_func.sdc`` and the sign-off command's port
+       budget items; the budget table in the integration notes.
+   * - SG-4
+     - A goal on delivered lines times 64 bytes over the period restated
+       the delivered-lines goal.
+     - minor
+     - The goal ``fill_gbps`` is computed from the scanned lines per
+       cycle. The SDC uses 909 ps, since 909.09 ps would break the
+       limit.
+     - The locked limits' goals, judged by the grade's sign-off runs.

@@ -93,8 +93,9 @@ along the edge).
 Versions
 --------
 
-Two versions of the block are handed over, each with the full set of
-views.
+Three versions of the block are handed over, each with the full set of
+views: the frozen block and the ECO version at 960 MHz, and the speed
+grade, the ECO version laid out again at 1.1 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -116,13 +117,75 @@ views.
        and port skew 17.4 ps against 19.1 ps (sign-off runs on E20 and
        R19), so the views differ a little in the arcs of every port. The
        scan chains hold 577 or 578 flops instead of 570 or 571.
+   * - Speed grade (``ipf_1100``)
+     - the ECO version's patched RTL, synthesized at 909 ps and laid out
+       again by the block's flow with ``flow/grade_settings.tcl``
+     - the ECO version's function, registers and ``STACK_PARITY_ERRORS``;
+       the clock, the port budgets, the timing views and the power differ
+       (below). Ports, pins, pin order, outline and macro places are the
+       ECO version's, which the level's frozen check holds against its
+       final DEF. Netlist, placement and clock tree are its own.
+
+Speed grade
+-----------
+
+The grade runs ``core_clk`` at 909 ps in ``func`` (1.1 GHz; the SDC keeps
+909 ps, since 909.09 would break the limit) and at 10 ns in ``shift``.
+Uncertainty (31 ps setup, 8 ps hold), derates, drive and load are the
+block's. The cache keeps its share of the period; the distant ports keep
+the 150 ps and 100 ps of top-level wire that the 960 MHz budgets give
+them, since wire does not get faster with the clock (design review SG-3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - 960 MHz budget (ps)
+     - 1.1 GHz budget (ps)
+     - Left inside at 1.1 GHz (ps)
+   * - fill, request
+     - ``fill_valid``, ``fill_id``, ``fill_data``, ``fill_ready``,
+       ``req_*``
+     - 420
+     - 367
+     - 511
+   * - redirect, line
+     - ``redir_*``, ``line_*``
+     - 570
+     - 517
+     - 361
+   * - register port, reset, scan
+     - ``reg_*``, ``rst_n``, ``scan_*``
+     - 520
+     - 467
+     - 411
+
+What else differs for the neighbours:
+
+* the timing views: every arc is the grade's own layout's, and the views
+  are written from ``constraints/ipf_1100_func.sdc``;
+* power: the macros' powers for IR scale with the clock (1.72, 0.92 and
+  1.15 mW), and the workload runs at 909 ps;
+* the clock tree: the line output's first clock gate and its 560
+  registers clock about 35 ps later than a balanced tree would, behind two
+  delay stages (design review SG-1): 43.6 ps after the mean arrival at SS
+  and 29.0 ps at FF. The last flop of a scan chain is among them, so the
+  port skew is 42.1 ps, within the 45.5 ps (5% of the period) that the
+  sign-off command allows at ASAP7.
+
+Pins, pin order, outline and macro places do not change, so the chip
+floorplan and the pin assignment agreed with the neighbours stand.
 
 Views
 -----
 
 ``make views`` builds the frozen version's views under
-``build/backend/views`` and ``make eco-views`` the ECO version's under
-``build/eco_backend/views``. Views are built, never committed; the pin
+``build/backend/views``, ``make eco-views`` the ECO version's under
+``build/eco_backend/views`` and ``make grade-views`` the speed grade's
+under ``build/grade/backend/views`` (``make grade`` with its GDS); the
+grade's constraint files are ``ipf_func.sdc`` (written from the grade's
+functional mode) and ``ipf_shift.sdc``. Views are built, never committed; the pin
 table of the frozen floorplan is kept in ``runs/ipf_pin_order.tsv``.
 
 .. list-table::

@@ -119,6 +119,14 @@ nominal 45 um of the south strip, at its east end. A soft blockage keeps
 global placement out of a 5 um ring around the stack macro, which is the
 room for the late change.
 
+The speed grade (``ipf_1100``) is placed by the same rules, and its macros
+stand where they stand here: no report of the grade's runs asked for a
+move. Its worst paths at 909 ps ran between registers and through clock
+gate enables, with the macro classes (line macro reads and writes, the tag
+macros' addresses) closing with 15 to 22 ps to spare on the grade's first
+layout (speed grade record, G1). The grid, its feed points, the pins and
+the pin order come out identical to the block's.
+
 Rows stop 0.432 um beside and 0.54 um above and below a macro, so each
 pin channel keeps rows of 21.6 um and each other 15 um gap rows of about
 14.1 um, which still get taps (rows under 14 um beside a macro get none). Taps stand every 25 um, in a

@@ -430,3 +430,179 @@ The change adds 67 flip-flops: a parity bit beside each wave's top entry
 line-address parities taken in cycle 1. The parity check is one XOR tree
 on the selected wave's top entry in scanner cycle 2, ahead of the
 ``taken_valid`` register.
+
+Speed grade
+-----------
+
+A faster part pairs the unit with a cache that returns one 64-byte line a
+cycle at 70.4 GB/s, so the ECO version is laid out again at 1.1 GHz as the
+level ``ipf_1100`` (architecture plan, Speed grade). Function, outline,
+pins, pin order and macros are the ECO version's; the RTL and bench are its
+patched copy, held unchanged. ``func`` runs ``core_clk`` at 909 ps
+(``constraints/ipf_1100_func.sdc``; the exact 909.09 ps would break the
+909 ps limit), ``shift`` stays at 100 MHz with the block's shift file, and
+the uncertainty, derates, drive and load are the block's. The macro
+powers for IR scale with the clock to 1.72, 0.92 and 1.15 mW.
+
+.. list-table:: Port budgets of the grade
+   :header-rows: 1
+
+   * - Interface
+     - 960 MHz budget (ps)
+     - 1.1 GHz budget (ps)
+     - Inside time at 1.1 GHz, after 31 ps uncertainty (ps)
+   * - fill, request
+     - 420
+     - 367
+     - 511
+   * - redirect, line
+     - 570
+     - 517
+     - 361
+   * - register port, reset, scan
+     - 520
+     - 467
+     - 411
+
+The cache's 420 ps keeps its share of the period. What the 960 MHz
+budgets give the distant ports beyond it is top-level wire, which does not
+get faster with the clock, so it is kept (design review SG-3).
+
+Budget before layout
+~~~~~~~~~~~~~~~~~~~~
+
+Trial E20's routed database, the released ECO version, was timed with the
+grade's constraints by the sign-off command's slack, electrical and
+clocks checks at every corner (run G0 in the speed grade record). At SS
+1,365 of 23,720 endpoints miss, by -111.9 ps at worst and -48.9 ns in all;
+TT and FF meet setup, and hold is unchanged from the ECO version (+4.2 ps
+at FF). ``scripts/grade_budget.py`` puts each endpoint's worst path in one
+class by its start and end (``runs/grade_1100_released.txt``):
+
+.. list-table:: Setup at SS of the released layout at 909 ps, by path class
+   :header-rows: 1
+   :widths: 34 8 8 9 41
+
+   * - Class
+     - Ends
+     - Miss
+     - Worst (ps)
+     - Lever and its estimated gain
+   * - stack macro write data and address (scanner wave select to the
+       pushed entry)
+     - 56
+     - 47
+     - -111.9
+     - synthesis at the grade's clock; the released netlist was built for
+       1041.6 ps. Useful skew at the stack macro is held back: its reads
+       have +45 ps, too little to lend.
+   * - register to register, scanner (return-stack pointer and depth,
+       taken address)
+     - 3,852
+     - 184
+     - -100.9
+     - synthesis at 909 ps, SLVT in repair
+   * - clock-gate enables (fill input gates from the ORT valid bits)
+     - 98
+     - 3
+     - -90.1
+     - synthesis at 909 ps and placement of the enable logic by the gates
+   * - resolution loop: outstanding-request table (free head to each
+       entry's write)
+     - 3,190
+     - 809
+     - -88.2
+     - synthesis at 909 ps builds the entry decode for the clock
+   * - resolution loop: tag macro address (wave state to the read
+       address)
+     - 200
+     - 41
+     - -84.5
+     - synthesis at 909 ps, placement
+   * - register to register, resolver
+     - 2,717
+     - 95
+     - -76.3
+     - synthesis at 909 ps
+   * - crossbar select (``read_select`` to ``line_data``, run R6's worst
+       path)
+     - 1,002
+     - 31
+     - -74.3
+     - the select gates beside their read pins (kept from the block),
+       fan-out buffering in repair, SLVT
+   * - line macros write data and address
+     - 4,224
+     - 73
+     - -70.4
+     - synthesis at 909 ps, SLVT
+   * - register to register, register file (read mux to ``reg_rdata``)
+     - 726
+     - 37
+     - -69.1
+     - synthesis at 909 ps
+   * - register to register, line output
+     - 1,833
+     - 3
+     - -65.8
+     - repair
+   * - redirect and line ports to clock-gate enable (``line_ready`` to
+       the line output gates, SG-1)
+     - 3
+     - 3
+     - -56.5
+     - the gates clock about 175 ps ahead of the mean arrival; the plan
+       cloned them into their register groups (about 58 ps). Useful skew
+       on the first gate took its place, below.
+   * - fill and request ports to registers (``fill_id`` to the fill
+       input's first address, SG-2)
+     - 967
+     - 26
+     - -50.7
+     - SLVT and placement, about 60 ps
+   * - line macros read
+     - 640
+     - 11
+     - -26.7
+     - the macro branch balanced to the mean register arrival, repair
+   * - register, reset and scan ports from registers (a chain's last
+       flop to ``scan_out``)
+     - 49
+     - 1
+     - -7.8
+     - placement of the last flop by its pin
+   * - register to register, fetch arbiter
+     - 64
+     - 1
+     - -6.2
+     - repair
+
+No class needed RTL: every miss closed by synthesis at the grade's clock
+and by the layout's levers (speed grade record, runs G1 to G7).
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade runs the block's flow with the grade's constraint files and a
+settings file of its own (``flow/grade_settings.tcl``, passed as
+``FLOW_LEVEL_SETTINGS``) in ``build/grade``; ``make grade`` builds it to
+GDS and views. The floorplan, grid, pins and macro places are the block's
+rules, so the outline, pins and pin order come out as the released ECO
+version's, which the level's ``[frozen]`` table checks against its final
+DEF. What differs:
+
+* synthesis at 909 ps, with the ECO synthesis's budgets for the parity
+  counter and refill check;
+* two ``BUFx2`` stages in front of the clock pin of the line output's
+  first clock gate (``clock_gate_delays``), which clock it and its 560
+  registers about 35 ps later at SS (43.6 ps after the mean arrival), so that ``line_ready`` reaches its
+  enable in time (SG-1);
+* the scan_en tree is built by the stitch stage's rule, as in the block
+  (a repeater for any driver that reaches further than 100 um), and no
+  net is named.
+
+Copies of the gates by register group, the plan's first fix for SG-1,
+were tried and taken out again (runs G2 to G5): the copies clocked nearer
+the leaves, but the enable then had to reach each copy and lost more than
+they gained. The grade needed no RTL change. Its SLVT share is 9.4% of the
+final netlist (``make cells``), against 4.7% in the ECO version.

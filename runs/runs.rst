@@ -191,6 +191,101 @@ whole RTL at the commit named.
 At every count the design stays below the estimate of 48,000 cells, and
 32 waves, the top of the allowed range, comes nearest. ``NUM_WAVES`` is 32.
 
+Speed grade runs
+----------------
+
+Layout trials of the level ``ipf_1100`` at 909 ps, recorded in
+``grade_1100.rst``. Setup and hold are the sign-off command's slack check
+(``--only slack,electrical``) where it was run, else the flow's own timing
+of the routed trial (marked flow). Netlist a5198356 (synthesis at 909 ps)
+in every trial; cell area is the flow's design area less the macros'
+26,723 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router markers
+     - Cell area (um2)
+   * - G0
+     - trial E20's routed database timed at 909 ps
+     - sign-off timing
+     - -111.9
+     - -48,880
+     - +4.2
+     - 
+     - 0
+     - 
+   * - G1
+     - the block's flow unchanged
+     - routed
+     - -19.7
+     - -19.7
+     - +8.9
+     - 0
+     - 0
+     - 8,299
+   * - G2
+     - gates copied by groups of 40
+     - routed
+     - -30.1
+     - -314.5
+     - +9.6
+     - 0
+     - 0
+     - not taken
+   * - G3
+     - gates copied by groups of 20
+     - routed
+     - -29.1 (flow)
+     - -653 (flow)
+     - not taken
+     - 0
+     - 0
+     - 8,228
+   * - G4
+     - gates copied by groups of 300
+     - routed
+     - -34.4 (flow)
+     - -96 (flow)
+     - not taken
+     - 0
+     - 0
+     - 8,220
+   * - G5
+     - gates copied by groups of 150
+     - routed
+     - -64.5 (flow)
+     - -841 (flow)
+     - not taken
+     - 0
+     - 0
+     - 8,259
+   * - G6
+     - two delay stages in front of the line output's first gate
+     - routed
+     - +7.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 8,291
+   * - G7
+     - G6 with two ECO rounds
+     - routed
+     - -0.5 (flow)
+     - -0.8 (flow)
+     - +9.4 (flow)
+     - 0
+     - 0
+     - 8,292
+
 Sign-off runs
 -------------
 
