@@ -9,9 +9,12 @@ returns, so that the lines the waves will need next are requested early.
 It is built flat on ASAP7 at 960 MHz with 21 SRAM macros, in an L-shaped
 outline whose north-east corner is left to the instruction cache.
 
-![Routed layout, run R19](runs/ipf_routed.png)
+| Released block, run R19 (960 MHz) | Speed grade `ipf_1100`, run G8 (1.1 GHz) |
+|---|---|
+| ![Routed layout, run R19](runs/ipf_routed.png) | ![Routed layout of the speed grade, run G8](runs/ipf_1100_routed.png) |
 
-The ECO version, trial E20, is drawn in `runs/ipf_eco_routed.png` (`make eco-picture`).
+The ECO version, trial E20, is drawn in `runs/ipf_eco_routed.png` (`make eco-picture`), the
+speed grade by `make grade-picture`.
 
 **Status.** Both versions are signed off. The frozen block `ipf`: the
 whole run of the sign-off command on run R19's layout (commit e48993f) gave
@@ -26,28 +29,31 @@ checks pass on both, and both pass the command's release bars (release
 ## Targets and results
 
 Figures of `ipf` are from the whole sign-off run on R19, those of `ipf_eco`
-from the whole run on E20, unless another run is named.
+from the whole run on E20 and those of the speed grade `ipf_1100` from the
+sign-off runs on its layout G8, unless another run is named. The grade is
+judged against its own limits: 909 ps in `func`, port budgets of 367, 517
+and 467 ps, and macro powers scaled with the clock.
 
-| Target | Specification | `ipf` (R19) | `ipf_eco` (E20) |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | +20.7 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +4.2 ps (FF), +29.6 ps (SS) |
-| Scan shift clock | 100 MHz | timed at 10 ns, met | timed at 10 ns, met |
-| Port budgets (fill/request, redirect/line, register) | 420, 570, 520 ps | in the SDC of both modes, port skew 19.1 ps | same SDC, port skew 17.4 ps |
-| SLVT share | at most 25% of cells | 4.6% of the final netlist (`make cells`) | passes `make cells` on the ECO netlist |
-| Starting utilization of the L | 52% | 52.2% at the outline's freeze (run R1) | unchanged floorplan |
-| Outline | L, north-east 40% x 50% left to the cache | 322.002 x 248.4 um, notch 40.0% x 49.9%, 79,985 um2 box | unchanged (frozen check) |
-| Pins by edge and bit order | fill and request at the notch, redirect and line south, register, clock and reset west | 23 of 23 floorplan checks pass on the routed block | unchanged (frozen check), 23 of 23 |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | no signal wire above M7 |
-| Static IR drop | at most 3% per rail | 1.65% (11.6 mV) at 109.7 mW | 1.65% (11.6 mV) at 109.9 mW |
-| Scan lines per cycle | at least 1.0 | 1.0 (bench workload) | 1.0 |
-| Delivered lines per cycle | at least 1.0 | 1.0 | 1.0 |
-| Fill to request | at most 7 cycles | 6 | 6 |
-| Duplicate check | all 16 entries in one cycle | one lane per tag bank matches all 16 entries | unchanged |
-| Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | 40,714 synthesized, 54,707 placed and routed |
-| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | the same |
-| Scan chains | 16, balanced within one flop | 570 to 571 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation |
-| Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.88% by `make eco-count` (922 added, 3 removed, 87 resized), 1.85% by the command; macros, pins, pin order and outline kept |
+| Target | Specification | `ipf` (R19) | `ipf_eco` (E20) | `ipf_1100` (G8) |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | +20.7 ps | +7.1 ps at 1.1 GHz (909 ps) |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +4.2 ps (FF), +29.6 ps (SS) | +9.5 ps (FF), +28.4 ps (SS) |
+| Scan shift clock | 100 MHz | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met |
+| Port budgets (fill/request, redirect/line, register) | 420, 570, 520 ps | in the SDC of both modes, port skew 19.1 ps | same SDC, port skew 17.4 ps | the grade's 367, 517, 467 ps, port skew 42.1 ps (limit 45.5 ps) |
+| SLVT share | at most 25% of cells | 4.6% of the final netlist (`make cells`) | passes `make cells` on the ECO netlist | 9.4% of the final netlist (`make cells`) |
+| Starting utilization of the L | 52% | 52.2% at the outline's freeze (run R1) | unchanged floorplan | the same floorplan rules |
+| Outline | L, north-east 40% x 50% left to the cache | 322.002 x 248.4 um, notch 40.0% x 49.9%, 79,985 um2 box | unchanged (frozen check) | unchanged (frozen check against E20) |
+| Pins by edge and bit order | fill and request at the notch, redirect and line south, register, clock and reset west | 23 of 23 floorplan checks pass on the routed block | unchanged (frozen check), 23 of 23 | unchanged (frozen check against E20), 23 of 23 |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
+| Static IR drop | at most 3% per rail | 1.65% (11.6 mV) at 109.7 mW | 1.65% (11.6 mV) at 109.9 mW | 2.05% (14.3 mV) at 126.3 mW, macro powers scaled by 1100/960 |
+| Scan lines per cycle | at least 1.0 | 1.0 (bench workload) | 1.0 | 1.0, and 70.4 GB/s filled at 909 ps (at least 70.4) |
+| Delivered lines per cycle | at least 1.0 | 1.0 | 1.0 | 1.0 |
+| Fill to request | at most 7 cycles | 6 | 6 | 6 |
+| Duplicate check | all 16 entries in one cycle | one lane per tag bank matches all 16 entries | unchanged | unchanged |
+| Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | 40,714 synthesized, 54,707 placed and routed | 41,049 synthesized at 909 ps, 56,350 placed and routed |
+| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | the same | the same |
+| Scan chains | 16, balanced within one flop | 570 to 571 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation |
+| Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.88% by `make eco-count` (922 added, 3 removed, 87 resized), 1.85% by the command; macros, pins, pin order and outline kept | the ECO version's function, laid out again |
 
 The sign-off command measures utilization over the bounding box (43.6%);
 the project's floorplan check measures it over the L. Figures that rest
@@ -70,16 +76,32 @@ change got its own repair rounds.
 
 ## Release
 
-Release 1.0 is signed off. The sign-off command's release bars
-(`--release`, nothing may be open, every figure within the record) passed
-on both levels: `ipf` with 29 checks passed and `ipf_eco` with 30, on the
-layouts of R19 and E20 (`runs/release.txt`). A clean clone at commit
-4a71c1a rebuilt both levels to GDS and views at 8 threads, and its final
-DEFs and ECO netlist are identical, byte for byte, to the ones that were
-signed off. The release runs themselves ran on the working build, not in
-that clone. `make signoff` rebuilds both levels and runs the command and
-the own checks on each; `make signoff SIGNOFF_FLAGS=--release` runs the
-release bars.
+**Release 1.0.1** is signed off: the layouts of release 1.0 (R19 and E20),
+rebuilt from a clean clone by a repository that installs what it imports.
+In a clean clone with an empty HOME and a Python without `pycosat` and
+`numpy`, `make signoff THREADS=8` at commit b36ea79 gave `SIGNOFF PASS` on
+`ipf` (29 checks) and `ipf_eco` (30 checks) and passed the own checks on
+both, and its final DEFs and ECO netlist are identical, byte for byte, to
+release 1.0's. Then `--release` passed on both in that clone (`ipf` 29
+checks, record 17 of 17; `ipf_eco` 30, record 18 of 18). The run took
+4,622 s after a first attempt at f5eaf3f had built the frozen level in
+448 s and stopped at the ECO patch, which is what b36ea79 fixed; the
+machine was shared with other runs. On an unshared machine of the same
+kind, `make signoff` from a clean checkout of 1.0 took 65 minutes at 8
+threads. Figures did not move, so `runs/signoff.csv` was not recorded
+again. Excerpts in `runs/release.txt`.
+
+What changed since 1.0: `make python-modules` installs the patch step's
+modules at pinned versions; each layout stage is keyed on the constraint
+files that it reads; the ECO layout finds the `scan_en` net that needs a
+repeater by a wire-length rule (`scan_enable_max_wire`, 350 um), which
+picks the same net and gives the same layout; the P-17 case is kept under
+`tests/cases/` and run by `make sim-bug`; DRC of both layouts ran with
+four further seeds each and found nothing beyond a stock block's rules
+(`runs/drc_seeds.rst`).
+
+Release 1.0 passed the release bars on the working build, and a clean
+clone at commit 4a71c1a rebuilt both levels identically.
 
 ## Using the repository
 
@@ -91,7 +113,11 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement, equivalence of the placed netlist with
 the RTL, the early sign-off of the placed design, the project's own
 floorplan, scan shift and four-state reset checks, each also on a bad
-input, and the ECO level's lock, design and bench on the patched copy.
+input, the ECO level's lock, design and bench on the patched copy, and the
+speed grade's lock, design and bench with its flow through placement and
+its early sign-off. The three levels' sign-off checks run side by side. In
+a fresh clone with an empty HOME, `.ci/run` passed in 795 s at commit
+3207a8a, on a machine shared with other runs.
 
 | Command | What it does |
 |---|---|
@@ -100,13 +126,17 @@ input, and the ECO level's lock, design and bench on the patched copy.
 | `make route` | clock tree, routing and the routed-database repair stage |
 | `make views` | hand-off views of the frozen block; `make eco-views` those of the ECO version |
 | `make eco-layout` | the late change on the routed database |
-| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on `ipf` and `ipf_eco`, and the project's own checks on each |
+| `make grade` | the speed grade `ipf_1100`: synthesis at 909 ps, layout in `build/grade`, GDS and views (`grade-synth`, `grade-place`, `grade-route`, `grade-views` alone) |
+| `make grade-checks` | the project's own checks on the speed grade |
+| `make signoff` | the three levels from a clean checkout to GDS and views, the sign-off command on `ipf`, `ipf_eco` and `ipf_1100`, and the project's own checks on each |
+| `make sim-bug` | the bench's bad-input step: a broken copy of the RTL and of the patched RTL, each of which the bench must fail |
 | `make sim` | the testbench under Verilator and in four states |
 | `make model` | the protocol models (outside CI) |
 
 Results land in `build/`, which may be a link to a cache folder. Every
-stage reruns when the content of its inputs changes. The ECO's patch step
-imports the Python module `pycosat`.
+stage reruns when the content of its inputs changes, and each layout stage
+is keyed on the constraint files that it reads, so another level's
+constraint files leave a level's stages as they are.
 
 ## Tools
 
@@ -116,6 +146,16 @@ Yosys, Verilator and KLayout, the ASAP7 kit with its OpenROAD platform,
 Debian's `rumur` for the protocol models and `patch`. `tools/README.rst`
 names the four team tools with their versions and which one runs each
 step.
+
+The ECO's patch step imports the Python modules `pycosat` and `numpy`.
+`make python-modules`, on which the patch step depends, installs them by
+name at pinned versions (pycosat 0.6.6, numpy 2.4.6) from the package
+registry with `python3 -m pip install --target build/python/site`, and the
+patch step runs with that folder first on its module path. It needs
+network access to the registry, pip, and a C compiler with the Python
+headers for pycosat, which comes as source. Nothing is installed into the
+user's site or the system, so it runs with an empty HOME. CI does not run
+the patch step and installs neither module.
 
 ## Documents
 
@@ -131,3 +171,5 @@ step.
 | `doc/backend.rst` | clock tree, routing, the ECO round, the late change and the views |
 | `doc/integration.rst` | what neighbours must provide, budgets, pin order, the two versions |
 | `runs/runs.rst` | the table of runs and a record of each that decided something |
+| `runs/grade_1100.rst` | the speed grade's runs, from the released layout timed at 909 ps to the closing layout |
+| `runs/drc_seeds.rst` | DRC of the released layouts with further seeds, and the windows drawn |
