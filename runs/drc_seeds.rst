@@ -38,8 +38,22 @@ blocks break too, so nothing was fixed and neither release was rebuilt
 for DRC. Each run took 1,515 to 2,210 s with four runs and other work
 side by side on 15 cores.
 
-What stays open: five draws reached 332 (ipf) and 339 (ipf_eco) of the
-825 windows, about 40% of the die. The draws are weighted towards wiring
-and overlap more with each seed (the fourth added 26 and 28 new windows),
-so the other 486 and 493 windows have not been checked by the deck. The command draws no more than
+Four more seeds (5 to 8) ran on ``ipf`` afterwards, two cores each, and
+passed with no marker beyond a stock block's; the same four on
+``ipf_eco`` were stopped before they ended, to give the machine to the
+release runs::
+
+    $ scripts/drc_windows.py --windows 825 build/signoff/ipf build/drc_seeds/ipf_seed{1,2,3,4,5,6,7,8}
+    (seeds 1 to 4 as above)
+    build/drc_seeds/ipf_seed5: 165 windows drawn, 25 not drawn before, 0 markers, 91319 in stock rules
+    build/drc_seeds/ipf_seed6: 165 windows drawn, 20 not drawn before, 0 markers, 95349 in stock rules
+    build/drc_seeds/ipf_seed7: 165 windows drawn, 20 not drawn before, 0 markers, 89358 in stock rules
+    build/drc_seeds/ipf_seed8: 165 windows drawn, 12 not drawn before, 0 markers, 87642 in stock rules
+    drawn at least once: 409 of 825 windows (49.6%)
+
+What stays open: nine draws reached 409 of the 825 windows of ``ipf``
+(49.6%) and five draws 339 of ``ipf_eco`` (41.1%). The draws are weighted
+towards wiring and overlap more with each seed (the eighth added 12 new
+windows), so the other 416 and 486 windows have not been checked by the
+deck. The command draws no more than
 165 windows a run, and no whole-die run of the deck was made.
