@@ -14,6 +14,22 @@ ipf,setup_slack_ns,0.023895
 ipf,synth_cells,39912
 ipf,timed_endpoints,46937
 ipf,wire_length_um,1.22973e+06
+ipf_1100,bench_delivered_lines_per_cycle,1
+ipf_1100,bench_fill_to_request_cycles,6
+ipf_1100,bench_scan_lines_per_cycle,1
+ipf_1100,cell_area_um2,8080.24
+ipf_1100,core_area_um2,79985.3
+ipf_1100,die_area_um2,79985.3
+ipf_1100,excepted_endpoints,0
+ipf_1100,exceptions,2
+ipf_1100,fill_gbps,70.407
+ipf_1100,hold_slack_ns,0.009508
+ipf_1100,period_ns,0.909
+ipf_1100,power_mw,126.343
+ipf_1100,setup_slack_ns,0.007113
+ipf_1100,synth_cells,41049
+ipf_1100,timed_endpoints,47415
+ipf_1100,wire_length_um,1.26948e+06
 ipf_eco,bench_delivered_lines_per_cycle,1
 ipf_eco,bench_fill_to_request_cycles,6
 ipf_eco,bench_scan_lines_per_cycle,1
