@@ -121,3 +121,47 @@ G7: G6 with two ECO rounds on the routed database
 
 The same figures as G6 (routed -0.5 ps, TNS -0.8 ps); the second round
 found nothing to mend. The grade keeps the block's single round.
+
+G8: the grade from the committed files
+--------------------------------------
+
+``flow/grade_settings.tcl`` holds G6's settings without the copy step,
+which was taken out of the flow (commit 453a9b8). ``make grade``
+rebuilt the grade in ``build/grade``; its final DEF and netlist are
+identical to G6's (d31d6aed, 52bc882b). The sign-off command's checks on
+it, run in groups while the released levels' runs had the machine:
+
+* layout (frozen, placement, macros, grid, routing, LVS, size,
+  structure): pass; the frozen table's ports, pins, pin order and outline
+  agree with trial E20's final DEF;
+* timing (slack, electrical, clocks, corners, parasitics, SDC, constrained,
+  exceptions): pass; setup +7.1 ps and hold +9.5 ps, clock latency 380 ps,
+  skew 64.7 ps, port skew 42.1 ps (the last flop of a chain sits in the
+  delayed group; the command allows 5% of the period, 45.5 ps), clock
+  slew 37.6 ps;
+* power and IR, the workload at 909 ps: 126.3 mW, 2.05% (14.3 mV) on the
+  worst rail;
+* function (lock, design, bench 15 of 15, coverage, gatesim 24 of 24,
+  equivalence, RTL, crossings): pass; the bench gives 1.0 line scanned and
+  1.0 delivered a cycle and 6 cycles from fill to request, so the fill
+  rate is 64 bytes a cycle at 909 ps, 70.4 GB/s.
+
+The project's own checks on the grade pass: the floorplan check on the
+placed and routed grade (23 of 23), Vt mix (SLVT 9.4%), scan shift
+(16 chains of 577 and 578 flops) and four-state reset.
+
+Sign-off of G8
+--------------
+
+In a clean clone at commit 778c4a2 with an empty HOME and a Python
+without the project's modules, ``make signoff THREADS=8`` rebuilt the
+three levels (the grade's final DEF d31d6aed again) and ran the whole
+sign-off on each: ``ipf_1100`` passed 29 checks and failed only
+``record``, since ``runs/signoff.csv`` had no row for the level. The own
+checks passed on all three. ``signoff run signoff/ipf_1100.toml --record``
+in that clone then gave ``SIGNOFF PASS`` with 29 checks passed: setup
++7.1 ps at SS, hold +9.5 ps at FF, 0 router markers, no deck marker beyond
+a stock block's in its draw of 165 windows, LVS clean, IR drop 2.05% at
+126.3 mW, clocks and electrical pass, goals met (1.0 line scanned and 1.0
+delivered a cycle, 70.4 GB/s at 909 ps, 6 cycles from fill to request,
+79,985 um2). Excerpts in ``signoff_grade_g8.txt``.

@@ -332,6 +332,14 @@ Sign-off runs
      - 0
      - 0
      - ``signoff_eco_e20.txt``
+   * - G8 (``ipf_1100``)
+     - the speed grade at 909 ps (commit 778c4a2, clean clone)
+     - PASS, 29 checks passed (the run with ``--record``)
+     - +7.1 (func, SS)
+     - +9.5 (func, FF)
+     - 0
+     - 0
+     - ``signoff_grade_g8.txt``
 
 The ECO trials E6 to E20 and their sign-off runs (E9, E10, E20) are
 recorded in ``eco.rst``.
