@@ -512,8 +512,9 @@ SG-1 to SG-4). The runs are those of the speed grade record
        of the first gate instead (``clock_gate_delays``), which clock the
        gate and its registers about 35 ps later; their other paths had
        +80 ps (launch) and +124 ps (capture).
-     - G0 timed the released layout at -56.5 ps on this class; G6 and
-       the grade's sign-off runs meet it (speed grade record).
+     - G0 timed the released layout at -56.5 ps on this class; the
+       grade's sign-off run on G8 meets it with +8.8 ps
+       (``runs/grade_1100_g8.txt``).
    * - SG-2
      - ``fill_id`` to the fill input's first address used 568 ps and gets
        511 ps at 909 ps. DR-11 keeps this read of the outstanding-request
@@ -524,8 +525,8 @@ SG-1 to SG-4). The runs are those of the speed grade record
        target, about 60 ps to find.
      - G0: -50.7 ps on the released layout. Synthesis at 909 ps and
        repair with SLVT (9.4% of the grade's cells, ``make cells``) gave
-       +10.5 ps in G1 and -0.2 ps in the flow's own timing of G6, which
-       the sign-off runs meet.
+       +10.5 ps in G1, and the fill and request inputs are the grade's
+       worst class on G8 at +7.1 ps (sign-off run with ``--record``).
    * - SG-3
      - Budgets scaled by the period (498 and 454 ps) for the redirect,
        line and register ports would leave a chip-level path about 19 ps
