@@ -532,8 +532,10 @@ late change record gives the trials in between. What stays open:
   macro. The issue asked for new cells in the ring, and 579 of E20's 744
   patch cells sit beside the logic they tap, because drawn into the ring
   they crowded its tracks (first trial) and missed timing (E12).
-* The scan_en repeater names one net found by a sign-off run, since the
-  flow's timer reads no slew on the scan_en tree.
+* The scan_en repeater goes on any scan_en net with more than 350 um of
+  routed wire in the frozen database (``scan_enable_max_wire``), a length
+  rule taken from the net that E18 read over the slew limit; it does not
+  read slew, which the flow's timer does not give on the scan_en tree.
 * An endpoint that differs only where no simulated word goes would be
   taken as unchanged. Equivalence would then fail, and the patch would
   need more seeds or words. ``make eco-equiv`` proved E20.

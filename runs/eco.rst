@@ -232,10 +232,15 @@ What failed or went unchecked
   the counter, the refill check, a wave select that the change loads,
   the chain balance, the clock slew of one leaf and the slew of one
   scan_en net. The record above gives each trial's figures.
-* The scan_en net's repeater (``eco_scan_enable_splits``) names a net that
-  the sign-off run found. The flow's timer reads no slew on that tree
-  while the modes hold scan_en, and a repair with scan_en freed left the
-  net alone, so another layout of the change could need another name.
+* The scan_en net's repeater named a net that the sign-off run found
+  (``eco_scan_enable_splits``), since the flow's timer reads no slew on
+  that tree while the modes hold scan_en. Since release 1.0.1 the net is
+  found by rule: any scan_en net with more than ``scan_enable_max_wire``
+  (350 um) of routed wire in the frozen database, the length that leaves
+  room for the router's 16% growth under the slew limit. On R19 it picks
+  the same net (370 um; the next has 340 um), and the clean rebuild gave
+  E20's final DEF byte for byte. The rule reads wire length, not slew, so
+  a net with a weak driver or heavy loads below 350 um is not caught.
 * The case that pops a flipped entry in the cycle after its refill runs in
   the sign-off bench of E20 (``parity``, bench 15 of 15). It was seen to
   fail on a copy of the RTL with that check forced off; the copy is not
