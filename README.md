@@ -16,15 +16,18 @@ outline whose north-east corner is left to the instruction cache.
 The ECO version, trial E20, is drawn in `runs/ipf_eco_routed.png` (`make eco-picture`), the
 speed grade by `make grade-picture`.
 
-**Status.** Both versions are signed off. The frozen block `ipf`: the
-whole run of the sign-off command on run R19's layout (commit e48993f) gave
-`SIGNOFF PASS` with 28 checks passed, made with `--record`
+**Status.** The three versions are signed off. The frozen block `ipf`:
+the whole run of the sign-off command on run R19's layout (commit e48993f)
+gave `SIGNOFF PASS` with 28 checks passed, made with `--record`
 (`runs/signoff.csv`, `runs/signoff_r19.txt`). The ECO version `ipf_eco`
 (the stack parity change laid onto R19's routed database): the whole run
 on trial E20 (commit 14c7f7b) gave `SIGNOFF PASS` with 29 checks passed,
-made with `--record` (`runs/signoff_eco_e20.txt`). The project's own
-checks pass on both, and both pass the command's release bars (release
-1.0, below).
+made with `--record` (`runs/signoff_eco_e20.txt`). The speed grade
+`ipf_1100` (the ECO version laid out again at 1.1 GHz, run G8, commit
+778c4a2): in a clean clone, the whole run passed every check but the
+record, which had no row yet; the run made with `--record` then passed
+(`runs/signoff_grade_g8.txt`). The project's own checks pass on all three,
+and all three pass the command's release bars (release 1.1, below).
 
 ## Targets and results
 
@@ -75,6 +78,32 @@ the old nets, the new logic got tighter synthesis budgets, and the routed
 change got its own repair rounds.
 
 ## Release
+
+**Release 1.1** adds the speed grade `ipf_1100`: the ECO version laid out
+again at 1.1 GHz (909 ps), with the grade's port budgets of 367, 517 and
+467 ps, and pins, pin order, outline and macros kept. In a clean clone at
+commit 778c4a2, with an empty HOME and a Python without `pycosat` and
+`numpy`, `make signoff THREADS=8` rebuilt the three levels to GDS and views
+in 6,158 s on a machine shared with other runs. The final DEFs of `ipf`
+and `ipf_eco` are identical, byte for byte, to release 1.0's (255b35dd,
+1943feba); the grade's is d31d6aed, the same as trial G6's. It gave
+`SIGNOFF PASS` on `ipf` (29 checks) and `ipf_eco` (30 checks), and on
+`ipf_1100` every check passed but the record, since `runs/signoff.csv`
+had no row for the new level; the own checks passed on all three. The
+grade's run made with `--record` in that clone then gave `SIGNOFF PASS`
+(29 checks; commit 674f696 holds its rows), and `--release` then passed on
+all three in that clone at 674f696: `ipf` 29 checks (record 17 of 17),
+`ipf_eco` 30 (record 18 of 18) and `ipf_1100` 30 (record 18 of 18).
+Figures of the grade are from that layout (run G8, `runs/grade_1100.rst`,
+`runs/signoff_grade_g8.txt`); excerpts of the release runs are in
+`runs/release.txt`.
+
+What is open in 1.1: the grade's setup slack at SS is +7.1 ps and its
+port skew 42.1 ps against the 45.5 ps allowed, since the line output's
+first gate is delayed behind two stages and the last flop of a scan chain
+sits in its group; the DRC deck has drawn 409 of the 825 windows of
+`ipf`, 339 of `ipf_eco` and 165 of `ipf_1100` (`runs/drc_seeds.rst`); the plan's first fix for SG-1, gate copies by
+register group, did not pay and is not in the flow.
 
 **Release 1.0.1** is signed off: the layouts of release 1.0 (R19 and E20),
 rebuilt from a clean clone by a repository that installs what it imports.
@@ -169,7 +198,7 @@ the patch step and installs neither module.
 | `doc/verification.rst`, `doc/dft.rst` | testbench, reference model, scan and reset checks |
 | `doc/layout.rst` | floorplan, bank field, grid and placement derivation |
 | `doc/backend.rst` | clock tree, routing, the ECO round, the late change and the views |
-| `doc/integration.rst` | what neighbours must provide, budgets, pin order, the two versions |
+| `doc/integration.rst` | what neighbours must provide, budgets, pin order, the three versions and the grade's budgets |
 | `runs/runs.rst` | the table of runs and a record of each that decided something |
 | `runs/grade_1100.rst` | the speed grade's runs, from the released layout timed at 909 ps to the closing layout |
 | `runs/drc_seeds.rst` | DRC of the released layouts with further seeds, and the windows drawn |
