@@ -42,6 +42,8 @@ set cts_max_utilization 70
 set route_hold_margin 5.0           ;# ps
 set layer_adjustments {M2 0 M3 0 M4 0 M5 0 M6 0 M7 0}
 set route_congestion_iterations 150
+set inner_corner_closure 0.0        ;# um of the floor's cut gcell row closed west of the inner corner
+set inner_corner_row 0.6            ;# um either side of the notch floor
 
 # FILL AND DECAP
 # Each flavour has its own, since a gap takes the implant of its neighbours.
@@ -71,8 +73,9 @@ set eco_route_time_limit 1200       ;# s, each detailed route of an ECO round
 
 # CLOCKS CHECK
 # Registers on port paths must clock within 5% of the period or 30 ps of
-# the mean arrival. The report judges the stricter 30 ps.
-set port_register_window 30.0       ;# ps
+# the mean arrival, whichever is wider, at every corner.
+set port_skew_share 0.05            ;# of the period of the scene's clock
+set port_skew_floor 30.0            ;# ps
 
 # The level's own values come last here too.
 read_level_settings

@@ -17,7 +17,11 @@ set tech [ord::get_db_tech]
 # the die, so that macros flush with an edge sit on it.
 set width [snap_up $die_width $site_width]
 set height [snap_up $die_height [expr {2.16}]]
-set notch_x [snap_down [expr {$width * (1.0 - $notch_width_share)}] $site_width]
+if {$notch_wall_x ne ""} {
+    set notch_x $notch_wall_x
+} else {
+    set notch_x [snap_down [expr {$width * (1.0 - $notch_width_share)}] $site_width]
+}
 # The notch floor stands half a row above the last row boundary below it.
 # On a boundary, the top rail of the rows beneath would straddle the floor,
 # and the grid generator drops rails that leave the outline.
@@ -85,9 +89,9 @@ set field_width [expr {2 * $group_width + $group_column_gap}]
 set field_bottom [expr {$height - 2 * $group_height - $group_gap}]
 puts [format "bank field %.3f x %.3f um, bottom at %.3f um" $field_width \
     [expr {$height - $field_bottom}] $field_bottom]
-if {$notch_x - $field_width < $macro_spacing - 1e-6} {
-    error [format "bank field %.3f um wide leaves %.3f um to the notch wall" \
-        $field_width [expr {$notch_x - $field_width}]]
+set wall_gap [expr {$notch_x - $field_width}]
+if {abs($wall_gap) > 1e-6 && $wall_gap < $macro_spacing - 1e-6} {
+    error [format "bank field %.3f um wide leaves %.3f um to the notch wall" $field_width $wall_gap]
 }
 
 puts "line macros"
@@ -121,15 +125,38 @@ if {$group_column_gap > 0} {
         [um [expr {$group_width + $group_column_gap}]] [um $height]]
     $gap setSoft
 }
+# With the field flush with the notch wall, the request pins face the gap's
+# east mouth, and their registers' band there stays free.
 set gap_x 0
 foreach column {0 1} {
     set group_x [expr {$column * ($group_width + $group_column_gap)}]
     set mouth_x [expr {$group_x + $line_width}]
-    foreach {x1 x2} [list $gap_x $mouth_x [expr {$mouth_x + $pin_channel}] [expr {$group_x + $group_width}]] {
+    set gap_end [expr {$group_x + $group_width}]
+    if {abs($wall_gap) < 1e-6 && abs($gap_end - $notch_x) < 1e-6} {
+        set gap_end [expr {$notch_x - $port_band}]
+    }
+    foreach {x1 x2} [list $gap_x $mouth_x [expr {$mouth_x + $pin_channel}] $gap_end] {
         set gap [odb::dbBlockage_create $block [um $x1] [um $row_gap_y] [um $x2] [um [expr {$row_gap_y + $group_gap}]]]
         $gap setSoft
     }
     set gap_x [expr {$group_x + $group_width}]
+}
+
+# PIN CHANNELS
+# Where the field stands flush with the notch wall, the logic that the
+# block's wall channel held (750 um2 on the block's placement) went into
+# the bank channels instead, with the bank buses, and the router's crowding
+# there rose fourfold (trial C1). Soft blockages keep global placement out
+# of the channels; the select gates are set there by hand after it.
+if {$channel_blockages} {
+    foreach column {0 1} {
+        set x1 [expr {$column * ($group_width + $group_column_gap) + $line_width}]
+        set x2 [expr {$x1 + $pin_channel}]
+        foreach {y1 y2} [list $field_bottom $row_gap_y [expr {$row_gap_y + $group_gap}] $height] {
+            set channel [odb::dbBlockage_create $block [um $x1] [um $y1] [um $x2] [um $y2]]
+            $channel setSoft
+        }
+    }
 }
 
 # RESOLVER REGION
@@ -201,11 +228,13 @@ set stack_x [expr {$notch_x + $stack_offset_x}]
 set stack_y [expr {$tag_pair_top - $stack_height}]
 puts "stack macro"
 place_fixed $stack $stack_x $stack_y R0
-set keepout [odb::dbBlockage_create $block \
-    [um [expr {$stack_x - $stack_keepout}]] [um [expr {$stack_y - $stack_keepout}]] \
-    [um [expr {$stack_x + $stack_width + $stack_keepout}]] \
-    [um [expr {min($stack_y + $stack_height + $stack_keepout, $notch_y)}]]]
-$keepout setSoft
+if {$stack_keepout > 0} {
+    set keepout [odb::dbBlockage_create $block \
+        [um [expr {$stack_x - $stack_keepout}]] [um [expr {$stack_y - $stack_keepout}]] \
+        [um [expr {$stack_x + $stack_width + $stack_keepout}]] \
+        [um [expr {min($stack_y + $stack_height + $stack_keepout, $notch_y)}]]]
+    $keepout setSoft
+}
 
 # PINS
 # Each edge gets its ports in the order given, bit 0 first, spread over the
@@ -306,8 +335,8 @@ place_edge floor {
 } $pin_layer_horizontal_edge $notch_y [expr {$notch_x + $margin}] [expr {$width - $margin}] -1
 place_edge wall {
     req_valid req_ready req_id req_addr
-} $pin_layer_vertical_edge $notch_x [expr {$notch_y + $margin}] \
-    [expr {$notch_y + $margin + $request_pin_span}] -1
+} $pin_layer_vertical_edge $notch_x [expr {$notch_y + $request_pin_offset}] \
+    [expr {$notch_y + $request_pin_offset + $request_pin_span}] -1
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -98,9 +98,9 @@ set band [um $port_band]
 set port_regions [list \
     south {line_* redir_*} [list 0 0 $right $band] \
     west {reg_* rst_n} [list 0 0 $band [um [expr {$west_pin_top + $pin_corner_margin}]]] \
-    floor {fill_*} [list $notch_x [expr {$notch_y - $band}] $right $notch_y] \
+    floor {fill_*} [list $notch_x [expr {$notch_y - [um $floor_port_band]}] $right $notch_y] \
     wall {req_*} [list [expr {$notch_x - $band}] [expr {$notch_y - $band}] $notch_x \
-        [um [expr {[ord::dbu_to_microns $notch_y] + $pin_corner_margin + $request_pin_span}]]]]
+        [um [expr {[ord::dbu_to_microns $notch_y] + $request_pin_offset + $request_pin_span}]]]]
 
 foreach {edge patterns box} $port_regions {
     set registers {}
@@ -267,10 +267,13 @@ foreach net [dict values $bank_data] {
     set xs {}
     set ys {}
     set sides {}
+    set read_nets {}
     foreach input [$gate getITerms] {
-        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL" || [$input getNet] in $read_nets} {
             continue
         }
+        # A gate may take one read net on two inputs (AO32 with A2 = A3).
+        lappend read_nets [$input getNet]
         foreach pin [[$input getNet] getITerms] {
             set macro [$pin getInst]
             if {[[$macro getMaster] isBlock]} {

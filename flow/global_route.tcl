@@ -20,6 +20,23 @@ proc inner_corner_box {reach} {
     return [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
 }
 
+# INNER CORNER
+# The gcell row that the notch floor cuts keeps only the tracks below the
+# floor, and where the field stands flush with the notch wall the nets from
+# the resolver to the row gap crowd into it at the corner (trial C2: five
+# nets on four M6 tracks in every round). That row is closed to the global
+# route over the last inner_corner_closure um before the wall, so that
+# those nets take the full rows below it. The router cuts only gcells that
+# the region covers whole, so it reaches inner_corner_row um either side of
+# the floor; above the floor it lies over bank 3's macro, where no wire
+# bound east can go anyway.
+if {$inner_corner_closure > 0} {
+    lassign [inner_corner_box 0] corner_x corner_y
+    set_global_routing_region_adjustment [list [expr {$corner_x - $inner_corner_closure}] \
+        [expr {$corner_y - $inner_corner_row}] $corner_x [expr {$corner_y + $inner_corner_row}]] \
+        -layer M6 -adjustment 1.0
+}
+
 # Routes the whole block, which may end with overflow, and counts the
 # overflowing gcell edges in the block and at the inner corner.
 proc route_and_count {name} {

@@ -52,6 +52,7 @@ set die_width 322.0
 set die_height 247.0
 set notch_width_share 0.4
 set notch_height_share 0.5
+set notch_wall_x ""                ;# um, or empty for the width share snapped to the site
 set target_utilization 0.52
 
 set site asap7sc7p5t
@@ -65,6 +66,7 @@ set macro_spacing 15.0          ;# channels between macro groups and to edges
 # wide. The groups stand back to back, macro edges without pins abutting.
 set pin_channel 22.5            ;# between the facing columns of a bank group
 set group_column_gap 0.0        ;# between the two group columns
+set channel_blockages 0          ;# soft blockages over the pin channels at global placement
 set tag_channel 15.0            ;# between the facing tag macros of a pair
 set tag_pin_strip 0.3            ;# um of M5 closed over a tag macro's pin edge
 set line_corner_strip 0.3        ;# um of M5 closed above an upper line macro's lower pin corner
@@ -101,6 +103,7 @@ set pin_layer_horizontal_edge M5
 set pin_layer_vertical_edge M4
 set pin_corner_margin 3.0
 set west_pin_top 42.0           ;# west pins stay below the bank field
+set request_pin_offset 3.0      ;# um from the notch floor to the request pins' span
 set request_pin_span 40.0       ;# request pins bunch at the inner corner, by the ORT
 set line_pin_span {10.0 180.0}  ;# um along the south edge, under the bank field
 set notch_setback 1.0            ;# um from a notch edge to its obstruction on the edge's pin layer
@@ -165,6 +168,7 @@ set scan_enable_reach 100.0     ;# um, furthest load of a scan_en driver
 
 # GLOBAL PLACEMENT
 set port_band 10.0              ;# depth of the band that holds each edge's port registers
+set floor_port_band $port_band  ;# the notch floor's band
 set port_buffer BUFx4_ASAP7_75t_L
 set south_strip_height 44.0     ;# um, the line output queue's region below the bank field
 set bank_data_bus u_read_crossbar.bank_data  ;# each bank's selected read data

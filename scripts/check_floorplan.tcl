@@ -12,6 +12,16 @@ set spec_utilization_high 0.62      ;# leaves room for the tree and repair
 set spec_macro_clearance 15.0
 set spec_top_signal_layer 7
 set spec_orientations {R0 MY}
+set spec_box_um2 79986
+
+# The compact derivative's slot is 90% of the block's box, which its
+# starting utilization follows.
+if {[info exists ::env(CHECK_LEVEL)] && $::env(CHECK_LEVEL) eq "ipf_compact"} {
+    set spec_start_utilization 0.583
+    set spec_utilization_low 0.553
+    set spec_utilization_high 0.683
+    set spec_box_um2 71986
+}
 
 set results {}
 proc result {ok item detail} {
@@ -102,8 +112,13 @@ set notch_y [lindex $ys 1]
 set width_share [expr {1.0 - double($notch_x) / $width}]
 set height_share [expr {1.0 - double($notch_y) / $height}]
 result [expr {abs($width_share - $spec_notch_width_share) < 0.005 && abs($height_share - $spec_notch_height_share) < 0.005}] \
-    outline [format "%.3f x %.3f um, notch %.1f%% of the width and %.1f%% of the height" \
-    [um $width] [um $height] [expr {100 * $width_share}] [expr {100 * $height_share}]]
+    outline [format "%.3f x %.3f um, notch %.3f x %.3f um, %.1f%% of the width and %.1f%% of the height" \
+    [um $width] [um $height] [um [expr {$width - $notch_x}]] [um [expr {$height - $notch_y}]] \
+    [expr {100 * $width_share}] [expr {100 * $height_share}]]
+set box_area [expr {[um $width] * [um $height]}]
+set l_area [expr {$box_area - [um [expr {$width - $notch_x}]] * [um [expr {$height - $notch_y}]]}]
+result [expr {$box_area <= $spec_box_um2}] outline.area \
+    [format "box %.0f um2 (at most %.0f), L %.0f um2" $box_area $spec_box_um2 $l_area]
 
 proc in_notch {x1 y1 x2 y2} {
     return [expr {$x2 > $::notch_x && $y2 > $::notch_y && $x1 < $::width && $y1 < $::height}]
