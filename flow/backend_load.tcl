@@ -344,67 +344,7 @@ proc stage_figures {stage} {
 }
 
 # PORT REGISTERS
-# Each register on a port path, by its clock arrival midway between early
-# and late, against the mean over all registers, in every functional scene.
-proc clock_midpoint {pin scene} {
-    sta::with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        error "no rising clock arrival at [get_full_name $pin] in $scene"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
-
-proc port_register_report {stage} {
-    set registers {}
-    set inputs {}
-    foreach port [all_inputs -no_clocks] {
-        if {[get_full_name $port] ne "scan_en"} {
-            lappend inputs $port
-        }
-    }
-    foreach inst [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
-        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-        set inst [sta::sta_to_db_inst $inst]
-        if {$inst ne "NULL" && [is_register $inst]} {
-            dict set registers [$inst getName] [sta::db_to_sta_pin [$inst findITerm CLK]]
-        }
-    }
-    set all {}
-    foreach inst [$::block getInsts] {
-        if {[is_register $inst]} {
-            lappend all [sta::db_to_sta_pin [$inst findITerm CLK]]
-        }
-    }
-    set channel [open $::report_dir/${stage}_port_registers.txt w]
-    puts $channel "port registers [dict size $registers], window $::port_register_window ps"
-    foreach scene [scene_names] {
-        if {![string match func_* $scene]} {
-            continue
-        }
-        set times [lmap pin $all {clock_midpoint $pin $scene}]
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set offsets {}
-        dict for {name pin} $registers {
-            lappend offsets [list [expr {[clock_midpoint $pin $scene] - $mean}] $name]
-        }
-        set largest 0.0
-        set outside 0
-        foreach entry $offsets {
-            set offset [expr {abs([lindex $entry 0])}]
-            set largest [expr {max($largest, $offset)}]
-            if {$offset > $::port_register_window} {
-                incr outside
-            }
-        }
-        puts $channel [format "%s mean arrival %.1f ps, largest offset %.1f ps, %d outside the window" \
-            $scene $mean $largest $outside]
-        set worst [lsort -real -decreasing -index 0 [lmap entry $offsets {list [expr {abs([lindex $entry 0])}] {*}$entry}]]
-        foreach entry [lrange $worst 0 4] {
-            puts $channel [format "  %7.1f %s" [lindex $entry 1] [lindex $entry 2]]
-        }
-    }
-    close $channel
-}
+source [file join [file dirname [info script]] port_skew.tcl]
 
 # CLOCK SLEW
 # The largest slew at the clock pins of registers and macros, where the
