@@ -13,7 +13,7 @@ BACKEND_ENV = PNR_DIR=$(BACKEND_DIR) PLACE_DB=$(PNR_DIR)/place.odb PNR_HOOKS=$(P
 # functional and shift files (func_sdc and shift_sdc in the settings) and
 # the shared one.
 BACKEND_SDCS ?= constraints/ipf_func.sdc constraints/ipf_shift.sdc constraints/ipf_common.sdc
-BACKEND_COMMON = flow/load.tcl flow/settings.tcl flow/backend_load.tcl flow/backend_settings.tcl \
+BACKEND_COMMON = flow/load.tcl flow/settings.tcl flow/backend_load.tcl flow/backend_settings.tcl flow/port_skew.tcl \
   $(BACKEND_SDCS) $(FLOW_LEVEL_SETTINGS) $(wildcard $(PNR_HOOKS)/*.tcl)
 
 cts_SCRIPT := flow/cts.tcl
@@ -131,12 +131,12 @@ timing-check: $(BACKEND_DIR)/final.def
 	signoff run signoff/ipf.toml --only slack,electrical,clocks --out $(BACKEND_DIR)/timing_check
 
 # SIGN-OFF
-# The three levels (the block, the ECO version and the speed grade) from a
-# clean checkout to GDS and views, then the sign-off command on each and
-# the project's own checks on each, every one run even
-# when an earlier one failed. Any failure fails the target. The checks that
-# take a netlist get that level's final one. A check whose target is missing
-# fails like any other.
+# The four levels (the block, the ECO version, the speed grade and the
+# compact derivative) from a clean checkout to GDS and views, then the
+# sign-off command on each and the project's own checks on each, every one
+# run even when an earlier one failed. Any failure fails the target. The
+# checks that take a netlist get that level's final one. A check whose
+# target is missing fails like any other.
 SIGNOFF_OWN_CHECKS := check-floorplan check-floorplan-routed cells scan-shift reset-x
 SIGNOFF_ECO_CHECKS := eco-check-floorplan eco-count eco-except-check eco-equiv eco-scan-shift
 
@@ -144,11 +144,12 @@ SIGNOFF_ECO_CHECKS := eco-check-floorplan eco-count eco-except-check eco-equiv e
 # the recorded figures.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views grade-gds grade-views
+signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views grade-gds grade-views compact-gds compact-views
 	@failed=""; \
 	signoff run signoff/ipf.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf || failed="$$failed sign-off:ipf"; \
 	signoff run signoff/ipf_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf_eco || failed="$$failed sign-off:ipf_eco"; \
 	signoff run signoff/ipf_1100.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf_1100 || failed="$$failed sign-off:ipf_1100"; \
+	signoff run signoff/ipf_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf_compact || failed="$$failed sign-off:ipf_compact"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check NETLIST=$(BACKEND_DIR)/final.v SCAN_TABLE=$(BACKEND_REPORTS)/scan_chains.tsv || failed="$$failed $$check"; \
 	done; \
@@ -159,5 +160,8 @@ signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views grade-gds grade-vie
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
+	for check in compact-checks compact-pin-order compact-pin-order-case port-skew-levels port-skew-case; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the three levels and their own checks passed"
+	echo "signoff: the four levels and their own checks passed"

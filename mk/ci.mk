@@ -2,7 +2,8 @@
 # The sign-off command's lock, design, bench, coverage and mutant checks, the
 # same lock, design and bench checks on the patched copy of the late change
 # and on the speed grade with its flow through placement and early sign-off,
-# the flow through global placement, equivalence of the placed netlist, the
+# the compact derivative's flow through placement and early sign-off, the
+# flow through global placement, equivalence of the placed netlist, the
 # early sign-off and the floorplan check. Each step stops the run on failure.
 
 .PHONY: ci ci-signoff ci-eco ci-grade ci-grade-signoff
@@ -21,11 +22,16 @@ ci-grade-signoff: eco-src
 ci-grade: ci-grade-signoff
 	$(MAKE) grade-early THREADS=$(THREADS)
 
-# The three levels' sign-off checks run side by side, four cores each.
+# The three levels' sign-off checks run side by side, four cores each. The
+# compact derivative's lock, design and bench are the ECO version's, so
+# they run once, under ipf_eco. The grade's and the derivative's flows
+# through placement and their early sign-off run side by side, each on
+# half the threads.
 ci:
 	$(MAKE) eco-src
 	$(MAKE) -j 3 --output-sync=target ci-signoff ci-eco ci-grade-signoff
-	$(MAKE) grade-early THREADS=$(THREADS)
+	$(MAKE) eco-synth
+	$(MAKE) -j 2 --output-sync=target grade-early compact-early THREADS=$$(( $(THREADS) / 2 ))
 	$(MAKE) place THREADS=$(THREADS)
 	$(MAKE) equiv NETLIST=$(BUILD)/pnr/place.v
 	$(MAKE) early
