@@ -544,3 +544,69 @@ SG-1 to SG-4). The runs are those of the speed grade record
        cycle. The SDC uses 909 ps, since 909.09 ps would break the
        limit.
      - The locked limits' goals, judged by the grade's sign-off runs.
+
+Findings on the compact derivative
+----------------------------------
+
+The Compact derivative section of the architecture plan and the
+derivative's limits were reviewed by one reviewer with no part in them,
+working from the requirements and the block's layout notes, before the
+derivative was laid out (the shared design review, CD-1 to CD-4). The
+runs are those of the compact derivative's record (``runs/compact.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1
+     - The block's arrangement cannot lose height: at W = 322 um the box
+       leaves H = 222.48 um, and the 35.1 um beside a column's macros
+       cannot hold the row gap's 512 write bits with their buffers and the
+       south strip's 1,024 read bits.
+     - serious
+     - The field stands flush with the notch wall (W = 296.676 um,
+       H = 241.92 um), the row gap stays 15 um, the strip is 39.5 um, the
+       request pins face the row gap's mouth and the fill bus crosses
+       bank 3's east column on M6 and then north over its top on M5 and
+       M7. The crossing needed more than the plan gave it: soft blockages
+       over the pin channels (C2), the floor's cut gcell row closed at the
+       wall, and a 30 um band for the fill registers (C5).
+     - The layout notes' derivation (Compact derivative, tracks at every
+       cut). C5, the chosen outline's closing placement, routed globally
+       with no overflow in any of its three routes before detailed
+       routing.
+   * - CD-2
+     - The IR margin at the tag macros rested on the pads over the
+       block's east edge and notch floor; any compact outline loses some
+       of them, about 12% more current comes through each remaining pad.
+     - serious
+     - The pads keep the block's offset. The derivative's M8 straps trade
+       VDD and VSS, so that the floor's pad at (275, 125) um feeds VSS;
+       each tag pair then has a pad of each net within 20 um. Heavier
+       stacks over the tags stay in reserve.
+     - Our estimate before the outline was fixed: 10.7 and 19.2 mV (VDD,
+       VSS) with the block's M8 offset, 10.6 and 15.8 mV with the straps
+       traded (C1), 10.9 and 15.9 mV on C5. The sign-off ``ir`` check on
+       C5 (compact derivative's record).
+   * - CD-3
+     - 58% starting utilization gave a box of 72,183 um2, 9.75% below the
+       block's, and the first limit let 72,128 um2 pass.
+     - serious
+     - The goal ``die_area_um2`` is at most 71,986 um2, 90% of the
+       block's box.
+     - The sign-off goal; the floorplan check measures the box at
+       71,772 um2, the L at 57,433 um2 and 58.3% starting utilization
+       (C5's scan stage).
+   * - CD-4
+     - The notch shrinks to about 118.6 x 121.0 um while the cache might
+       not.
+     - minor
+     - The cost-reduced part's cache is smaller too and takes the notch of
+       the compact L.
+     - The floorplan check: notch 118.676 x 120.825 um, 40.0% of the width
+       and 49.9% of the height (C5, placed and routed).

@@ -93,9 +93,11 @@ along the edge).
 Versions
 --------
 
-Three versions of the block are handed over, each with the full set of
-views: the frozen block and the ECO version at 960 MHz, and the speed
-grade, the ECO version laid out again at 1.1 GHz.
+Four versions of the block are handed over, each with the full set of
+views: the frozen block and the ECO version at 960 MHz, the speed grade,
+the ECO version laid out again at 1.1 GHz, and the compact derivative,
+the ECO version laid out again at 960 MHz in a smaller L for a
+cost-reduced part.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +127,12 @@ grade, the ECO version laid out again at 1.1 GHz.
        (below). Ports, pins, pin order, outline and macro places are the
        ECO version's, which the level's frozen check holds against its
        final DEF. Netlist, placement and clock tree are its own.
+   * - Compact derivative (``ipf_compact``)
+     - the ECO version's netlist at 960 MHz, laid out again by the
+       block's flow with ``flow/compact_settings.tcl``
+     - the ECO version's function, clock, budgets and ports; the outline,
+       notch, pin positions, macro places, pads and power grid differ
+       (below). Placement and clock tree are its own.
 
 Speed grade
 -----------
@@ -177,13 +185,64 @@ What else differs for the neighbours:
 Pins, pin order, outline and macro places do not change, so the chip
 floorplan and the pin assignment agreed with the neighbours stand.
 
+Compact derivative
+------------------
+
+The derivative is the ECO version (the frozen RTL with the stack parity
+change) for a part that gives the unit 10% less area. Its instruction
+cache is smaller too, with the same interface, and takes the notch of the
+smaller L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO version
+     - Compact derivative
+   * - Bounding box
+     - 322.002 x 248.4 um, 79,985 um2
+     - 296.676 x 241.92 um, 71,772 um2
+   * - Notch (the cache's)
+     - 128.844 x 124.065 um, from (193.158, 124.335) um
+     - 118.676 x 120.825 um, from (178.0, 121.095) um
+   * - Fill pins, notch floor
+     - 196.3 to 318.6 um along the floor
+     - 181.1 to 293.6 um
+   * - Request pins, notch wall
+     - 127.7 to 166.9 um up the wall
+     - 133.9 to 147.5 um, at the row gap's mouth
+   * - Line and redirect pins, south edge
+     - 10.1 to 317.6 um
+     - 10.1 to 292.8 um (the line port's span unchanged)
+   * - Register, clock, reset and scan pins, west edge
+     - 3.2 to 41.8 um
+     - 3.1 to 35.4 um
+   * - Supply pads
+     - 29 over the L (24 inside, 5 over the east edge and the notch floor)
+     - 25, at the same offset on the bump map; the three at x = 325 um
+       are gone, and of the floor's two only (275, 125) um feeds
+   * - Power grid
+     - M8 VDD straps first from the bottom edge
+     - M8 VDD and VSS traded (offset 3.6 um), so that the floor's pad
+       at (275, 125) um feeds VSS beside the tag macros
+
+What does not change: the ports, the edge and layer of every pin and the
+order along each edge (the pin table of the derivative's floorplan
+matches ``runs/ipf_pin_order.tsv``, ``make compact-pin-order``), the
+port budgets of the 960 MHz block (420, 570 and 520 ps), the clock and its
+uncertainty, the function and registers, and the 21 macros. The chip
+floorplan takes the smaller outline and the new pin positions, and the
+neighbours' pin assignment stands.
+
 Views
 -----
 
 ``make views`` builds the frozen version's views under
 ``build/backend/views``, ``make eco-views`` the ECO version's under
 ``build/eco_backend/views`` and ``make grade-views`` the speed grade's
-under ``build/grade/backend/views`` (``make grade`` with its GDS); the
+under ``build/grade/backend/views`` (``make grade`` with its GDS), and
+``make compact-views`` the compact derivative's under
+``build/compact/backend/views`` (``make compact`` with its GDS); the
 grade's constraint files are ``ipf_func.sdc`` (written from the grade's
 functional mode) and ``ipf_shift.sdc``. Views are built, never committed; the pin
 table of the frozen floorplan is kept in ``runs/ipf_pin_order.tsv``.

@@ -738,6 +738,244 @@ stopping on a constraint that matches nothing
 gap that the constraint check finds, and the placement stage on a cut
 supply.
 
+Compact derivative
+------------------
+
+The level ``ipf_compact`` lays out the ECO version's netlist (the
+patched copy's synthesis at 960 MHz, ``build/eco/synth/ipf.v``) again in
+an L whose bounding box is at most 71,986 um2, 90% of the block's. The
+flow, its scripts and their rules are the block's. What differs is set in
+``flow/compact_settings.tcl``, which the flow reads after its own
+settings, and each new rule is off in the block's settings, so that the
+released layouts rebuild unchanged.
+
+Outline
+~~~~~~~
+
+The block's arrangement does not shrink in height. Its width is the upper
+bank row (two groups back to back, 178 um) plus the 15 um channel to the
+notch wall, so W >= 322 um and the box leaves H = 222.48 um on the
+2.16 um grid. The four macros of a column take 187.39 um, and the
+35.1 um left cannot hold both the row gap (512 write bits, 8 um at full
+use of M2, M4 and M6, plus the write buffers at the channel mouths) and
+the south strip (1,024 read bits, 28 um at full use of M4 and M6). The
+width goes instead:
+
+* The field stands flush with the notch wall. With the notch at 40% of
+  the width, W >= 178 / 0.6 = 296.667 um, snapped up to the site
+  (0.054 um): W = 296.676 um. The wall is the field's east edge,
+  x = 178.000 um, which is off the site grid by 0.016 um; the rows of the
+  upper arm end one site short of it.
+* The box then allows H <= 242.64 um, and the largest multiple of
+  2.16 um is H = 241.92 um. The field (202.416 um) leaves a south strip
+  of 39.504 um.
+* The notch floor stands half a row above the middle row boundary, at
+  y = 121.095 um, as in the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Block
+     - Compact derivative
+   * - Bounding box
+     - 322.002 x 248.4 um, 79,985 um2
+     - 296.676 x 241.92 um, 71,772 um2
+   * - Notch
+     - 128.844 x 124.065 um, 40.0% x 49.9%
+     - 118.676 x 120.825 um, 40.0% x 49.9%
+   * - L area
+     - 64,000 um2
+     - 57,433 um2
+   * - Starting utilization (after scan insertion)
+     - 52.2%
+     - 58.3% (6,768 um2 of cells, 26,723 um2 of macros)
+   * - Channel at the notch wall
+     - 15.158 um
+     - none
+   * - Row gap
+     - 15.024 um
+     - 15.024 um
+   * - South strip
+     - 45.984 um
+     - 39.504 um
+
+The box, L area, notch and utilization are those that
+``make compact-checks`` (the floorplan check, ``CHECK_LEVEL=ipf_compact``)
+measures on the scan stage's and the placed DEF of trial C5; the placed
+figure is 59.9%.
+
+Macros
+~~~~~~
+
+The bank groups keep their order, orientations and spacing: group row 0
+(banks 0 and 1) from y = 148.224 um to the top edge, group row 1 (banks 2
+and 3) from 39.504 to 133.2 um, each group's west column mirrored (MY)
+with its pins east, the east column at R0 with its pins west, the depth
+halves 0.096 um apart. Bank 1's and bank 3's east columns now end on the
+notch wall. The tag pairs stand against the east edge as in the block,
+the upper pair's top 15.015 um below the floor (72.48 to 106.08 um) and
+the lower pair below it (38.88 to 72.48 um), at x = 264.956 to
+296.676 um with a 15 um channel between the macros of a pair. The stack
+macro stands 20 um east of the wall, from y = 64.08 to 106.08 um. Its
+5 um ring was room for the late change, which the netlist holds, so the
+derivative keeps none. The resolver region beside the lower bank row is
+118.7 x 81.6 um, against 128.8 x 78.4 um and the 15 um wall channel in
+the block.
+
+Buses and tracks
+~~~~~~~~~~~~~~~~
+
+The write bus, the read buses and the addresses take the block's paths
+(see Bank field), but for the fill bus's way from the floor to the row
+gap. With no channel at the wall, every net from the resolver to the
+field crosses bank 3's east column at the wall on M6, the only layer
+there that runs east-west, below the floor, and turns north over the
+column's top 12.1 um on M5 and M7 to reach the row gap. The request
+pins stand on the wall at the row gap's mouth, and their registers in
+the gap's last 10 um, which the gap's blockage leaves free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Direction, layers
+     - Offered
+     - Needed
+   * - Pin channel, 22.5 um
+     - north-south, M3, M5, M7
+     - about 1,400, as in the block
+     - 1,536 at the lower channels' middle, the rest over the macros
+   * - Row gap, 15.024 um
+     - east-west, M2, M4, M6
+     - about 930
+     - 512 write bits west to the far channel, 48 request nets at the
+       east mouth
+   * - Fill bus crossing at the wall, below the floor
+     - east-west, M6
+     - 1,275 over the 81.6 um from the strip to the floor
+     - 779 nets on trial C2's global route (512 fill data, the request
+       port's, the rest resolver to field), all in the top 46 um
+   * - The same, north over the column's top 12.1 um
+     - north-south, M5, M7 over 33.25 um
+     - about 1,150
+     - about 560, and the lower channel's overflow
+   * - South strip, 39.5 um
+     - east-west, M4, M6
+     - about 1,440 (block: 1,680)
+     - 1,024 read bits, 71% (block: 61%)
+   * - Inner corner, the gcell row that the floor cuts
+     - east-west, M6
+     - 4 tracks at the wall
+     - none on the final global route (closed to it)
+
+Pins
+~~~~
+
+Every port keeps its edge, layer and order along the edge. Spans follow
+the shorter edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Mean pitch (um)
+   * - South, line port
+     - M5
+     - 562
+     - 10 to 180, under the bank field
+     - 0.30
+   * - South, redirect port
+     - M5
+     - 55
+     - 183 to 293.7
+     - 2.0
+   * - West
+     - M4
+     - 118
+     - 3 to 35.5, below the field (its bottom is at 39.5)
+     - 0.28
+   * - Notch floor
+     - M5
+     - 518
+     - 181 to 293.7
+     - 0.22
+   * - Notch wall
+     - M4
+     - 48
+     - 133.7 to 147.7, the row gap's mouth (12.6 um above the floor)
+     - 0.29
+
+``make compact-pin-order`` holds the floorplan's pin table to
+``runs/ipf_pin_order.tsv`` by edge, layer and order.
+
+Placement rules
+~~~~~~~~~~~~~~~
+
+* Write buffers and select gates take the block's rules: a buffer for
+  each fill data bit and channel at the channel's mouth in the row gap,
+  each bank's select gates beside the lower read pin that they take.
+* Soft blockages cover the four pin channels at global placement. On the
+  first trial (C1) the logic that the block's wall channel held went into
+  the bank channels instead: 2,208 um2 of cells there against 1,460 um2
+  in the block, the router's predicted crowding rose fourfold (100,089
+  against 27,075 markers of its check on the placed block), and the
+  resolver's clock and data crossed the wall column twice. With the
+  blockages (C2) the channels hold 408 um2, the select gates and their
+  buffers, and the crowding fell to 6,938.
+* The fill registers' band under the floor is 30 um deep, against 10 um
+  for the other edges. With 10 um, the 512 fill data nets left the band
+  westward in the crossing's top rows and filled them, one gcell edge
+  over after the repairs (C3); spread over 30 um (C5), they cross lower.
+* The gcell row that the floor cuts offers 4 M6 tracks at the wall, and
+  the global route put 5 nets in it in every round (C2). It is closed to
+  the global route over the last 2 um before the wall
+  (``inner_corner_closure``).
+* The south strip's region for the line output queue is 37.5 um tall.
+
+Feed pads
+~~~~~~~~~
+
+The pads keep the block's offset on the bump map: 16 um every 50 um from
+(25, 25) um, VDD and VSS alternating. The block has 24 pads inside the L
+and 5 over its east edge and notch floor; the derivative keeps 25, and
+loses the three at x = 325 um. Of the two that the floor cuts to 4 um,
+only one can feed, since the M9 straps stop at the last M8 strap of their
+net: with the block's M8 offset the VSS straps end 0.2 um inside the pad
+at (275, 125) um, and the upper tag pair's nearest VSS pad would be
+32 um away. The derivative's M8 straps trade VDD and VSS
+(``m8_offset`` 3.6 um), so that pad feeds VSS, and the one at
+(225, 125) um feeds nothing. Each tag pair then has a pad of each net
+within 20 um: VDD at (275, 75) um between the pairs, VSS at (275, 125)
+um 11 um above the upper pair and at (275, 25) um 6 um below the lower
+one.
+
+Our estimate (``make compact-ir-estimate``, the ECO version's sign-off
+power table, 105 mW on instances that the derivative shares by name) on
+the placed derivative, at the worst tag macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - VDD (mV)
+     - VSS (mV)
+   * - C1, block's M8 offset
+     - 10.7
+     - 19.2
+   * - C1, M8 straps traded
+     - 10.6
+     - 15.8
+   * - C5 (the closing placement)
+     - 10.9
+     - 15.9
+
+The limit is 21 mV. Heavier stacks over the tags were kept in reserve and
+not needed. The sign-off figure is in the derivative's record.
+
 Running
 -------
 

@@ -1,8 +1,11 @@
 DRC of the released layouts with further seeds
 ==============================================
 
-The sign-off command's ``drc`` check draws 165 of the die's 825 windows in
-a run, weighted towards wiring, and ``--seed`` draws others. Each released
+The sign-off command's ``drc`` check tiles the die's bounding box in
+windows of 10 um and draws a fifth of them in a run, weighted towards
+wiring, and ``--seed`` draws others. The block's box has 825 windows, of
+which 156 lie wholly in the notch and hold no shape of the block, so 669
+hold the block. Each released
 layout was checked with four further seeds, four runs side by side a
 level, each in its own folder::
 
@@ -13,8 +16,10 @@ on the layouts of release 1.0 (``ipf``: run R19, final DEF 255b35dd;
 of the whole sign-off runs (``build/signoff/LEVEL``). The windows drawn at
 least once are counted by ``scripts/drc_windows.py``, which knows a
 window by what its clip holds (the box and shape count of every layer),
-so that a window drawn twice counts once. Its output, under the klayout
-Python::
+so that a window drawn twice counts once, and counts the windows of the
+box and those that overlap the L from the level's final DEF. Its output
+for the first five draws, under the klayout Python (the script then took
+the window count as an argument and gave the box's figure alone)::
 
     $ scripts/drc_windows.py --windows 825 build/signoff/ipf build/drc_seeds/ipf_seed{1,2,3,4}
     build/signoff/ipf: 165 windows drawn, 165 not drawn before, 0 markers, 91696 in stock rules
@@ -43,17 +48,22 @@ passed with no marker beyond a stock block's; the same four on
 ``ipf_eco`` were stopped before they ended, to give the machine to the
 release runs::
 
-    $ scripts/drc_windows.py --windows 825 build/signoff/ipf build/drc_seeds/ipf_seed{1,2,3,4,5,6,7,8}
-    (seeds 1 to 4 as above)
+    $ scripts/drc_windows.py --def build/backend/final.def build/signoff/ipf build/drc_seeds/ipf_seed{1,2,3,4,5,6,7,8}
+    (the default draw and seeds 1 to 4 as above)
     build/drc_seeds/ipf_seed5: 165 windows drawn, 25 not drawn before, 0 markers, 91319 in stock rules
     build/drc_seeds/ipf_seed6: 165 windows drawn, 20 not drawn before, 0 markers, 95349 in stock rules
     build/drc_seeds/ipf_seed7: 165 windows drawn, 20 not drawn before, 0 markers, 89358 in stock rules
     build/drc_seeds/ipf_seed8: 165 windows drawn, 12 not drawn before, 0 markers, 87642 in stock rules
-    drawn at least once: 409 of 825 windows (49.6%)
+    drawn at least once: 409 of the box's 825 windows (49.6%), of the 669 that hold the block (61.1%)
+
+    $ scripts/drc_windows.py --def build/eco_backend/final.def build/signoff/ipf_eco build/drc_seeds/ipf_eco_seed{1,2,3,4}
+    (as above)
+    drawn at least once: 339 of the box's 825 windows (41.1%), of the 669 that hold the block (50.7%)
 
 What stays open: nine draws reached 409 of the 825 windows of ``ipf``
-(49.6%) and five draws 339 of ``ipf_eco`` (41.1%). The draws are weighted
+(49.6%; 61.1% of the 669 that hold the block) and five draws 339 of
+``ipf_eco`` (41.1%; 50.7%). The draws are weighted
 towards wiring and overlap more with each seed (the eighth added 12 new
-windows), so the other 416 and 486 windows have not been checked by the
-deck. The command draws no more than
+windows), so the other 260 and 330 windows that hold the block have not
+been checked by the deck. The command draws no more than
 165 windows a run, and no whole-die run of the deck was made.
