@@ -592,7 +592,8 @@ runs are those of the compact derivative's record (``runs/compact.rst``).
      - Our estimate before the outline was fixed: 10.7 and 19.2 mV (VDD,
        VSS) with the block's M8 offset, 10.6 and 15.8 mV with the straps
        traded (C1), 10.9 and 15.9 mV on C5. The sign-off ``ir`` check on
-       C5 (compact derivative's record).
+       C5: 1.33% (9.3 mV) on VDD and 1.68% (11.7 mV) on VSS, both at the
+       tag macros, against 3%.
    * - CD-3
      - 58% starting utilization gave a box of 72,183 um2, 9.75% below the
        block's, and the first limit let 72,128 um2 pass.

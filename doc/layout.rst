@@ -973,8 +973,9 @@ the placed derivative, at the worst tag macro:
      - 10.9
      - 15.9
 
-The limit is 21 mV. Heavier stacks over the tags were kept in reserve and
-not needed. The sign-off figure is in the derivative's record.
+The limit is 21 mV. The sign-off command read 9.3 mV (VDD) and 11.7 mV
+(VSS) on C5's routed layout, both at the tag macros, so the heavier
+stacks over the tags kept in reserve were not needed.
 
 Running
 -------

@@ -142,3 +142,56 @@ FF, no router marker. Drop estimate on the placement: 10.9 mV on VDD,
      - +9.9
      - 10.9, 15.9
      - 1,523
+
+Sign-off of C5
+--------------
+
+The whole run of the sign-off command on C5 (``runs/signoff_compact_c5.txt``,
+on the working build) passed 28 checks. Two did not pass: ``record``,
+since ``runs/signoff.csv`` had no row for the level yet, and ``frozen``,
+whose ``pin_order`` item stands open on its pending row: the command sorts
+every pin to the nearest side of the bounding box, which puts the floor's
+fill pins partly on the top edge of the ECO version's outline and wholly
+on the right edge of the derivative's (10 changes reported). Our pin table
+check (``make compact-pin-order``) finds the same ports, edges, layers and
+order, and fails on a table with two fill pins swapped
+(``make compact-pin-order-case``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C5 (sign-off)
+     - ECO version, E20 (release 1.1's run)
+   * - Box
+     - 71,772 um2 (at most 71,986)
+     - 79,985 um2
+   * - Setup at SS, func
+     - +22.2 ps
+     - +20.7 ps
+   * - Hold at FF, SS
+     - +9.8 ps, +29.0 ps
+     - +4.2 ps, +29.6 ps
+   * - Port skew
+     - 20.6 ps
+     - 17.4 ps
+   * - Static drop, VDD and VSS
+     - 1.33% (9.3 mV) and 1.68% (11.7 mV) at the tag macros, 110.3 mW
+     - 1.65% (11.6 mV), 109.9 mW
+   * - Drop by our estimate on the placement
+     - 10.9 and 15.9 mV
+     -
+   * - Wire
+     - 1,322 mm
+     - 1,261 mm
+   * - Cells
+     - 40,714 synthesized, 56,743 placed, 8,144 um2
+     - 40,714 synthesized, 54,707 placed, 8,049 um2
+   * - DRC
+     - no marker beyond a stock block's, 150 of the box's 750 windows
+     - the same, 165 of 825
+
+Our estimate read the drop 1.6 mV (VDD) and 4.2 mV (VSS) above the
+command's, as it did on the block. The heavier stacks over the tags were
+not needed. The flow's port register report on C5's final database
+agrees with the command's port skew (``make port-skew-levels``).

@@ -286,6 +286,74 @@ in every trial; cell area is the flow's design area less the macros'
      - 0
      - 8,292
 
+Compact derivative runs
+-----------------------
+
+Layout trials of the level ``ipf_compact`` in the 296.676 x 241.92 um L,
+recorded in ``compact.rst``. Netlist 964f8bac (the ECO version's
+synthesis at 960 MHz) in every trial. Setup and hold are the flow's own
+timing at global route (marked groute) or of the routed trial; overflow is
+that of the global route's final pass, in gcell edges; cell area is the
+flow's design area less the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router markers
+     - Cell area (um2)
+   * - C1
+     - the plan's candidate, the block's rules
+     - global route
+     - -185.4 (groute)
+     - -49,406 (groute)
+     - -2.3 (groute, FF)
+     - 1
+     - not routed
+     - not taken
+   * - C2
+     - soft blockages over the pin channels, no stack ring, M8 straps traded
+     - global route
+     - -8.5 (groute)
+     - -14.4 (groute)
+     - +10.2 (groute)
+     - 1
+     - not routed
+     - not taken
+   * - C3
+     - the floor's cut gcell row closed at the wall
+     - global route
+     - not read
+     - not read
+     - not read
+     - 1
+     - not routed
+     - not taken
+   * - C4
+     - a fifth of M6 held back over the crossing's top 30 um
+     - global route
+     - not read
+     - not read
+     - not read
+     - 33
+     - not routed
+     - not taken
+   * - C5
+     - the fill registers' band 30 um deep
+     - routed
+     - +16.3 (flow)
+     - 0
+     - +9.9 (flow)
+     - 0
+     - 0
+     - 8,144
+
 Sign-off runs
 -------------
 
@@ -340,6 +408,15 @@ Sign-off runs
      - 0
      - 0
      - ``signoff_grade_g8.txt``
+   * - C5 (``ipf_compact``)
+     - the compact derivative (flow of commit 8aa158f, working build)
+     - FAIL, 28 checks passed; record had no row, frozen open on its
+       pending ``pin_order`` row
+     - +22.2 (func, SS)
+     - +9.8 (func, FF)
+     - 0
+     - 0
+     - ``signoff_compact_c5.txt``
 
 The ECO trials E6 to E20 and their sign-off runs (E9, E10, E20) are
 recorded in ``eco.rst``.
