@@ -9,12 +9,13 @@ returns, so that the lines the waves will need next are requested early.
 It is built flat on ASAP7 at 960 MHz with 21 SRAM macros, in an L-shaped
 outline whose north-east corner is left to the instruction cache.
 
-| Released block, run R19 (960 MHz) | Speed grade `ipf_1100`, run G8 (1.1 GHz) |
-|---|---|
-| ![Routed layout, run R19](runs/ipf_routed.png) | ![Routed layout of the speed grade, run G8](runs/ipf_1100_routed.png) |
+| Released block, run R19 (960 MHz) | Speed grade `ipf_1100`, run G8 (1.1 GHz) | Compact derivative `ipf_compact`, run C5 (960 MHz) |
+|---|---|---|
+| ![Routed layout, run R19](runs/ipf_routed.png) | ![Routed layout of the speed grade, run G8](runs/ipf_1100_routed.png) | ![Routed layout of the compact derivative, run C5](runs/ipf_compact_routed.png) |
 
 The ECO version, trial E20, is drawn in `runs/ipf_eco_routed.png` (`make eco-picture`), the
-speed grade by `make grade-picture`.
+speed grade by `make grade-picture`, the compact derivative (placed density
+and routed) by `make compact-pictures`.
 
 **Status.** The three versions are signed off. The frozen block `ipf`:
 the whole run of the sign-off command on run R19's layout (commit e48993f)
@@ -33,36 +34,39 @@ and all three pass the command's release bars (release 1.1, below).
 
 Figures of `ipf` are from the whole sign-off run on R19, those of `ipf_eco`
 from the whole run on E20 and those of the speed grade `ipf_1100` from the
-sign-off runs on its layout G8, unless another run is named. The grade is
-judged against its own limits: 909 ps in `func`, port budgets of 367, 517
-and 467 ps, and macro powers scaled with the clock.
+sign-off runs on its layout G8, and those of the compact derivative
+`ipf_compact` from the whole run on its layout C5, unless another run is
+named. The grade is judged against its own limits: 909 ps in `func`, port
+budgets of 367, 517 and 467 ps, and macro powers scaled with the clock.
+The derivative keeps the block's limits with a box of at most 71,986 um2.
 
-| Target | Specification | `ipf` (R19) | `ipf_eco` (E20) | `ipf_1100` (G8) |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | +20.7 ps | +7.1 ps at 1.1 GHz (909 ps) |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +4.2 ps (FF), +29.6 ps (SS) | +9.5 ps (FF), +28.4 ps (SS) |
-| Scan shift clock | 100 MHz | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met |
-| Port budgets (fill/request, redirect/line, register) | 420, 570, 520 ps | in the SDC of both modes, port skew 19.1 ps | same SDC, port skew 17.4 ps | the grade's 367, 517, 467 ps, port skew 42.1 ps (limit 45.5 ps) |
-| SLVT share | at most 25% of cells | 4.6% of the final netlist (`make cells`) | passes `make cells` on the ECO netlist | 9.4% of the final netlist (`make cells`) |
-| Starting utilization of the L | 52% | 52.2% at the outline's freeze (run R1) | unchanged floorplan | the same floorplan rules |
-| Outline | L, north-east 40% x 50% left to the cache | 322.002 x 248.4 um, notch 40.0% x 49.9%, 79,985 um2 box | unchanged (frozen check) | unchanged (frozen check against E20) |
-| Pins by edge and bit order | fill and request at the notch, redirect and line south, register, clock and reset west | 23 of 23 floorplan checks pass on the routed block | unchanged (frozen check), 23 of 23 | unchanged (frozen check against E20), 23 of 23 |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
-| Static IR drop | at most 3% per rail | 1.65% (11.6 mV) at 109.7 mW | 1.65% (11.6 mV) at 109.9 mW | 2.05% (14.3 mV) at 126.3 mW, macro powers scaled by 1100/960 |
-| Scan lines per cycle | at least 1.0 | 1.0 (bench workload) | 1.0 | 1.0, and 70.4 GB/s filled at 909 ps (at least 70.4) |
-| Delivered lines per cycle | at least 1.0 | 1.0 | 1.0 | 1.0 |
-| Fill to request | at most 7 cycles | 6 | 6 | 6 |
-| Duplicate check | all 16 entries in one cycle | one lane per tag bank matches all 16 entries | unchanged | unchanged |
-| Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | 40,714 synthesized, 54,707 placed and routed | 41,049 synthesized at 909 ps, 56,350 placed and routed |
-| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | the same | the same |
-| Scan chains | 16, balanced within one flop | 570 to 571 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation |
-| Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.88% by `make eco-count` (922 added, 3 removed, 87 resized), 1.85% by the command; macros, pins, pin order and outline kept | the ECO version's function, laid out again |
+| Target | Specification | `ipf` (R19) | `ipf_eco` (E20) | `ipf_1100` (G8) | `ipf_compact` (C5) |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | +20.7 ps | +7.1 ps at 1.1 GHz (909 ps) | +22.2 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +4.2 ps (FF), +29.6 ps (SS) | +9.5 ps (FF), +28.4 ps (SS) | +9.8 ps (FF), +29.0 ps (SS) |
+| Scan shift clock | 100 MHz | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met |
+| Port budgets (fill/request, redirect/line, register) | 420, 570, 520 ps | in the SDC of both modes, port skew 19.1 ps | same SDC, port skew 17.4 ps | the grade's 367, 517, 467 ps, port skew 42.1 ps (limit 45.5 ps) | the block's SDC, port skew 20.6 ps |
+| SLVT share | at most 25% of cells | 4.6% of the final netlist (`make cells`) | passes `make cells` on the ECO netlist | 9.4% of the final netlist (`make cells`) | 3.0% of the final netlist (`make cells`) |
+| Starting utilization of the L | 52% (derivative: about 58.3%) | 52.2% at the outline's freeze (run R1) | unchanged floorplan | the same floorplan rules | 58.3% on the scan stage's DEF, 59.9% placed (the floorplan check on C5) |
+| Outline | L, north-east 40% x 50% left to the cache (derivative: box at most 71,986 um2) | 322.002 x 248.4 um, notch 40.0% x 49.9%, 79,985 um2 box | unchanged (frozen check) | unchanged (frozen check against E20) | 296.676 x 241.92 um, notch 40.0% x 49.9%, 71,772 um2 box (at most 71,986 um2), L 57,433 um2 |
+| Pins by edge and bit order | fill and request at the notch, redirect and line south, register, clock and reset west | 23 of 23 floorplan checks pass on the routed block | unchanged (frozen check), 23 of 23 | unchanged (frozen check against E20), 23 of 23 | same edges, layers and order as the ECO version by our pin table check; 24 of 24 floorplan checks on the routed block; the command's pin order item open (tool row) |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
+| Static IR drop | at most 3% per rail | 1.65% (11.6 mV) at 109.7 mW | 1.65% (11.6 mV) at 109.9 mW | 2.05% (14.3 mV) at 126.3 mW, macro powers scaled by 1100/960 | 1.68% (11.7 mV) at 110.3 mW |
+| Scan lines per cycle | at least 1.0 | 1.0 (bench workload) | 1.0 | 1.0, and 70.4 GB/s filled at 909 ps (at least 70.4) | 1.0 |
+| Delivered lines per cycle | at least 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Fill to request | at most 7 cycles | 6 | 6 | 6 | 6 |
+| Duplicate check | all 16 entries in one cycle | one lane per tag bank matches all 16 entries | unchanged | unchanged | unchanged |
+| Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | 40,714 synthesized, 54,707 placed and routed | 41,049 synthesized at 909 ps, 56,350 placed and routed | 40,714 synthesized (the ECO netlist), 56,743 placed and routed |
+| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | the same | the same | the same (150 of 750 windows drawn) |
+| Scan chains | 16, balanced within one flop | 570 to 571 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation |
+| Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.88% by `make eco-count` (922 added, 3 removed, 87 resized), 1.85% by the command; macros, pins, pin order and outline kept | the ECO version's function, laid out again | the ECO version's function, laid out again in the 10% smaller L |
 
 The sign-off command measures utilization over the bounding box (43.6%);
 the project's floorplan check measures it over the L. Figures that rest
 on the macros' typical-only timing views are estimates, and so are the
 power and IR figures, which rest on the macros' stated powers. The DRC
-deck draws 165 of the die's 825 windows in a run.
+deck draws a fifth of the die's 10 um windows in a run: 165 of 825 for the
+block's box, 150 of 750 for the derivative's.
 
 ## The late change
 
@@ -142,11 +146,14 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement, equivalence of the placed netlist with
 the RTL, the early sign-off of the placed design, the project's own
 floorplan, scan shift and four-state reset checks, each also on a bad
-input, the ECO level's lock, design and bench on the patched copy, and the
+input, the ECO level's lock, design and bench on the patched copy, the
 speed grade's lock, design and bench with its flow through placement and
-its early sign-off. The three levels' sign-off checks run side by side. In
-a fresh clone with an empty HOME, `.ci/run` passed in 795 s at commit
-3207a8a, on a machine shared with other runs.
+its early sign-off, and the compact derivative's flow through placement
+and its early sign-off. The derivative's lock, design and bench are the
+ECO version's (the same design file, bench and models), so CI runs them
+once, under `ipf_eco`. The three levels' sign-off checks run side by side,
+and so do the grade's and the derivative's placements, on half the
+threads each.
 
 | Command | What it does |
 |---|---|
@@ -157,7 +164,11 @@ a fresh clone with an empty HOME, `.ci/run` passed in 795 s at commit
 | `make eco-layout` | the late change on the routed database |
 | `make grade` | the speed grade `ipf_1100`: synthesis at 909 ps, layout in `build/grade`, GDS and views (`grade-synth`, `grade-place`, `grade-route`, `grade-views` alone) |
 | `make grade-checks` | the project's own checks on the speed grade |
-| `make signoff` | the three levels from a clean checkout to GDS and views, the sign-off command on `ipf`, `ipf_eco` and `ipf_1100`, and the project's own checks on each |
+| `make compact` | the compact derivative `ipf_compact`: the ECO netlist laid out in `build/compact`, GDS and views (`compact-place`, `compact-groute`, `compact-route`, `compact-views` alone) |
+| `make compact-checks` | the project's own checks on the compact derivative; `make compact-pin-order` holds its pin table to the released one (`compact-pin-order-case` shows it fail) |
+| `make compact-ir-estimate` | our static drop estimate on the placed derivative |
+| `make port-skew-levels` | the flow's port register report on the four levels' final databases, a corner a session (`port-skew-case` shows it fail) |
+| `make signoff` | the four levels from a clean checkout to GDS and views, the sign-off command on `ipf`, `ipf_eco`, `ipf_1100` and `ipf_compact`, and the project's own checks on each |
 | `make sim-bug` | the bench's bad-input step: a broken copy of the RTL and of the patched RTL, each of which the bench must fail |
 | `make sim` | the testbench under Verilator and in four states |
 | `make model` | the protocol models (outside CI) |
@@ -196,9 +207,11 @@ the patch step and installs neither module.
 | `doc/protocol_model.rst` | the Murphi models, their rules and counterexamples |
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
 | `doc/verification.rst`, `doc/dft.rst` | testbench, reference model, scan and reset checks |
-| `doc/layout.rst` | floorplan, bank field, grid and placement derivation |
+| `doc/layout.rst` | floorplan, bank field, grid and placement derivation, and the compact derivative's outline |
 | `doc/backend.rst` | clock tree, routing, the ECO round, the late change and the views |
-| `doc/integration.rst` | what neighbours must provide, budgets, pin order, the three versions and the grade's budgets |
+| `doc/integration.rst` | what neighbours must provide, budgets, pin order, the four versions, the grade's budgets and what the compact derivative changes |
 | `runs/runs.rst` | the table of runs and a record of each that decided something |
 | `runs/grade_1100.rst` | the speed grade's runs, from the released layout timed at 909 ps to the closing layout |
-| `runs/drc_seeds.rst` | DRC of the released layouts with further seeds, and the windows drawn |
+| `runs/compact.rst` | the compact derivative's outline checks and trials C1 to C5, and the sign-off of C5 |
+| `runs/port_skew.rst` | the flow's port register report against the sign-off command on the four levels |
+| `runs/drc_seeds.rst` | DRC of the released layouts and the derivative with further seeds, and the windows drawn |
