@@ -705,10 +705,13 @@ read.
      - Rule
    * - Outline
      - an L with its notch at the north-east, 40% of the width by 50% of
-       the height (within 0.5%)
+       the height (within 0.5%), its bounding box at most 79,986 um2
+       (71,986 um2 for the compact derivative); the box and L areas are
+       printed
    * - Utilization
      - cells (without taps and end caps) and macros over the L's core,
-       49% to 62%
+       49% to 62% (55.3% to 68.3% for the compact derivative, whose
+       starting figure is 58.3%)
    * - Notch
      - no instance, row, pin, wire or strap in it
    * - Layers
