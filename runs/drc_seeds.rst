@@ -67,3 +67,34 @@ towards wiring and overlap more with each seed (the eighth added 12 new
 windows), so the other 260 and 330 windows that hold the block have not
 been checked by the deck. The command draws no more than
 165 windows a run, and no whole-die run of the deck was made.
+
+Compact derivative
+------------------
+
+The derivative's box (296.676 x 241.92 um) has 750 windows, of which 144
+lie wholly in the notch, so 606 hold the block, and a run draws 150. Its
+layout C5 (the flow of commit 8aa158f, on the working build) was checked
+with seeds 1 to 4, four runs of two cores side by side with the whole
+sign-off run and a clean rebuild on 15 cores, each run 2,420 to 2,555 s::
+
+    signoff run signoff/ipf_compact.toml --only drc --seed N -j 2 --out build/drc_seeds/ipf_compact_seedN
+
+    $ scripts/drc_windows.py --def build/compact/backend/final.def build/signoff/ipf_compact build/drc_seeds/ipf_compact_seed{1,2,3,4}
+    build/signoff/ipf_compact: 150 windows drawn, 150 not drawn before, 0 markers, 81054 in stock rules
+    build/drc_seeds/ipf_compact_seed1: 150 windows drawn, 70 not drawn before, 0 markers, 78187 in stock rules
+    build/drc_seeds/ipf_compact_seed2: 150 windows drawn, 45 not drawn before, 0 markers, 81696 in stock rules
+    build/drc_seeds/ipf_compact_seed3: 150 windows drawn, 25 not drawn before, 0 markers, 82229 in stock rules
+    build/drc_seeds/ipf_compact_seed4: 150 windows drawn, 26 not drawn before, 0 markers, 79138 in stock rules
+    drawn at least once: 316 of the box's 750 windows (42.1%), of the 606 that hold the block (52.1%)
+
+Every run passed ``drc`` with no marker beyond the 15 or 16 rules that
+stock blocks break too. The other 290 windows that hold the derivative
+have not been checked by the deck. The speed grade's layout has had only
+its default draw, 165 windows, in each of its sign-off runs.
+
+The script stops on a run folder that holds no window clips or report,
+for example the layout folder itself::
+
+    $ scripts/drc_windows.py --def build/compact/backend/final.def build/compact/backend
+    drc_windows: build/compact/backend holds no window clips or no report.json
+    (exit 1)
