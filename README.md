@@ -153,7 +153,8 @@ and its early sign-off. The derivative's lock, design and bench are the
 ECO version's (the same design file, bench and models), so CI runs them
 once, under `ipf_eco`. The three levels' sign-off checks run side by side,
 and so do the grade's and the derivative's placements, on half the
-threads each.
+threads each. In a fresh clone with an empty HOME, `.ci/run` passed in
+757 s at commit d6e75a0, on a machine shared with other runs.
 
 | Command | What it does |
 |---|---|
