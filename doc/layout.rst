@@ -858,7 +858,8 @@ the gap's last 10 um, which the gap's blockage leaves free.
      - east-west, M6
      - 1,275 over the 81.6 um from the strip to the floor
      - 779 nets on trial C2's global route (512 fill data, the request
-       port's, the rest resolver to field), all in the top 46 um
+       port's, the rest resolver to field), the top 46 um nearly full;
+       with the fill registers spread down the wall (C5) no edge over
    * - The same, north over the column's top 12.1 um
      - north-south, M5, M7 over 33.25 um
      - about 1,150
