@@ -90,7 +90,12 @@ sign-off run and a clean rebuild on 15 cores, each run 2,420 to 2,555 s::
 Every run passed ``drc`` with no marker beyond the 15 or 16 rules that
 stock blocks break too. The other 290 windows that hold the derivative
 have not been checked by the deck. The speed grade's layout has had only
-its default draw, 165 windows, in each of its sign-off runs.
+its default draw in each of its sign-off runs; in release 1.2's clean
+clone::
+
+    $ scripts/drc_windows.py --def build/grade/backend/final.def build/signoff/ipf_1100
+    build/signoff/ipf_1100: 165 windows drawn, 165 not drawn before, 0 markers, 92008 in stock rules
+    drawn at least once: 165 of the box's 825 windows (20.0%), of the 669 that hold the block (24.7%)
 
 The script stops on a run folder that holds no window clips or report,
 for example the layout folder itself::
