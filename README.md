@@ -17,18 +17,27 @@ The ECO version, trial E20, is drawn in `runs/ipf_eco_routed.png` (`make eco-pic
 speed grade by `make grade-picture`, the compact derivative (placed density
 and routed) by `make compact-pictures`.
 
-**Status.** The three versions are signed off. The frozen block `ipf`:
-the whole run of the sign-off command on run R19's layout (commit e48993f)
-gave `SIGNOFF PASS` with 28 checks passed, made with `--record`
-(`runs/signoff.csv`, `runs/signoff_r19.txt`). The ECO version `ipf_eco`
-(the stack parity change laid onto R19's routed database): the whole run
-on trial E20 (commit 14c7f7b) gave `SIGNOFF PASS` with 29 checks passed,
-made with `--record` (`runs/signoff_eco_e20.txt`). The speed grade
-`ipf_1100` (the ECO version laid out again at 1.1 GHz, run G8, commit
-778c4a2): in a clean clone, the whole run passed every check but the
-record, which had no row yet; the run made with `--record` then passed
-(`runs/signoff_grade_g8.txt`). The project's own checks pass on all three,
-and all three pass the command's release bars (release 1.1, below).
+**Status.** The three released versions are signed off, and the compact
+derivative passes every check of the sign-off command but one item that
+the command cannot judge. The frozen block `ipf`: the whole run of the
+sign-off command on run R19's layout (commit e48993f) gave `SIGNOFF PASS`
+with 28 checks passed, made with `--record` (`runs/signoff.csv`,
+`runs/signoff_r19.txt`). The ECO version `ipf_eco` (the stack parity
+change laid onto R19's routed database): the whole run on trial E20
+(commit 14c7f7b) gave `SIGNOFF PASS` with 29 checks passed, made with
+`--record` (`runs/signoff_eco_e20.txt`). The speed grade `ipf_1100` (the
+ECO version laid out again at 1.1 GHz, run G8, commit 778c4a2) passed
+with `--record` in release 1.1's clean clone (`runs/signoff_grade_g8.txt`).
+The compact derivative `ipf_compact` (the ECO version laid out again at
+960 MHz in a box of 71,772 um2, 10.3% below the block's, run C5): in
+release 1.2's clean clone the run made with `--record` passed 28 checks
+and left `frozen` open on its pending row, since the command's pin order
+item sorts pins to the sides of the bounding box and cannot follow the
+notch's pins across two outlines; our pin table check stands in and
+passes (`runs/signoff_compact_record.txt`, `signoff/pending`). So the
+derivative reads `SIGNOFF OPEN`, not `SIGNOFF PASS`, and is not signed off
+by the command. The project's own checks pass on all four (release 1.2,
+below).
 
 ## Targets and results
 
@@ -82,6 +91,44 @@ the old nets, the new logic got tighter synthesis budgets, and the routed
 change got its own repair rounds.
 
 ## Release
+
+**Release 1.2** adds the compact derivative `ipf_compact`: the ECO
+version laid out again at 960 MHz in a 296.676 x 241.92 um L, box
+71,772 um2 (at most 71,986), with the field flush with the notch wall
+(layout notes, Compact derivative; `runs/compact.rst`). Ports, pin edges,
+pin order, budgets and function are the ECO version's; outline, notch,
+pin positions, pads and grid differ (integration notes). It also brings
+the flow's port register report in line with the sign-off command
+(`runs/port_skew.rst`) and counts the DRC windows that hold the block
+(`runs/drc_seeds.rst`). In a clean clone at commit c7c697b, with an empty
+HOME and a Python without `pycosat` and `numpy`, `make signoff THREADS=8`
+rebuilt the four levels to GDS and views in 6,837 s on a machine shared
+with other runs. The final DEFs of `ipf`, `ipf_eco` and `ipf_1100` are
+identical, byte for byte, to release 1.1's (255b35dd, 1943feba,
+d31d6aed), and the derivative's (6ad84aa0) to the working build's C5. It
+gave `SIGNOFF PASS` on `ipf` (29 checks), `ipf_eco` (30) and `ipf_1100`
+(30); on `ipf_compact` 28 checks passed, `record` failed for want of a
+row and `frozen` stood open on its pending row. The own checks passed on
+all four, with the derivative's pin table check and the port register
+report on each level. The derivative's run made with `--record` in that
+clone then gave `SIGNOFF OPEN` with 28 checks passed (commit 04fd041
+holds its rows). Then `--release` in that clone at commit 04fd041 passed
+on `ipf` (29 checks, record 17 of 17), `ipf_eco` (30, record 18 of 18)
+and `ipf_1100` (30, record 18 of 18); on `ipf_compact` it gave
+`SIGNOFF FAIL` with 29 checks passed (record 17 of 17) and `frozen`
+failed, since the release bars take no pending row. Excerpts in
+`runs/release.txt`.
+
+What is open in 1.2: the derivative's `frozen` item `pin_order` stands
+on a `tool:` row of `signoff/pending`, so the derivative is not signed
+off by the command and does not pass its release bars; our pin table
+check finds the same ports, edges, layers and order. The DRC deck has
+drawn 316 of the derivative's 750 windows (52.1% of the 606 that hold
+it) in five draws, 409 of `ipf`'s 825 (61.1% of 669), 339 of `ipf_eco`'s
+and 165 of `ipf_1100`'s. The grade's port skew is 42.1 ps against
+45.5 ps allowed. The derivative's global route is crowded in the south
+strip (122% of what detailed routing can fill at worst on C5), which
+routed clean.
 
 **Release 1.1** adds the speed grade `ipf_1100`: the ECO version laid out
 again at 1.1 GHz (909 ps), with the grade's port budgets of 367, 517 and
