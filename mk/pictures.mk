@@ -1,11 +1,13 @@
 # LAYOUT VIEWS
 # Wide views of a DEF for reviews, drawn like the README pictures but with
 # the macros outlined, the die outline measured and the pins kept in view.
-# A fragment sets PICTURE_DEF, PICTURE_OUT and PICTURE_MODE (placed, routed
-# or closeup) ahead of $(LAYOUT_VIEW); PICTURE_MARK is a glob of instances
-# drawn in magenta, PICTURE_NETS a file of net names that a closeup frames
-# in yellow, and PICTURE_WIDTH is in pixels (1600 unless set).
-LAYOUT_VIEW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_view.tcl
+# PICTURE_DEF, PICTURE_OUT and PICTURE_MODE (placed, routed or closeup) are
+# given to $(LAYOUT_VIEW) as NAME=value words after it or in the environment
+# ahead of it. PICTURE_MARK is a glob of instances drawn in magenta, and
+# PICTURE_NETS names a file of nets, one a line, that a closeup frames and
+# draws in yellow. PICTURE_WIDTH is in pixels and is 1600 unless set.
+LAYOUT_VIEW = $(SHELL) -c 'for setting; do export "$$setting" || exit 1; done; \
+  QT_QPA_PLATFORM=offscreen exec openroad -no_init -no_splash -exit scripts/layout_view.tcl' layout_view
 
 VIEW_WIDTH ?= 1600
 PICTURES_DIR := $(BUILD)/pictures
@@ -21,15 +23,15 @@ compact-views-pictures: $(PICTURES_DIR)/ipf_compact_placed.png $(PICTURES_DIR)/i
 
 $(PICTURES_DIR)/ipf_compact_placed.png: $(COMPACT_PNR_DIR)/place.def scripts/layout_view.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=$(VIEW_WIDTH) PICTURE_MODE=placed PICTURE_MARK='u_registers*' \
-	  $(LAYOUT_VIEW) > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+	$(LAYOUT_VIEW) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=$(VIEW_WIDTH) PICTURE_MODE=placed \
+	  PICTURE_MARK='u_registers*' > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
 
 $(PICTURES_DIR)/ipf_compact_routed.png: $(COMPACT_BACKEND_DIR)/final.def scripts/layout_view.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=$(VIEW_WIDTH) PICTURE_MODE=routed \
-	  $(LAYOUT_VIEW) > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+	$(LAYOUT_VIEW) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=$(VIEW_WIDTH) PICTURE_MODE=routed \
+	  > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
 
-# The net names change with every synthesis run, so they are taken from the
+# The net names change with every synthesis run, so they are found in the
 # DEF by the flop pins that they connect.
 $(PICTURES_DIR)/ipf_compact_closeup.nets: $(COMPACT_BACKEND_DIR)/final.def
 	@mkdir -p $(@D)
@@ -40,6 +42,6 @@ $(PICTURES_DIR)/ipf_compact_closeup.nets: $(COMPACT_BACKEND_DIR)/final.def
 
 $(PICTURES_DIR)/ipf_compact_closeup.png: $(COMPACT_BACKEND_DIR)/final.def $(PICTURES_DIR)/ipf_compact_closeup.nets \
   scripts/layout_view.tcl
-	PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=$(VIEW_WIDTH) PICTURE_MODE=closeup \
+	$(LAYOUT_VIEW) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=$(VIEW_WIDTH) PICTURE_MODE=closeup \
 	  PICTURE_NETS=$(PICTURES_DIR)/ipf_compact_closeup.nets PICTURE_MARK='u_registers*' \
-	  $(LAYOUT_VIEW) > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+	  > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
