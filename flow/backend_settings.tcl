@@ -3,8 +3,13 @@
 # functional mode also has TT, for the clock slew limit. Shift mode needs no
 # setup repair at 10 ns, but its scan paths need hold repair, which the
 # functional mode does not time.
+# A level may lay out against tighter functional constraints than it is
+# signed off with (flow_func_sdc); its views take the sign-off ones.
+if {![info exists flow_func_sdc]} {
+    set flow_func_sdc $func_sdc
+}
 set backend_scenes [list \
-    func  $func_sdc  {ss tt ff} \
+    func  $flow_func_sdc {ss tt ff} \
     shift $shift_sdc {ss ff}]
 
 # PORT BUFFERS

@@ -44,3 +44,12 @@ set m8_offset 3.600
 
 # GLOBAL ROUTE
 set inner_corner_closure 2.0
+
+# SPARE CELLS
+# The return prediction switch goes in by metal alone, so its entry
+# registers each get a cluster beside them, and the write data bit that it
+# reads gets its port buffer now (design review, MO-1 and MO-2).
+set spare_clusters 1
+set spare_anchors {u_registers.reg_rdata[8] u_scanner.stage_return}
+set spare_port_inputs {reg_wdata[8]}
+set flow_func_sdc constraints/ipf_compact_flow.sdc

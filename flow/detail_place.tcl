@@ -3,7 +3,38 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage repair
 run_hook detail_place_start
 
+set spare_targets {}
+if {$spare_clusters} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            lappend spare_targets $inst [$inst getLocation]
+        }
+    }
+}
+
 detailed_placement
+
+# A cluster set down among the select gates of a bank channel was pushed
+# 25 to 45 um out of the pin span while the gates spread. Once the rest is
+# legal, such a cluster goes back and takes the nearest free sites.
+if {$spare_clusters} {
+    set returned 0
+    foreach {inst target} $spare_targets {
+        lassign [$inst getLocation] x y
+        if {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1]) > [um $spare_return_distance]} {
+            $inst setLocation {*}$target
+            incr returned
+        }
+    }
+    puts "spare cells returned to their clusters: $returned"
+    detailed_placement
+
+    # The clusters then stay put while the tree and the repairs that follow
+    # legalize their own cells.
+    foreach {inst target} $spare_targets {
+        $inst setPlacementStatus FIRM
+    }
+}
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD

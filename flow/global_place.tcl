@@ -77,8 +77,11 @@ set port_buffer_master [[ord::get_db] findMaster $port_buffer]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {$name eq "clk" || [string match scan_* $name] || ![needs_port_buffer $bterm]} {
+    if {$name eq "clk" || [string match scan_* $name] || (![needs_port_buffer $bterm] && $name ni $spare_port_inputs)} {
         continue
+    }
+    if {[$bterm getNet] eq "NULL"} {
+        $bterm connect [odb::dbNet_create $block $name]
     }
     set buffer [buffer_port $bterm $port_buffer_master port_buffer_[dict size $port_buffers]]
     $buffer setDoNotTouch 1
@@ -274,7 +277,13 @@ foreach net [dict values $bank_data] {
         }
         # A gate may take one read net on two inputs (AO32 with A2 = A3).
         lappend read_nets [$input getNet]
-        foreach pin [[$input getNet] getITerms] {
+        # Timing-driven placement may have buffered a read net.
+        set read_net [$input getNet]
+        while {[set driver [$read_net getFirstOutput]] ne "NULL" && [is_pass_cell [$driver getInst]]} {
+            set read_net [[lindex [lmap iterm [[$driver getInst] getITerms] \
+                {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+        }
+        foreach pin [$read_net getITerms] {
             set macro [$pin getInst]
             if {[[$macro getMaster] isBlock]} {
                 set box [$pin getBBox]
@@ -298,11 +307,18 @@ foreach net [dict values $bank_data] {
 }
 puts "select gates moved beside their read pins: $moved_selects"
 
+# Spare clusters go in here, held in place like the select gates, so that
+# the placement makes room for them where they stand.
+set spare_insts {}
+if {$spare_clusters} {
+    source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 # The rest of the placement follows them, and legalization then takes them
 # to the nearest free sites.
 global_placement -incremental -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
-foreach gate $select_gates {
+foreach gate [concat $select_gates $spare_insts] {
     $gate setPlacementStatus PLACED
 }
 

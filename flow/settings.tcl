@@ -179,6 +179,29 @@ set port_register_levels 1      ;# gates between an output port and its register
 set place_density 0.65
 set place_seed 1
 
+# SPARE CELLS
+# A 2:1 select is an AO22 with an inverter, since the kit has no multiplexer.
+set spare_clusters 0            ;# clusters after global placement
+set spare_square 25.0           ;# um, side of the square that each cluster serves
+set spare_min_room 20           ;# um2 of free rows that a square needs for a cluster
+set spare_anchors {}            ;# registers that get their square's cluster beside them
+set spare_port_inputs {}        ;# unread inputs that get a port buffer all the same
+set spare_return_distance 5.0   ;# um that legalization may move a spare before it goes back
+set spare_clock_port clk
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_cluster_cells {
+    flop  SDFHx1_ASAP7_75t_L  2
+    ao22  AO22x1_ASAP7_75t_L  2
+    nand2 NAND2x1_ASAP7_75t_L 3
+    nor2  NOR2x1_ASAP7_75t_L  3
+    aoi21 AOI21x1_ASAP7_75t_L 1
+    oai21 OAI21x1_ASAP7_75t_L 1
+    xor2  XOR2x1_ASAP7_75t_L  1
+    inv   INVx2_ASAP7_75t_L   3
+    buf   BUFx4_ASAP7_75t_L   1
+    delay HB1xp67_ASAP7_75t_L 1
+}
+
 # CONGESTION REVIEW
 set corner_reach 40.0           ;# half side of the box judged at the inner corner
 

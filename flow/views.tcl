@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] backend_load.tcl]
+set backend_scenes [list func $func_sdc {ss tt ff} shift $shift_sdc {ss ff}]
 
 load_backend_stage [stage_database final]
 set block [ord::get_db_block]

@@ -15,8 +15,13 @@ COMPACT_NETLIST = $(ECO_SYNTH_DIR)/ipf.v
 
 # LAYOUT
 # The block's stages, keys and scripts, pointed at the derivative's folders.
+# The layout's functional constraints add the spare entry margin to the
+# block's (flow/compact_settings.tcl, func_sdc).
+COMPACT_FLOW_SDC := constraints/ipf_compact_flow.sdc
 COMPACT_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(COMPACT_PNR_DIR) BACKEND_DIR=$(COMPACT_BACKEND_DIR) \
-  PNR_NETLIST=$(COMPACT_NETLIST) FLOW_LEVEL_SETTINGS=$(COMPACT_SETTINGS) CHECK_LEVEL=ipf_compact THREADS=$(THREADS)
+  PNR_NETLIST=$(COMPACT_NETLIST) FLOW_LEVEL_SETTINGS=$(COMPACT_SETTINGS) CHECK_LEVEL=ipf_compact THREADS=$(THREADS) \
+  PNR_SDC=$(COMPACT_FLOW_SDC) PNR_SDCS='$(COMPACT_FLOW_SDC) constraints/ipf_func.sdc constraints/ipf_common.sdc' \
+  BACKEND_SDCS='$(COMPACT_FLOW_SDC) constraints/ipf_func.sdc constraints/ipf_shift.sdc constraints/ipf_common.sdc'
 
 compact-place: eco-synth
 	$(COMPACT_MAKE) place
@@ -98,3 +103,29 @@ compact-pin-order-case: compact-place
 	  $$2 == "fill_data[8]" {$$2 = "fill_data[7]"; print; next} {print}' \
 	  $(COMPACT_PNR_DIR)/reports/pin_order.tsv > $(COMPACT_DIR)/cases/pin_order_swapped.tsv
 	python3 scripts/pin_order_check.py runs/ipf_pin_order.tsv $(COMPACT_DIR)/cases/pin_order_swapped.tsv; test $$? -eq 1
+
+# SPARE CELLS
+# Count by type, area, chains, and the distance rule: every cell of the
+# block within SPARE_DISTANCE um of a cluster, each entry register of the
+# metal change within 5 um of one, the write data port buffered at its pin,
+# and clusters along the entry path no further apart than 120 um. The case
+# takes cluster 0, beside the read-back register, out and must fail.
+SPARE_DISTANCE := 27.5
+SPARE_LEFS = $(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(GDS_LEFS)))
+SPARE_REPORT = python3 scripts/spare_report.py $(SPARE_LEFS) --anchor 'u_registers.reg_rdata[8]' \
+  --anchor u_scanner.stage_return --port 'reg_wdata[8]' --max-distance $(SPARE_DISTANCE) \
+  --max-anchor-distance 5 --max-path-gap 120
+
+.PHONY: compact-spares compact-spares-case
+
+compact-spares: compact-gds
+	@mkdir -p $(COMPACT_BACKEND_DIR)/reports
+	$(SPARE_REPORT) $(COMPACT_BACKEND_DIR)/final.def --chains $(COMPACT_BACKEND_DIR)/reports/scan_chains.tsv \
+	  > $(COMPACT_BACKEND_DIR)/reports/spare_report.txt; status=$$?; cat $(COMPACT_BACKEND_DIR)/reports/spare_report.txt; \
+	  exit $$status
+
+compact-spares-case: compact-gds
+	@mkdir -p $(COMPACT_DIR)/cases
+	$(SPARE_REPORT) $(COMPACT_BACKEND_DIR)/final.def --drop-cluster 0 > $(COMPACT_DIR)/cases/spare_report_dropped.txt; \
+	  status=$$?; grep "FAIL\|largest\|entry u_reg" $(COMPACT_DIR)/cases/spare_report_dropped.txt; \
+	  test $$status -eq 1 && grep -q "^FAIL: distance" $(COMPACT_DIR)/cases/spare_report_dropped.txt
