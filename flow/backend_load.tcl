@@ -46,7 +46,11 @@ proc load_backend_stage {database {tree_built 1}} {
             }
         }
     }
-    read_db $database
+    if {[file extension $database] eq ".def"} {
+        read_def $database
+    } else {
+        read_db $database
+    }
     set ::clock_tree_built $tree_built
     read_modes
     foreach {mode sdc corners} $::backend_scenes {
