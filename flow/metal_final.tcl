@@ -39,7 +39,7 @@ close $channel
 set channel [open $::env(METAL_PLAN)]
 while {[gets $channel line] >= 0} {
     lassign [split $line \t] kind name object
-    if {$kind eq "entry"} {
+    if {$kind eq "register"} {
         lappend ends [$block findInst $object]
     }
 }

@@ -13,19 +13,22 @@ set signals {}
 set plan [open $::env(METAL_PLAN)]
 gets $plan
 while {[gets $plan line] >= 0} {
-    lassign [split $line \t] kind name object polarity
+    lassign [split $line \t] kind name object polarity pin held
     if {$kind eq "entry"} {
         set inst [$block findInst $object]
-        if {$inst eq "NULL"} {
-            error "no entry register $object"
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+            error "no entry pin $object/$pin"
         }
-        dict set entries $name $inst
-    } else {
+        dict set entries $name [list $inst $pin $polarity]
+    } elseif {$kind eq "signal"} {
         set net [$block findNet $object]
         if {$net eq "NULL"} {
             error "no net $object"
         }
-        dict lappend signals $name [list $net $polarity]
+        # Nets whose wiring reaches a held layer are not taken.
+        if {!$held} {
+            dict lappend signals $name [list $net $polarity]
+        }
     }
 }
 close $plan
@@ -215,8 +218,10 @@ proc signal {name place cluster} {
 # REGISTER SIDE
 # The switch's flop and its write select, and the read-back term, in the
 # cluster nearest the read-back register.
-set read_back [dict get $entries read_back]
-set candidate [dict get $entries candidate]
+# Each entry is a pin that forces the register's wanted value (the
+# read-back register's D or a gate before it that drives nothing else).
+lassign [dict get $entries read_back] read_back read_pin read_force
+lassign [dict get $entries candidate] candidate candidate_pin candidate_force
 set read_place [center $read_back]
 set cluster_register [nearest_cluster $read_place {flop 1 ao22 1 inv 3 nand2 1 oai21 1 delay 1 buf 1}]
 puts "register side: cluster $cluster_register, [ord::dbu_to_microns [distance [cluster_place $cluster_register] $read_place]] um from the read-back register"
@@ -247,15 +252,15 @@ attach $flop D $next
 set live [signal read_live $read_place $cluster_register]
 set zero [signal address_zero $read_place $cluster_register]
 set select_n [gate $cluster_register nand2 read_select_n [list A $live B $zero]]
-set old_read [[$read_back findITerm D] getNet]
-set old_read_n [gate $cluster_register inv read_data_n [list A $old_read]]
-set new_read [odb::dbNet_create $block metal_read_data]
-set read_gate [take $cluster_register oai21]
-attach $read_gate A1 $select_n
-attach $read_gate A2 $predict_off_n
-attach $read_gate B $old_read_n
-attach $read_gate Y $new_read
-attach $read_back D $new_read
+set old_read [[$read_back findITerm $read_pin] getNet]
+if {$read_force} {
+    set old_read_n [gate $cluster_register inv read_data_n [list A $old_read]]
+    set new_read [gate $cluster_register oai21 read_data [list A1 $select_n A2 $predict_off_n B $old_read_n]]
+} else {
+    set read_held [gate $cluster_register oai21 read_data_n [list A1 $select_n A2 $predict_off_n B $old_read]]
+    set new_read [gate $cluster_register inv read_data [list A $read_held]]
+}
+attach $read_back $read_pin $new_read
 
 # SCANNER SIDE
 set candidate_place [center $candidate]
@@ -282,10 +287,15 @@ for {set k 1} {$k <= $repeaters} {incr k} {
 }
 puts "register to scanner clusters: [ord::dbu_to_microns $span] um, $repeaters repeaters"
 
-set old_candidate [[$candidate findITerm D] getNet]
-set candidate_n [gate $cluster_scanner nand2 candidate_n [list A $old_candidate B $far]]
-set new_candidate [gate $cluster_scanner inv candidate [list A $candidate_n]]
-attach $candidate D $new_candidate
+set old_candidate [[$candidate findITerm $candidate_pin] getNet]
+if {$candidate_force} {
+    set old_candidate_n [gate $cluster_scanner inv candidate_n [list A $old_candidate]]
+    set new_candidate [gate $cluster_scanner nand2 candidate [list A $old_candidate_n B $far]]
+} else {
+    set candidate_n [gate $cluster_scanner nand2 candidate_n [list A $old_candidate B $far]]
+    set new_candidate [gate $cluster_scanner inv candidate [list A $candidate_n]]
+}
+attach $candidate $candidate_pin $new_candidate
 
 # WIRES
 # Every net whose pins changed loses its wires and is routed again; all

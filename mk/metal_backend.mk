@@ -19,10 +19,12 @@ metal-layout: $(addprefix $(METAL_BACKEND_DIR)/final.,odb def v spef gds)
 # PLAN
 # Entry registers and the nets that compute the write and read selects.
 $(METAL_BACKEND_DIR)/plan.key: FORCE
-	$(call update_key,sha256sum scripts/metal_patch.py scripts/netlist.py $(METAL_BASE_DIR)/final.v $(METAL_LIBERTY))
+	$(call update_key,sha256sum scripts/metal_patch.py scripts/netlist.py $(METAL_BASE_DIR)/final.v \
+	  $(METAL_BASE_DIR)/final.def $(METAL_LIBERTY))
 
 $(METAL_BACKEND_DIR)/plan.tsv: $(METAL_BACKEND_DIR)/plan.key
 	python3 scripts/metal_patch.py $(METAL_BASE_DIR)/final.v $(addprefix --liberty ,$(shell cat $(METAL_LIBERTY))) \
+	  --def $(METAL_BASE_DIR)/final.def \
 	  --out $@.new > $(METAL_BACKEND_DIR)/plan.log || { cat $(METAL_BACKEND_DIR)/plan.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $(METAL_BACKEND_DIR)/plan.log
@@ -90,3 +92,57 @@ $(METAL_BACKEND_DIR)/final.gds: $(METAL_BACKEND_DIR)/final.def flow/gds.py
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) > $(METAL_BACKEND_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(METAL_BACKEND_DIR)/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(METAL_BACKEND_DIR)/gds.log
+
+# OWN CHECKS
+# The floorplan check on the routed metal level against the derivative's
+# outline, the Vt mix, scan shift through the base's chains and four-state
+# reset on its netlist, and the change count against the base: no cell of
+# the base may be added, removed, resized or moved.
+.PHONY: metal-checks metal-count metal-windows
+
+metal-count: $(METAL_BACKEND_DIR)/final.def
+	@mkdir -p $(METAL_BACKEND_DIR)/reports
+	python3 scripts/eco_count.py $(METAL_BASE_DIR)/final.def $< --limit-pct 0 $(addprefix --macro ,$(ECO_MACROS)) \
+	  > $(METAL_BACKEND_DIR)/reports/metal_count.txt; status=$$?; \
+	  grep -v "^\(added\|removed\|resized\|moved\) [^0-9]" $(METAL_BACKEND_DIR)/reports/metal_count.txt; exit $$status
+
+metal-checks: $(METAL_BACKEND_DIR)/final.def $(METAL_BACKEND_DIR)/final.v
+	@failed=""; \
+	CHECK_LEVEL=ipf_compact FLOW_LEVEL_SETTINGS=$(COMPACT_SETTINGS) CHECK_DEF=$(METAL_BACKEND_DIR)/final.def \
+	  CHECK_REPORT=$(METAL_BACKEND_DIR)/reports/check_floorplan_routed.txt $(CHECK_FLOORPLAN) || failed="$$failed metal:check-floorplan-routed"; \
+	for check in cells scan-shift reset-x; do \
+	  $(COMPACT_MAKE) $$check NETLIST=$(METAL_BACKEND_DIR)/final.v \
+	    SCAN_TABLE=$(COMPACT_BACKEND_DIR)/reports/scan_chains.tsv || failed="$$failed metal:$$check"; \
+	done; \
+	$(MAKE) --no-print-directory metal-count || failed="$$failed metal-count"; \
+	if [ -n "$$failed" ]; then echo "metal-checks: failed:$$failed"; exit 1; fi
+
+# DRC WINDOWS OF THE CHANGE
+# Every window that holds an added or removed shape, and which of the
+# metal level's DRC runs drew it (the whole sign-off run and the seeds in
+# $(BUILD)/drc_seeds/ipf_compact_metal_seed*).
+METAL_DRC_RUNS = $(BUILD)/signoff/ipf_compact_metal $(sort $(wildcard $(BUILD)/drc_seeds/ipf_compact_metal_seed*))
+
+metal-windows: $(METAL_BACKEND_DIR)/final.def
+	$(PYTHON_EXE) scripts/metal_windows.py --base $(METAL_BASE_DIR)/final.def --changed $< \
+	  --nets $(METAL_BACKEND_DIR)/reports/metal_nets.txt --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(METAL_DRC_RUNS) > $(METAL_BACKEND_DIR)/reports/metal_windows.txt || exit 1
+	@cat $(METAL_BACKEND_DIR)/reports/metal_windows.txt
+
+# HAND-OFF VIEWS OF THE METAL LEVEL
+# The block's view scripts on the metal level's database.
+METAL_VIEWS_DIR := $(METAL_BACKEND_DIR)/views
+METAL_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(METAL_VIEWS_DIR)/ipf_$(corner).lib) $(METAL_VIEWS_DIR)/ipf.lef
+
+.PHONY: metal-views
+metal-views: $(METAL_VIEW_FILES)
+
+$(METAL_VIEWS_DIR)/ipf_%.lib: $(METAL_BACKEND_DIR)/final.odb flow/views_timing.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	$(METAL_ENV) VIEW_CORNER=$* $(PNR) flow/views_timing.tcl > $(METAL_VIEWS_DIR)/timing_$*.log 2>&1 \
+	  || { tail -20 $(METAL_VIEWS_DIR)/timing_$*.log; rm -f $@; exit 1; }
+
+$(METAL_VIEWS_DIR)/ipf.lef: $(METAL_BACKEND_DIR)/final.odb flow/views.tcl $(BACKEND_COMMON)
+	@mkdir -p $(@D)
+	$(METAL_ENV) $(PNR) flow/views.tcl > $(METAL_VIEWS_DIR)/views.log 2>&1 \
+	  || { tail -20 $(METAL_VIEWS_DIR)/views.log; rm -f $@; exit 1; }

@@ -16,11 +16,41 @@ MASK = (1 << PATTERNS) - 1
 ADDRESS_BITS = [f"u_registers.access_addr[{bit}]" for bit in range(2, 16)]
 CONTROL = ["reset", "u_registers.access_valid", "u_registers.access_write"] + ADDRESS_BITS
 
-# Entry registers whose next state the change extends.
+# Entry registers whose next state the change extends, with the value that
+# the change forces on them: the read-back term sets bit 8, the switch
+# clears the return candidate.
 ENTRIES = {
-    "candidate": "u_scanner.stage_return",
-    "read_back": "u_registers.reg_rdata[8]",
+    "candidate": ("u_scanner.stage_return", 0),
+    "read_back": ("u_registers.reg_rdata[8]", 1),
 }
+
+# Layers that the change must leave as they are.
+HELD = re.compile(r"\b(M7|M8|M9|VIA67|VIA78|VIA89)\b")
+
+
+def held_nets(path):
+    """Nets of a routed DEF whose wiring reaches a held layer."""
+    text = open(path).read()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"metal patch: no NETS in {path}")
+    held = set()
+    for entry in re.split(r";\s*\n(?=\s*-\s)", section.group(1)):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if match and HELD.search(entry.partition("+ ROUTED")[2]):
+            held.add(match.group(1).replace("\\", ""))
+    return held
+
+
+def forcing_value(function, pin, inputs, forced):
+    """The value of pin that forces the output to forced, or None."""
+    others = [name for name in inputs if name != pin]
+    code = compile(function.replace("!", "~").replace("*", "&").replace("+", "|"), "<liberty>", "eval")
+    for value in (0, 1):
+        if all((eval(code, {}, dict(zip(others, bits), **{pin: value})) & 1) == forced
+               for bits in __import__("itertools").product((0, 1), repeat=len(others))):
+            return value
+    return None
 
 
 def liberty_functions(paths):
@@ -63,6 +93,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--def", dest="def_path", required=True, help="the base's routed DEF")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -187,21 +218,58 @@ def main():
             elif bits == ~target & MASK:
                 found[name].append((net, 0))
 
+    # ENTRY CUTS
+    # The change enters at the register's D pin, or at an input of the gate
+    # that drives it which forces the wanted value, whichever net keeps off
+    # the held layers; a cut there leaves the D net's wiring as it is.
+    held = held_nets(args.def_path)
+    loads = {}
+    for instance in netlist.instances.values():
+        outputs = functions.get(instance.cell, ({}, False))[0]
+        for pin, (net, _, _) in instance.pins.items():
+            if net is not None and not isinstance(net, tuple) and pin not in outputs:
+                loads.setdefault(net, []).append((instance, pin))
     entries = {}
-    for role, register in ENTRIES.items():
+    for role, (register, forced) in ENTRIES.items():
         matches = [instance for instance in netlist.instances.values() if rtl_name(instance.name) == register]
         if len(matches) != 1:
             sys.exit(f"metal patch: {len(matches)} instances of {register}")
-        entries[role] = matches[0]
+        flop = matches[0]
+        options = [(flop, "D", flop.pins["D"][0], forced)]
+        # Up to three gates back, through nets that feed nothing else.
+        frontier = list(options)
+        for _ in range(3):
+            deeper = []
+            for _, _, net, value in frontier:
+                driver = drivers.get(net)
+                if not driver or driver[0] == "alias" or len(loads.get(net, [])) != 1:
+                    continue
+                gate, function = driver
+                inputs = [pin for pin, (pin_net, _, _) in gate.pins.items()
+                          if pin_net is not None and re.search(rf"\b{pin}\b", function)]
+                for pin in inputs:
+                    forcing = forcing_value(function, pin, inputs, value)
+                    if forcing is not None:
+                        deeper.append((gate, pin, gate.pins[pin][0], forcing))
+            options.extend(deeper)
+            frontier = deeper
+        chosen = next((option for option in options if option[2] not in held), None)
+        if chosen is None:
+            sys.exit(f"metal patch: every cut for {register} is on a net with held-layer wiring")
+        entries[role] = chosen + (flop,)
+        print(f"entry {role}: {chosen[0].name} {chosen[1]} on {chosen[2]} "
+              f"(forces {forced} at {chosen[3]}; {len(options)} cuts, held: "
+              f"{', '.join(option[1] for option in options if option[2] in held) or 'none'})")
 
     # PLAN
     with open(args.out, "w") as handle:
-        handle.write("kind\tname\tobject\tpolarity\n")
-        for role, instance in entries.items():
-            handle.write(f"entry\t{role}\t{instance.name}\t1\n")
+        handle.write("kind\tname\tobject\tpolarity\tpin\theld\n")
+        for role, (instance, pin, net, value, flop) in entries.items():
+            handle.write(f"entry\t{role}\t{instance.name}\t{value}\t{pin}\t0\n")
+            handle.write(f"register\t{role}\t{flop.name}\t\t\t\n")
         for name in targets:
             for net, polarity in found[name]:
-                handle.write(f"signal\t{name}\t{net}\t{polarity}\n")
+                handle.write(f"signal\t{name}\t{net}\t{polarity}\t\t{int(net in held)}\n")
     for name in targets:
         print(f"{name}: {len(found[name])} nets, {sum(p for _, p in found[name])} true, "
               f"{sum(1 - p for _, p in found[name])} inverted")
