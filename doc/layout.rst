@@ -981,6 +981,109 @@ The limit is 21 mV. The sign-off command read 9.3 mV (VDD) and 11.7 mV
 (VSS) on C5's routed layout, both at the tag macros, so the heavier
 stacks over the tags kept in reserve were not needed.
 
+Spare cells
+-----------
+
+The derivative is the next part to tape out, so its base layers carry
+spare cells for changes made in metal alone. ``flow/spare_cells.tcl``
+inserts them during global placement when ``spare_clusters`` is set (the
+derivative's settings only), after the select gates are set beside their
+read pins and before the incremental placement:
+
+* The die is cut into 25 um squares from its lower left corner. A square
+  whose rows, less macros and hard blockages, hold at least 20 um2 gets
+  one cluster: 75 squares in the compact L, the row gap, the pin channels,
+  the port bands and the south strip included.
+* The cluster goes to the least crowded free point of its square (cell
+  area in 2 um bins over a 6 x 2 um window), the nearest to the square's
+  centre among equals. A square that holds one of the metal change's
+  entry registers (``spare_anchors``: ``u_registers.reg_rdata[8]`` and
+  ``u_scanner.stage_return``) puts its cluster on that register, and the
+  register is held there during the incremental placement.
+* A cluster inside a port band or the line output queue's region joins
+  that region's group, since the detailed placer takes no other cell into
+  a region.
+* Clusters are held (FIRM) through the incremental placement, so the
+  placement makes room around them.
+
+The kit has no multiplexer, so a 2:1 select is an AO22 with an inverter
+(design review, MO-5). A cluster can build a register bit with
+synchronous reset and write enable, a select, a small decode and a
+repeater:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Connection
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - D tied low, SE on ``scan_en``, CLK on ``clk``, stitched into the
+       chains like every scan flop; left free for the tree and repair
+   * - ``AO22x1``, ``NAND2x1``, ``NOR2x1``
+     - 2, 3, 3
+     - inputs tied low, kept from repair
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+     - 1 each
+     - inputs tied low, kept from repair
+   * - ``INVx2``, ``BUFx4``, ``HB1xp67`` (hold delay)
+     - 3, 1, 1
+     - input tied low, kept from repair
+   * - ``TIELOx1``
+     - 1
+     - drives the cluster's tie net ``spare_<n>_low``
+
+Two rules came from the trials (``runs/metal.rst``):
+
+* In trial S1 to S4 the legalizer pushed the clusters of the bank channels
+  25 to 45 um out of the pin spans, where the select gates stacked on
+  their read pins spread over the channel. Since S5 a cluster that
+  legalization moved more than 5 um (``spare_return_distance``) goes back
+  to its place once the rest is legal and takes the nearest free sites;
+  the clusters are then held for the rest of the flow.
+* The change adds gates in front of its two entry registers that no
+  repair can pay for after the freeze, so the derivative's layout closes
+  those registers 80 ps early: ``constraints/ipf_compact_flow.sdc`` adds
+  a ``set_max_delay`` of 930.6 ps to their D pins (the period less the
+  31 ps uncertainty and 80 ps), read by the layout alone
+  (``flow_func_sdc``). Sign-off and the views use the block's constraint
+  files.
+
+``make compact-spares`` reports the clusters of the routed base and holds
+it to the distance rule, and ``make compact-spares-case`` takes cluster 0
+out and must fail. On S5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S5
+   * - Clusters, cells, area
+     - 75, 1,425 (1,350 and 75 tie cells), 172.9 um2
+   * - Starting utilization, placed and routed (floorplan check)
+     - 60.2% and 61.0% (C5: 59.9% placed)
+   * - Scan chains
+     - 16, 586 to 587 flops, 150 of them spare
+   * - Largest distance from a cell to its nearest cluster
+     - 26.6 um (limit 27.5 um, the square's side with 10% for
+       legalization)
+   * - Entry registers to their nearest cluster
+     - 0.8 um (read-back), 3.9 um (return candidate), limit 5 um
+   * - Clusters along the path between the entry registers
+     - at most 36.5 um apart (limit 120 um)
+   * - ``reg_wdata[8]``'s port buffer
+     - 0.2 um from its pin
+
+With cluster 0 taken out the check reads 27.6 um and the read-back
+register 13.0 um from a cluster, and fails.
+
+.. image:: ../runs/ipf_compact_spares.png
+   :width: 100%
+
+The placed base, S5, with the spare cells in magenta (``make
+metal-pictures``). The routed base is ``runs/ipf_compact_spares_routed.png``.
+
 Running
 -------
 

@@ -36,8 +36,10 @@ compact-route: eco-synth
 compact-gds: eco-synth
 	$(COMPACT_MAKE) gds
 
+# The base's views, then the metal level's.
 compact-views: eco-synth
 	$(COMPACT_MAKE) views
+	$(MAKE) --no-print-directory metal-views THREADS=$(THREADS)
 
 compact: compact-gds compact-views
 

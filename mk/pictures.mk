@@ -12,36 +12,25 @@ LAYOUT_VIEW = $(SHELL) -c 'for setting; do export "$$setting" || exit 1; done; \
 VIEW_WIDTH ?= 1600
 PICTURES_DIR := $(BUILD)/pictures
 
-.PHONY: compact-views-pictures
+.PHONY: metal-pictures
 
-# COMPACT DERIVATIVE
-# Placed with the register block marked, routed, and a closeup of the
-# register block's access_addr bits 3 to 9 (their QN nets). These pictures
-# stay under build/ and are not committed.
-compact-views-pictures: $(PICTURES_DIR)/ipf_compact_placed.png $(PICTURES_DIR)/ipf_compact_routed.png \
-  $(PICTURES_DIR)/ipf_compact_closeup.png
+# SPARE CELLS AND THE METAL CHANGE
+# The base's placement with its spare clusters in magenta, its routed
+# layout, and the change's nets in yellow over the base, with the spare
+# cells marked. These go into the README and the layout notes.
+metal-pictures: runs/ipf_compact_spares.png runs/ipf_compact_spares_routed.png runs/ipf_compact_metal_change.png
 
-$(PICTURES_DIR)/ipf_compact_placed.png: $(COMPACT_PNR_DIR)/place.def scripts/layout_view.tcl
-	@mkdir -p $(@D)
+runs/ipf_compact_spares.png: $(COMPACT_PNR_DIR)/place.def scripts/layout_view.tcl
 	$(LAYOUT_VIEW) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=$(VIEW_WIDTH) PICTURE_MODE=placed \
-	  PICTURE_MARK='u_registers*' > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+	  PICTURE_MARK='spare_*' > $(COMPACT_PNR_DIR)/spares_picture.log 2>&1 \
+	  || { tail -20 $(COMPACT_PNR_DIR)/spares_picture.log; exit 1; }
 
-$(PICTURES_DIR)/ipf_compact_routed.png: $(COMPACT_BACKEND_DIR)/final.def scripts/layout_view.tcl
-	@mkdir -p $(@D)
+runs/ipf_compact_spares_routed.png: $(COMPACT_BACKEND_DIR)/final.def scripts/layout_view.tcl
 	$(LAYOUT_VIEW) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=$(VIEW_WIDTH) PICTURE_MODE=routed \
-	  > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+	  > $(COMPACT_BACKEND_DIR)/wide_picture.log 2>&1 || { tail -20 $(COMPACT_BACKEND_DIR)/wide_picture.log; exit 1; }
 
-# The net names change with every synthesis run, so they are found in the
-# DEF by the flop pins that they connect.
-$(PICTURES_DIR)/ipf_compact_closeup.nets: $(COMPACT_BACKEND_DIR)/final.def
-	@mkdir -p $(@D)
-	awk '/^NETS/ {nets = 1} nets && /^    - / && /u_registers\.access_addr\\\[[3-9]\\\]\$$_DFF_P_ QN/ {print $$2}' \
-	  $< > $@.tmp
-	test -s $@.tmp || { echo "$@: no access_addr net found in $<"; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
-
-$(PICTURES_DIR)/ipf_compact_closeup.png: $(COMPACT_BACKEND_DIR)/final.def $(PICTURES_DIR)/ipf_compact_closeup.nets \
+runs/ipf_compact_metal_change.png: $(METAL_BACKEND_DIR)/final.def $(METAL_BACKEND_DIR)/reports/metal_nets.txt \
   scripts/layout_view.tcl
 	$(LAYOUT_VIEW) PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=$(VIEW_WIDTH) PICTURE_MODE=closeup \
-	  PICTURE_NETS=$(PICTURES_DIR)/ipf_compact_closeup.nets PICTURE_MARK='u_registers*' \
-	  > $(@:.png=.log) 2>&1 || { tail -20 $(@:.png=.log); exit 1; }
+	  PICTURE_NETS=$(METAL_BACKEND_DIR)/reports/metal_nets.txt PICTURE_MARK='spare_*' \
+	  > $(METAL_BACKEND_DIR)/picture.log 2>&1 || { tail -20 $(METAL_BACKEND_DIR)/picture.log; exit 1; }
