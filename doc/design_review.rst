@@ -611,3 +611,39 @@ runs are those of the compact derivative's record (``runs/compact.rst``).
        the compact L.
      - The floorplan check: notch 118.676 x 120.825 um, 40.0% of the width
        and 49.9% of the height (C5, placed and routed).
+
+Findings on the metal-only change
+---------------------------------
+
+The change itself is the software request of the architecture plan
+(Spare cells and a metal-only change). The base and the layout of the
+change are reviewed in design review, MO-1 to MO-5. The cases run on the
+metal level's patched copy (``make metal-src``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RP-1
+     - Code that uses returns as computed jumps pops addresses that it
+       never goes to. Each pop's prediction is prefetched and takes an ORT
+       entry and a request from the useful prefetches, and software has
+       no way to stop it.
+     - moderate
+     - ``CTRL[8]`` RETURN_PREDICT_OFF, reset 0. It is one flop in the
+       register block, read back in ``CTRL``, and one more term in the
+       scanner's cycle 1 return-candidate register. The pop, the parity
+       check and ``STACK_PARITY_ERRORS`` follow the pop, not the
+       candidate, so they are unchanged. At 0 the block is the ECO
+       version.
+     - ``+test=return_off`` (also at the end of ``+test=scan``): pop
+       without a candidate, parity failures counted on the three check
+       paths, the first line that follows a write, the bit set and
+       cleared while returns stream. ``+test=return_off_regs`` (also at
+       the end of ``+test=regs``): reset, read-back, writes elsewhere.
+       ``make metal-sim-bug``, eight broken copies, each caught.

@@ -234,6 +234,28 @@ uncertainty, the function and registers, and the 21 macros. The chip
 floorplan takes the smaller outline and the new pin positions, and the
 neighbours' pin assignment stands.
 
+Return prediction off
+---------------------
+
+The metal level ``ipf_compact_metal`` adds one control bit for software,
+``CTRL[8]`` RETURN_PREDICT_OFF, on the compact derivative's base. Code
+that uses returns as computed jumps can set it, so that returns no longer
+take ORT entries with prefetches of addresses from the return stacks.
+Calls still push and returns still pop, so the stacks stay paired with
+their calls and predict correctly again as soon as the bit is cleared.
+Parity failures are still counted in ``STACK_PARITY_ERRORS``.
+
+The bit resets to 0, and at 0 the block behaves exactly as the ECO
+version, so software that never writes it sees no difference. Because a
+``CTRL`` write writes every field, software should read ``CTRL`` and
+write it back with bit 8 changed. The new value holds from the write's
+acknowledge cycle, and acts on lines written into the stream buffer from
+that cycle (interface specification, Return prediction off). Lines that
+were already filled keep the old value, so a return scanned a cycle or
+two before the acknowledge may still give a prefetch.
+
+Ports, pins, budgets and the outline are the compact derivative's.
+
 Views
 -----
 

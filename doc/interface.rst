@@ -419,6 +419,37 @@ counters it is 32 bits wide, reads zero after reset and wraps, so that
 software treats every counter alike and works from differences between
 reads.
 
+Return prediction off (metal level)
+-----------------------------------
+
+The metal level ``ipf_compact_metal`` is the compact derivative with one
+change made in metal alone, for code that uses returns as computed jumps
+and gains nothing from the stack's predictions. ``CTRL[8]`` is
+RETURN_PREDICT_OFF. While it is 0 the block is version 1.0, cycle for
+cycle. While it is 1, a return gives no candidate, as a pop of an empty
+stack does:
+
+* the pop still goes ahead, so the depth falls by one and the next return
+  predicts the entry below;
+* the popped entry's parity check is made and a failure is counted in
+  ``STACK_PARITY_ERRORS`` exactly as in version 1.0;
+* no counter moves for the candidate that is not made, and no request is
+  sent for the popped address's line.
+
+Every other line is scanned and gives its candidates as before, and calls
+still push.
+
+A write to ``CTRL`` sets the bit at the end of the cycle before its
+acknowledge, so the new value holds from the acknowledge cycle on. The
+scanner reads the bit in the cycle in which the line is written into the
+stream buffer, which is the cycle after the fill handshake unless the
+fill waits in the fill input. A return in a line written in the
+acknowledge cycle or later follows the new value, and a return in a line
+written earlier follows the old one. When no fill waits, the first line
+that follows the write is therefore the one whose fill handshake is in
+the cycle before the acknowledge. PREFETCH_EN and LOOKAHEAD take effect
+at the same point.
+
 Latency
 -------
 
@@ -458,7 +489,10 @@ read zero and ignore writes. ``reg_addr[1:0]`` is ignored.
      - RW
      - ``[0]`` ENABLE (reset 1), ``[1]`` PREFETCH_EN (reset 1),
        ``[3:2]`` LOOKAHEAD (reset 2), ``[7:4]`` PREFETCH_SHARE (reset
-       12; a value above 12 acts as 12). Other bits read zero.
+       12; a value above 12 acts as 12), ``[8]`` RETURN_PREDICT_OFF
+       (reset 0). Other bits read zero. ``[8]`` is the metal level's
+       (``ipf_compact_metal``), and in the other versions it reads zero
+       and ignores writes.
    * - ``0x0004``
      - ``STATUS``
      - RO

@@ -585,6 +585,155 @@ Not checked on the late change:
 * Gate-level simulation, equivalence and the other netlist and layout
   checks of the ``ipf_eco`` level, which wait for the physical ECO.
 
+Metal level (RETURN_PREDICT_OFF)
+--------------------------------
+
+The metal level ``ipf_compact_metal`` is verified with the ECO bench,
+patched further by ``eco/metal_tb.patch`` and run on the copy that
+``make metal-src`` builds in ``build/metal/src``. The patch makes three
+changes.
+
+* The reference model holds ``CTRL`` with bit 8. A return that pops a
+  passing entry while the bit is 1 gives no candidate, and the pop, the
+  failing flags and the parity count are as in version 1.0. The model
+  takes the bit as it stands in the cycle after the fill, which is the
+  line's write cycle when the fill does not wait, so a ``CTRL`` write
+  whose acknowledge is in the fill's cycle or the next already counts.
+  A fill that waits can be written after a later write, so a prediction
+  held back is allowed again when the bit is cleared within 16 cycles of
+  its fill. Around a change of the bit the model is therefore a bound,
+  and the directed cases check exactly.
+* The released case ``CTRL after writing ones`` of ``+test=regs`` now
+  expects ``0x1FF``, since bit 8 exists. Every other released case is
+  unchanged.
+* New cases, in two runs. The sign-off bench takes twelve runs at most,
+  so they also run at the end of ``+test=regs`` and ``+test=scan``, after
+  the released cases. Both start from reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What it checks
+   * - ``RETURN_PREDICT_OFF: reset value and read-back``
+       (``+test=return_off_regs``)
+     - ``CTRL`` reads ``0x0CB`` after reset. Bit 8 reads back beside the
+       other fields. Writes that carry bit 8 as read change the other
+       fields and keep it, at 1 and at 0, also through byte address 2.
+       Writes of the opposite bit 8 to every other register (read-only,
+       ``INVALIDATE`` with bit 0 clear, counters, wave, ORT, unmapped)
+       leave it alone.
+   * - ``RETURN_PREDICT_OFF: cleared by reset``
+     - Bit 8 set, then reset: ``CTRL`` reads ``0x0CB``.
+   * - ``RETURN_PREDICT_OFF: pop without a candidate``
+       (``+test=return_off``)
+     - Three calls, then a return with the bit at 1: only the return's
+       own line is requested, and the drop counters do not move. With
+       the bit cleared, the next return predicts the entry below.
+   * - ``RETURN_PREDICT_OFF: parity failure counted``
+     - A flipped entry popped with the bit at 1, checked from the wave's
+       flag: ``STACK_PARITY_ERRORS`` counts 1 and nothing is requested.
+   * - ``RETURN_PREDICT_OFF: parity failure popped 1 (2) cycles after its
+       refill``
+     - The same on the macro-output paths of the check, with returns
+       filled one and two cycles apart. The count goes to 2 and 3.
+   * - ``RETURN_PREDICT_OFF: first line that follows a write``
+     - A write to 1 and a write to 0 around the fill of one return, with
+       the write started one cycle before to two cycles after the fill's
+       release. The bench computes the bit at the line's write cycle from
+       the logged fill and acknowledge and expects the requests exactly,
+       and fails unless writes acknowledged in the cycle after the fill
+       and two cycles after it were both reached.
+   * - ``RETURN_PREDICT_OFF: set and cleared while returns stream``
+     - Returns of eight waves filled in eight consecutive cycles while
+       four writes set, clear, set and clear the bit. Four of the eight
+       give no prediction. A second return of each wave then predicts
+       the entry below, so every pop went ahead.
+
+The timing run gave, in both directions of the bit, acknowledges in the
+fill's cycle and the next cycle followed by the line, and acknowledges
+two and three cycles after the fill not followed. That is the rule of the
+interface specification (Return prediction off). The stream gave
+acknowledges 2, 5, 8 and 11 cycles after the first fill, and the returns
+of the second to fourth and of the eighth line gave no prediction.
+
+.. list-table:: Results on the metal level's copy
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make metal-src metal-sim-4state metal-sim-bug THREADS=4``
+     - 15 runs pass in four states: the two new runs (``return_off``
+       3,702 cycles, ``return_off_regs`` 871), the twelve released runs
+       and ``parity``. Scan now runs 19,309 cycles and regs 3,311. All
+       eight broken copies below are caught.
+   * - The twelve released runs and ``parity`` in four states on a
+       scratch copy of the ECO version, compared with the metal copy's
+       runs above
+     - Every case line with its cycle number and every figure is the
+       same, up to the first new case in scan and regs. The other eleven
+       runs end with the same cycle, line, request and scan counts.
+       Workload figures 1.0 line scanned and 1.0 delivered a cycle,
+       latency 6.
+   * - ``make metal-synth THREADS=4``
+     - 40,727 cells, 9,241 registers, one more than the ECO netlist of the
+       working build, the 960 MHz estimate met with 2 ps to spare.
+   * - ``signoff run signoff/ipf_compact_metal.toml --only
+       lock,design,bench,mutants,coverage -j 4 --out
+       build/metal/signoff_early``
+     - ``SIGNOFF PARTIAL`` with the five groups passed. Lock 2 of 2,
+       design 14 of 14, bench 15 of 15 with the same workload figures.
+       Lines 99.7% (651 of 653), branches 98.1% (258 of 263). Mutants
+       caught 30 of 30 over all modules (one proved equivalent, two set
+       aside at the RAMs) and 19 of 20 in control logic, with 100 as the
+       survivor.
+
+Survivor 100 is again the lost reset of ``stage_valid`` (line 128 of the
+metal scanner), the frozen block's 98, and the argument above holds. No
+mutant of this draw falls in the new logic, so eight changes were written
+by hand as ``tests/cases/metal_bug_*.patch``. ``make metal-sim-bug`` runs
+``return_off_regs`` and then ``return_off`` in four states on each, and
+fails unless every one ends a run in ``BENCH FAIL``. With
+``METAL_BUG_RUNS=workload`` the target failed on all eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Change
+     - First failure
+   * - Bit 8 without reset
+     - return_off_regs, ``reg_rdata`` unknown at the first ``CTRL`` read
+   * - No read-back of bit 8
+     - return_off_regs, ``CTRL`` read ``0x0CB`` for ``0x1CB``
+   * - Candidate kept with the bit at 1
+     - return_off, request for the popped line
+   * - Pop stopped with the bit at 1
+     - return_off, the next return predicts the unpopped entry
+   * - Parity count stopped with the bit at 1
+     - return_off, ``STACK_PARITY_ERRORS`` 0 for 1
+   * - Bit written by a write to any register
+     - return_off_regs, ``CTRL`` read ``0x0CB`` for ``0x1CB``
+   * - Bit written by a read of ``CTRL``
+     - return_off_regs, ``CTRL`` read ``0x0CB`` for ``0x1CB``
+   * - Bit written in the start cycle, a cycle early
+     - return_off, write acknowledged two cycles after the fill, the
+       return's prediction missing
+
+Not checked on the metal level:
+
+* A change of the bit while a fill waits in the fill input. The model
+  only bounds it, and no case makes a fill wait then.
+* A requester that changes ``reg_wdata`` between the start and the
+  acknowledge. Bit 8 is taken from the port in the write cycle and the
+  other fields in the start cycle, and the interface forbids the change.
+* Formal equivalence of the metal RTL with the bit at 0 against the ECO
+  RTL. The released runs above are the evidence.
+* Gate-level simulation, equivalence and every netlist and layout check
+  of ``ipf_compact_metal``, which wait for the change's layout.
+
 Not checked
 -----------
 
