@@ -144,12 +144,15 @@ SIGNOFF_ECO_CHECKS := eco-check-floorplan eco-count eco-except-check eco-equiv e
 # the recorded figures.
 SIGNOFF_FLAGS ?=
 
-signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views grade-gds grade-views compact-gds compact-views
+signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views grade-gds grade-views compact-gds compact-views \
+  metal-layout metal-synth
 	@failed=""; \
 	signoff run signoff/ipf.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf || failed="$$failed sign-off:ipf"; \
 	signoff run signoff/ipf_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf_eco || failed="$$failed sign-off:ipf_eco"; \
 	signoff run signoff/ipf_1100.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf_1100 || failed="$$failed sign-off:ipf_1100"; \
 	signoff run signoff/ipf_compact.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf_compact || failed="$$failed sign-off:ipf_compact"; \
+	signoff run signoff/ipf_compact_metal.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ipf_compact_metal \
+	  || failed="$$failed sign-off:ipf_compact_metal"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check NETLIST=$(BACKEND_DIR)/final.v SCAN_TABLE=$(BACKEND_REPORTS)/scan_chains.tsv || failed="$$failed $$check"; \
 	done; \
@@ -160,8 +163,9 @@ signoff: $(BACKEND_DIR)/final.gds views eco-layout eco-views grade-gds grade-vie
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory grade-checks || failed="$$failed grade-checks"; \
-	for check in compact-checks compact-pin-order compact-pin-order-case port-skew-levels port-skew-case; do \
+	for check in compact-checks compact-pin-order compact-pin-order-case compact-spares compact-spares-case metal-checks \
+	  port-skew-levels port-skew-case; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the four levels and their own checks passed"
+	echo "signoff: the five levels and their own checks passed"
