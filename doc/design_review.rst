@@ -647,3 +647,78 @@ metal level's patched copy (``make metal-src``).
        cleared while returns stream. ``+test=return_off_regs`` (also at
        the end of ``+test=regs``): reset, read-back, writes elsewhere.
        ``make metal-sim-bug``, eight broken copies, each caught.
+
+Findings on the spare cells and the metal layout
+------------------------------------------------
+
+The base with its spares and the layout of the change follow the plan's
+Spare cells and a metal-only change section, as the design review (MO-1
+to MO-5) changed it before the work began. The runs are those of
+``runs/metal.rst``: base S5 and change M6, both on the working build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MO-1
+     - The change's entry points have too little slack for a fix in metal
+       alone: a detour to a spare gate and back with a polarity gate
+       costs 70 to 80 ps at SS, and the read-back path had about +63 ps.
+     - serious
+     - The base is ready only with 80 ps at each entry or a cluster
+       within 5 um of its register. The base's layout closes both entry
+       registers 80 ps early (a flow-only ``set_max_delay``), and the
+       squares that hold them put their clusters on them. The change
+       enters at the pin nearest the register that forces its value.
+     - The base's sign-off at SS: +170.1 ps at ``stage_return``'s D and
+       +212.4 ps at ``reg_rdata[8]``'s D, clusters 3.9 and 0.8 um away
+       (``make compact-spares``). The metal level's sign-off at SS:
+       +131.1 and +146.6 ps there, +146.6 ps at the switch's flop, whole
+       block +24.5 ps.
+   * - MO-2
+     - The new control net breaks the 320 ps slew limit over its 280 um.
+     - serious
+     - Long change nets run through spare buffers at most 100 um apart,
+       the flop's own cluster buffer drives the net, and the base has
+       clusters along the path.
+     - Clusters at most 36.5 um apart along the 244.8 um between the
+       entry registers (S5). In M6 the switch's flop sits in cluster 47,
+       89.5 um from the scanner's cluster, behind its cluster's buffer;
+       the metal level's ``electrical`` check passed (13 of 13 items).
+       M1 on the older base S1 read 380 ps on the flop's own output
+       without that buffer.
+   * - MO-3
+     - The one-more-layer fallback was not one mask.
+     - serious
+     - The change uses M2 to M6 with V1 to V5; ``layers`` holds M1, M7
+       to M9 and V6 to V9; every other net keeps its wires; the record
+       names every mask touched. Joined nets and cut points whose wiring
+       reaches a held layer are not taken (since M6).
+     - ``frozen`` on M6: base layers, clock tree, ports, pins, pin order,
+       outline and M7 to M9 and V6 to V9 held; M1 changed by 26 V1 vias,
+       whose M1 enclosure the command counts, so the item stands in
+       ``signoff/pending``. The plan's held M1 and its allowed V1 cannot
+       both hold for a change that reaches a pin without a via in the
+       base.
+   * - MO-4
+     - Most of the change's DRC windows would not be drawn by the deck.
+     - serious
+     - The record lists every window that holds an added or removed shape
+       and the runs that drew it; seeds run until each is drawn, and any
+       that twelve draws miss are named.
+     - ``make metal-windows`` and the window table of ``runs/metal.rst``.
+   * - MO-5
+     - The cluster named a multiplexer, which the kit does not have.
+     - serious
+     - A 2:1 select is an AO22 with an inverter; the cluster holds two
+       AO22, three NAND2, three NOR2, three inverters, a x4 buffer and the
+       rest.
+     - The base's spare report by type (``make compact-spares``): 150
+       AO22, 225 NAND2, 225 NOR2, 225 inverters, 75 buffers in 75
+       clusters.
+

@@ -256,6 +256,18 @@ two before the acknowledge may still give a prefetch.
 
 Ports, pins, budgets and the outline are the compact derivative's.
 
+For the masks, the change is made on the base's spare cells
+(``ipf_compact`` with its spare clusters, layout notes, Spare cells):
+15 spare cells are wired up and 28 nets routed again on M2 to M6 with
+V1 to V5, and every other net keeps its wires. No cell is added, removed,
+resized or moved, so the base layers, the clock tree and fill are the
+base's (the sign-off command's ``frozen`` check with ``base_layers`` and
+``clock_tree``), and M7 to M9 and V6 to V9 are unchanged. M1 is not: each
+new V1 via brings its M1 enclosure, 26 of them in all
+(``runs/metal.rst``). Ports, pin shapes, pin order and the timing budgets
+do not change, and neither do the views' pins; the timing views of the
+metal level come from ``make compact-views`` with the base's.
+
 Views
 -----
 
