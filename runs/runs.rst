@@ -354,6 +354,99 @@ flow's design area less the macros.
      - 0
      - 8,144
 
+Spare cells and the metal change
+--------------------------------
+
+The compact derivative's base laid out again with spare clusters (S) and
+the metal-only change on it (M), recorded in ``metal.rst``. Netlist
+964f8bac for the base. Timing is the flow's own on the routed trial, with
+the base's 80 ps entry margin where marked; the change's trials are judged
+by their own paths and by sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Router markers
+     - Cell area (um2)
+   * - S1
+     - clusters at each square's free centre
+     - routed
+     - +15.5 (flow)
+     - +10.5 (flow, FF)
+     - 0
+     - 0
+     - not taken
+   * - S2
+     - clusters join a region's group
+     - routed
+     - +30.5 (flow)
+     - +10.2 (flow, FF)
+     - 0
+     - 0
+     - not taken
+   * - S3
+     - clusters held in placement, entry margin
+     - routed
+     - +16.9 (flow, margin)
+     - +10.1 (flow, FF)
+     - 0
+     - 0
+     - not taken
+   * - S4
+     - least crowded point
+     - routed
+     - +6.2 (flow, margin)
+     - +10.3 (flow, FF)
+     - 0
+     - 0
+     - not taken
+   * - S5
+     - clusters put back after legalization
+     - routed
+     - +14.2 (flow, margin)
+     - +10.2 (flow, FF)
+     - 0
+     - 0
+     - 8,322.6
+   * - M1
+     - the change on S1
+     - routed
+     - -45.3 (the switch's flop)
+     - -6.7 (write data, FF)
+     - 0
+     - 0
+     - base's
+   * - M2 to M4
+     - taps, buffers, two delay cells, on S1
+     - detailed route
+     - not read
+     - not read
+     - 0
+     - 4 (M4)
+     - base's
+   * - M5
+     - spares passed over on markers, on S5
+     - routed
+     - not read
+     - not read
+     - 0
+     - 0
+     - base's
+   * - M6
+     - cuts and joined nets off the held layers, on S5
+     - routed
+     - +142.0 (the switch's flop, flow)
+     - +44.8 (the switch's flop, flow, FF)
+     - 0
+     - 0
+     - base's
+
 Sign-off runs
 -------------
 

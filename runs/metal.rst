@@ -1,0 +1,132 @@
+Spare cells and the metal-only change
+=====================================
+
+The compact derivative's base (``ipf_compact``) was laid out again with
+spare clusters, and ``CTRL[8]`` ``RETURN_PREDICT_OFF`` was then laid onto
+its spare cells in metal alone (``ipf_compact_metal``). The rules are in
+the layout notes (Spare cells); the change's logic is in the interface
+specification. All runs below are on the working build at 8 threads for
+the base and 4 or 8 for the change.
+
+The base, trials S1 to S5
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Largest cell to cluster distance
+     - Entry registers to a cluster
+     - Setup, hold (flow, ps)
+   * - S1
+     - clusters at the centre of each square's free area, 2 um east of an
+       entry register
+     - 33.7 um (placed)
+     - 5.9, 6.0 um (placed)
+     - +15.5, +10.5 (FF)
+   * - S2
+     - clusters in a port band or the queue's region join its group
+     - 38.6 um
+     - 1.5, 4.0 um
+     - +30.5, +10.2
+   * - S3
+     - clusters and entry registers held through the incremental
+       placement; the entry registers closed 80 ps early
+     - 37.5 um
+     - 2.3, 6.5 um
+     - +16.9 (margin SDC), +10.1
+   * - S4
+     - each cluster at its square's least crowded free point
+     - 39.8 um
+     - 0.6, 3.9 um
+     - +6.2 (margin SDC), +10.3
+   * - S5
+     - a cluster that legalization pushed out goes back once the rest is
+       legal, and stays put
+     - 26.6 um
+     - 0.8, 3.9 um
+     - +14.2 (margin SDC), +10.2
+
+In S1 to S4 the bank channels' clusters ended 25 to 45 um above their
+squares. The select gates stand stacked on their read pins (one every
+48 nm at x = 141.768 um in bank 1's channel, trial S4's repair stage), and
+as the legalizer spread them across the channel the whole cluster moved
+up as one to the first free rows (``spare_42``: 162.5 um at global
+placement, 186.8 um placed, 207.9 um routed). Neither the groups nor the
+crowding measure helped, since the channel was empty until the gates
+spread. Put back after legalization (S5), the clusters found free sites
+within 22.8 um at most, and the distance rule holds everywhere
+(``make compact-spares``).
+
+Readiness of S5 for the change (design review, MO-1 and MO-2), from the
+sign-off run of the base: setup at SS of +170.1 ps at
+``u_scanner.stage_return``'s D and +212.4 ps at
+``u_registers.reg_rdata[8]``'s D (both at least 80 ps), clusters 3.9 and
+0.8 um from those registers (at most 5 um), ``reg_wdata[8]``'s port
+buffer 0.2 um from its pin, and clusters at most 36.5 um apart along the
+244.8 um between the two registers (at most 120 um).
+
+The change, trials M1 to M6
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Base
+     - Change
+     - Result
+   * - M1
+     - S1
+     - the switch's flop beside the read-back register, the inputs taken
+       from the nets that compute them wherever they are, one delay cell
+     - setup -45.3 ps at the flop (the write select came from an
+       ``INVx1`` that then drove 42.6 fF at 536 ps), -9.4 ps at the
+       read-back register, hold -6.7 ps at FF on the write data, and
+       380 ps of slew on the flop's QN over 280 um
+   * - M2 to M4
+     - S1
+     - a buffer of the flop's own cluster drives the long net, joined
+       nets whose driver is over 15 um away are tapped through a spare
+       buffer beside it, two delay cells
+     - the router found ``spare_26_buf_0``'s output shut in by held
+       wiring, then left 4 markers among the changed nets that two more
+       passes did not take up
+   * - M5
+     - S5
+     - a spare that is shut in or left on a marker is passed over and the
+       change laid again
+     - 16 spares, 31 nets, no marker at the first attempt; ``frozen``
+       failed on M1 (31 changes) and on M7 and V6 (one via), since the
+       read-back register's D net, which climbs to M7, was routed again
+       on M2 to M6
+   * - M6
+     - S5
+     - the change enters at the pin nearest the register that forces its
+       value and whose net stays off the held layers (the read-back term
+       at the input of the buffer that drives the D net), and joins no
+       net with wiring on a held layer
+     - 15 spares, 28 nets, no marker; ``frozen`` fails on M1 alone
+       (26 changes)
+
+M1's misses came from the plan's assumptions: a spare cell drives a
+long net weakly, a joined net's own driver can be an ``INVx1``, and the
+port's data at FF needs two delay cells, not one. The taps, the buffer
+and the second delay cell cured them, and the base's 80 ps margin pays
+for the two gates in front of each register.
+
+Held layers
+~~~~~~~~~~~
+
+The change may use M2 to M6 and V1 to V5 (design review, MO-3), and the
+plan holds M1 as the layer of the cells' own shapes. The sign-off
+command counts each via on both of its metal layers, and the kit's
+``VIA12`` has an M1 enclosure. Every pin that the change reaches without
+a via in the base therefore adds M1 shapes: M6's 26 changes are ``VIA12``
+vias new at spare pins and at the pins that the change moved (five named
+in the report, for example ``metal_candidate`` at (221.535, 62.757) um,
+where the base has no via). No rule of the change can avoid them. Holding
+M1 needs the base to carry a ``VIA12`` on every spare pin that a change
+may take, where the router will reach it, which was not done in this
+release. The item stands in ``signoff/pending`` with this figure.
