@@ -116,6 +116,119 @@ port's data at FF needs two delay cells, not one. The taps, the buffer
 and the second delay cell cured them, and the base's 80 ps margin pays
 for the two gates in front of each register.
 
+The change as laid (M6)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The nets that the change joins were found by function in the base's
+netlist (``make metal-plan``, 4,096 random patterns over the registers
+and ports, the register decode biased to address 0): the write load
+(``~reset & write & CTRL``) on ``net4093``, the write hold on
+``_27637_``, ``~reset & read`` on ``_19593_`` and the decode of address 0
+on ``net10149``. The return candidate enters at ``stage_return``'s D pin;
+the read-back term enters at the input of ``rebuffer11071``, the buffer
+that drives ``reg_rdata[8]``'s D net, since that net climbs to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+     - Function
+   * - 47 (18.6 um from the read-back cut)
+     - ``SDFHx1``, ``AO22x1``, ``NAND2x1``, ``OAI21x1``, two ``INVx2``,
+       ``HB1xp67``, ``BUFx4``
+     - the switch's flop with its write select, the read-back term, the
+       first delay cell and the control net's driver
+   * - 37
+     - ``HB1xp67``, ``BUFx4``
+     - the second delay cell, the tap of the write load
+   * - 36, 38, 46
+     - ``BUFx4`` each
+     - taps of the write hold, the read select and address 0
+   * - 57 (4.3 um from ``stage_return``)
+     - ``NAND2x1``, ``INVx2``
+     - the candidate's gate
+
+Fifteen spares in six clusters; no cell added, removed, resized or moved
+(the command's ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` are 0, and so is ``make metal-count``). The change
+touched 28 nets, which were routed again: the command's ``nets_rerouted``
+is 28 and the record's list (``reports/metal_nets.txt``) has the same 28:
+14 new nets, the four joined nets, the two cut nets, the write data
+port's buffer output, the switch flop's scan output and the tie nets of
+the six clusters. The wiring that changed, from ``make metal-windows``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Wire added (um)
+     - Wire removed (um)
+     - Vias added, removed
+   * - M2, V1
+     - 60.6
+     - 32.6
+     - 78, 63
+   * - M3, V2
+     - 65.1
+     - 15.9
+     - 133, 66
+   * - M4, V3
+     - 124.5
+     - 18.2
+     - 102, 18
+   * - M5, V4
+     - 214.6
+     - 0.1
+     - 78, 2
+   * - M6, V5
+     - 273.2
+     - 17.8
+     - 104, 2
+
+The masks touched are M2 to M6 and V1 to V5, and M1 through the V1 vias'
+enclosures (below). M7 to M9 and V6 to V9 are untouched. The longest new
+net is the write data port's buffer output, from the west edge at
+y = 14 um to cluster 47 at x = 150 um, on M5 and M6.
+
+Timing of the change's paths, sign-off at SS (setup) and FF (hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Base S5, setup
+     - M6, setup
+     - M6, hold at FF
+   * - ``u_scanner.stage_return`` D
+     - +170.1 ps
+     - +131.1 ps
+     - +66.7 ps
+   * - ``u_registers.reg_rdata[8]`` D
+     - +212.4 ps
+     - +146.6 ps
+     - +80.1 ps
+   * - the switch's flop (``spare_47_flop_0``) D
+     - (spare, D tied low)
+     - +146.6 ps
+     - +43.6 ps
+   * - the whole block
+     - +25.9 ps, hold +9.9 ps
+     - +24.5 ps, hold +9.9 ps
+     -
+
+Sign-off of M6
+~~~~~~~~~~~~~~
+
+The whole run on M6 (``runs/signoff_metal_m6.txt``, working build)
+passed 28 checks: equivalence with the change's synthesis, the RTL
+comparison, the bench and gate-level simulation, timing in both modes at
+every corner, the electrical limits (the control net's slew included),
+DRC and LVS, IR at 1.67% (11.7 mV) and 111.0 mW. ``frozen`` held ports,
+pins, pin order, outline, base layers, clock tree and seven of the eight
+held layers, and failed on M1; ``record`` had no row yet. With M1's
+pending row the level reads ``SIGNOFF OPEN``.
+
 Held layers
 ~~~~~~~~~~~
 
