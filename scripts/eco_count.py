@@ -64,7 +64,8 @@ def pins(path):
     for statement in statements(path, "PINS"):
         if statement[0] != "-" or len(statement) < 2:
             raise DefError(f"{path}: pin statement not understood: {' '.join(statement[:6])}")
-        shapes = [word for word in statement[2:] if word not in ("+", ";")]
+        # A supply pin read back from a DEF is marked SPECIAL; its shapes are the same.
+        shapes = [word for word in statement[2:] if word not in ("+", ";", "SPECIAL")]
         found[statement[1]] = " ".join(shapes)
     return found
 
