@@ -9,6 +9,11 @@ METAL_BACKEND_DIR ?= $(BUILD)/compact_metal/backend
 METAL_LIBERTY = $(ECO_SYNTH_DIR)/libraries.txt
 METAL_ENV = PNR_DIR=$(METAL_BACKEND_DIR) PNR_HOOKS=$(PNR_HOOKS) FLOW_LEVEL_SETTINGS=$(COMPACT_SETTINGS)
 METAL_TCL = flow/metal_settings.tcl flow/load.tcl flow/settings.tcl $(COMPACT_SETTINGS) $(wildcard $(PNR_HOOKS)/*.tcl)
+# The final stage's inputs, named here rather than taken from the block's
+# lists, which a level's own make call sets otherwise; a check that calls
+# make for the derivative must not find the key changed.
+METAL_FINAL_COMMON = flow/backend_load.tcl flow/backend_settings.tcl flow/port_skew.tcl \
+  constraints/ipf_func.sdc constraints/ipf_shift.sdc constraints/ipf_common.sdc
 METAL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: metal-layout metal-plan
@@ -74,7 +79,7 @@ $(METAL_BACKEND_DIR)/spliced.def: $(METAL_BACKEND_DIR)/routed.def
 # EXTRACTED DATABASE AND REPORTS
 $(METAL_BACKEND_DIR)/final.key: $(METAL_BACKEND_DIR)/spliced.def FORCE
 	$(call update_key,$(firstword $(PNR)) -version 2>&1 | head -1; \
-	  sha256sum flow/metal_final.tcl $(BACKEND_COMMON) $(METAL_TCL) $< $(METAL_BACKEND_DIR)/reports/metal_cells.tsv \
+	  sha256sum flow/metal_final.tcl $(METAL_FINAL_COMMON) $(METAL_TCL) $< $(METAL_BACKEND_DIR)/reports/metal_cells.tsv \
 	  $(METAL_BACKEND_DIR)/plan.tsv)
 
 $(METAL_BACKEND_DIR)/final.odb: $(METAL_BACKEND_DIR)/final.key
