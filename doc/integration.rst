@@ -93,11 +93,12 @@ along the edge).
 Versions
 --------
 
-Four versions of the block are handed over, each with the full set of
+Five versions of the block are handed over, each with the full set of
 views: the frozen block and the ECO version at 960 MHz, the speed grade,
-the ECO version laid out again at 1.1 GHz, and the compact derivative,
-the ECO version laid out again at 960 MHz in a smaller L for a
-cost-reduced part.
+the ECO version laid out again at 1.1 GHz, the compact derivative, the
+ECO version laid out again at 960 MHz in a smaller L for a cost-reduced
+part, with spare cells in its base layers, and its metal level, which
+adds ``CTRL[8]`` RETURN_PREDICT_OFF in metal alone.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +133,13 @@ cost-reduced part.
        block's flow with ``flow/compact_settings.tcl``
      - the ECO version's function, clock, budgets and ports; the outline,
        notch, pin positions, macro places, pads and power grid differ
-       (below). Placement and clock tree are its own.
+       (below). Placement and clock tree are its own, and its base layers
+       hold 75 spare clusters (trial S5).
+   * - Metal level (``ipf_compact_metal``)
+     - the compact derivative's base with the change's patches laid onto
+       its spare cells by ``mk/metal_backend.mk``, trial M6
+     - ``CTRL[8]`` RETURN_PREDICT_OFF (below); everything else is the
+       compact derivative's, base layers included.
 
 Speed grade
 -----------
@@ -276,7 +283,9 @@ Views
 ``build/eco_backend/views`` and ``make grade-views`` the speed grade's
 under ``build/grade/backend/views`` (``make grade`` with its GDS), and
 ``make compact-views`` the compact derivative's under
-``build/compact/backend/views`` (``make compact`` with its GDS); the
+``build/compact/backend/views`` and the metal level's under
+``build/compact_metal/backend/views`` (``make compact`` with the base's
+GDS, ``make metal-layout`` with the metal level's); the
 grade's constraint files are ``ipf_func.sdc`` (written from the grade's
 functional mode) and ``ipf_shift.sdc``. Views are built, never committed; the pin
 table of the frozen floorplan is kept in ``runs/ipf_pin_order.tsv``.

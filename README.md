@@ -13,62 +13,72 @@ outline whose north-east corner is left to the instruction cache.
 |---|---|---|
 | ![Routed layout, run R19](runs/ipf_routed.png) | ![Routed layout of the speed grade, run G8](runs/ipf_1100_routed.png) | ![Routed layout of the compact derivative, run C5](runs/ipf_compact_routed.png) |
 
+| Compact base with its 75 spare clusters (magenta), trial S5 | The metal change's nets (yellow) over the base, trial M6 |
+|---|---|
+| ![Placed compact base with spare clusters, trial S5](runs/ipf_compact_spares.png) | ![Nets of the metal-only change over the base, trial M6](runs/ipf_compact_metal_change.png) |
+
 The ECO version, trial E20, is drawn in `runs/ipf_eco_routed.png` (`make eco-picture`), the
 speed grade by `make grade-picture`, the compact derivative (placed density
-and routed) by `make compact-pictures`.
+and routed) by `make compact-pictures`. The pictures of the base with its
+spares (placed and routed, `runs/ipf_compact_spares_routed.png`) and of the
+metal change are 1,600 pixels wide with the macros outlined and named, the
+notch measured and the pins drawn (`make metal-pictures`).
 
-**Status.** The three released versions are signed off, and the compact
-derivative passes every check of the sign-off command but one item that
-the command cannot judge. The frozen block `ipf`: the whole run of the
-sign-off command on run R19's layout (commit e48993f) gave `SIGNOFF PASS`
-with 28 checks passed, made with `--record` (`runs/signoff.csv`,
-`runs/signoff_r19.txt`). The ECO version `ipf_eco` (the stack parity
-change laid onto R19's routed database): the whole run on trial E20
-(commit 14c7f7b) gave `SIGNOFF PASS` with 29 checks passed, made with
-`--record` (`runs/signoff_eco_e20.txt`). The speed grade `ipf_1100` (the
-ECO version laid out again at 1.1 GHz, run G8, commit 778c4a2) passed
-with `--record` in release 1.1's clean clone (`runs/signoff_grade_g8.txt`).
-The compact derivative `ipf_compact` (the ECO version laid out again at
-960 MHz in a box of 71,772 um2, 10.3% below the block's, run C5): in
-release 1.2's clean clone the run made with `--record` passed 28 checks
-and left `frozen` open on its pending row, since the command's pin order
-item sorts pins to the sides of the bounding box and cannot follow the
-notch's pins across two outlines; our pin table check stands in and
-passes (`runs/signoff_compact_record.txt`, `signoff/pending`). So the
-derivative reads `SIGNOFF OPEN`, not `SIGNOFF PASS`, and is not signed off
-by the command. The project's own checks pass on all four (release 1.2,
-below).
+**Status.** The three released versions are signed off. The compact
+derivative and its metal level pass every check of the sign-off command
+but one item each, so neither is signed off by the command. The frozen
+block `ipf`: the whole run of the sign-off command on run R19's layout
+(commit e48993f) gave `SIGNOFF PASS` with 28 checks passed, made with
+`--record` (`runs/signoff.csv`, `runs/signoff_r19.txt`). The ECO version
+`ipf_eco` (the stack parity change laid onto R19's routed database): the
+whole run on trial E20 (commit 14c7f7b) gave `SIGNOFF PASS` with 29 checks
+passed, made with `--record` (`runs/signoff_eco_e20.txt`). The speed grade
+`ipf_1100` (the ECO version laid out again at 1.1 GHz, run G8, commit
+778c4a2) passed with `--record` in release 1.1's clean clone
+(`runs/signoff_grade_g8.txt`). The compact derivative `ipf_compact` (the
+ECO version laid out again at 960 MHz in a box of 71,772 um2, 10.3% below
+the block's, now with 75 spare clusters, trial S5) passes every check but
+`frozen`, whose pin order item stands on a `tool:` row: the command sorts
+pins to the sides of the bounding box and cannot follow the notch's pins
+across two outlines; our pin table check stands in and passes. The metal
+level `ipf_compact_metal` (`CTRL[8]` RETURN_PREDICT_OFF laid onto the
+base's spare cells in metal alone, trial M6) passes every check but
+`frozen`'s M1 item: the change reaches 26 pins through new V1 vias, whose
+M1 enclosure the command counts, while the plan holds M1
+(`signoff/pending`, `runs/metal.rst`). Both read `SIGNOFF OPEN`. The
+project's own checks pass on all five (release 1.3, below).
 
 ## Targets and results
 
 Figures of `ipf` are from the whole sign-off run on R19, those of `ipf_eco`
 from the whole run on E20 and those of the speed grade `ipf_1100` from the
-sign-off runs on its layout G8, and those of the compact derivative
-`ipf_compact` from the whole run on its layout C5, unless another run is
-named. The grade is judged against its own limits: 909 ps in `func`, port
+sign-off runs on its layout G8, those of the compact derivative
+`ipf_compact` from the whole run on its base with spares S5, and those of
+the metal level `ipf_compact_metal` from the whole run on M6 (both on the
+working build), unless another run is named. The grade is judged against its own limits: 909 ps in `func`, port
 budgets of 367, 517 and 467 ps, and macro powers scaled with the clock.
 The derivative keeps the block's limits with a box of at most 71,986 um2.
 
-| Target | Specification | `ipf` (R19) | `ipf_eco` (E20) | `ipf_1100` (G8) | `ipf_compact` (C5) |
-|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | +20.7 ps | +7.1 ps at 1.1 GHz (909 ps) | +22.2 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +4.2 ps (FF), +29.6 ps (SS) | +9.5 ps (FF), +28.4 ps (SS) | +9.8 ps (FF), +29.0 ps (SS) |
-| Scan shift clock | 100 MHz | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met |
-| Port budgets (fill/request, redirect/line, register) | 420, 570, 520 ps | in the SDC of both modes, port skew 19.1 ps | same SDC, port skew 17.4 ps | the grade's 367, 517, 467 ps, port skew 42.1 ps (limit 45.5 ps) | the block's SDC, port skew 20.6 ps |
-| SLVT share | at most 25% of cells | 4.6% of the final netlist (`make cells`) | passes `make cells` on the ECO netlist | 9.4% of the final netlist (`make cells`) | 3.0% of the final netlist (`make cells`) |
-| Starting utilization of the L | 52% (derivative: about 58.3%) | 52.2% at the outline's freeze (run R1) | unchanged floorplan | the same floorplan rules | 58.3% on the scan stage's DEF, 59.9% placed (the floorplan check on C5) |
-| Outline | L, north-east 40% x 50% left to the cache (derivative: box at most 71,986 um2) | 322.002 x 248.4 um, notch 40.0% x 49.9%, 79,985 um2 box | unchanged (frozen check) | unchanged (frozen check against E20) | 296.676 x 241.92 um, notch 40.0% x 49.9%, 71,772 um2 box (at most 71,986 um2), L 57,433 um2 |
-| Pins by edge and bit order | fill and request at the notch, redirect and line south, register, clock and reset west | 23 of 23 floorplan checks pass on the routed block | unchanged (frozen check), 23 of 23 | unchanged (frozen check against E20), 23 of 23 | same edges, layers and order as the ECO version by our pin table check; 24 of 24 floorplan checks on the routed block; the command's pin order item open (tool row) |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 |
-| Static IR drop | at most 3% per rail | 1.65% (11.6 mV) at 109.7 mW | 1.65% (11.6 mV) at 109.9 mW | 2.05% (14.3 mV) at 126.3 mW, macro powers scaled by 1100/960 | 1.68% (11.7 mV) at 110.3 mW |
-| Scan lines per cycle | at least 1.0 | 1.0 (bench workload) | 1.0 | 1.0, and 70.4 GB/s filled at 909 ps (at least 70.4) | 1.0 |
-| Delivered lines per cycle | at least 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Fill to request | at most 7 cycles | 6 | 6 | 6 | 6 |
-| Duplicate check | all 16 entries in one cycle | one lane per tag bank matches all 16 entries | unchanged | unchanged | unchanged |
-| Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | 40,714 synthesized, 54,707 placed and routed | 41,049 synthesized at 909 ps, 56,350 placed and routed | 40,714 synthesized (the ECO netlist), 56,743 placed and routed |
-| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | the same | the same | the same (150 of 750 windows drawn) |
-| Scan chains | 16, balanced within one flop | 570 to 571 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation |
-| Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.88% by `make eco-count` (922 added, 3 removed, 87 resized), 1.85% by the command; macros, pins, pin order and outline kept | the ECO version's function, laid out again | the ECO version's function, laid out again in the 10% smaller L |
+| Target | Specification | `ipf` (R19) | `ipf_eco` (E20) | `ipf_1100` (G8) | `ipf_compact` (S5) | `ipf_compact_metal` (M6) |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | +20.7 ps | +7.1 ps at 1.1 GHz (909 ps) | +25.9 ps | +24.5 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +4.2 ps (FF), +29.6 ps (SS) | +9.5 ps (FF), +28.4 ps (SS) | +9.9 ps (FF), +28.8 ps (SS) | +9.9 ps (FF), +28.8 ps (SS) |
+| Scan shift clock | 100 MHz | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met |
+| Port budgets (fill/request, redirect/line, register) | 420, 570, 520 ps | in the SDC of both modes, port skew 19.1 ps | same SDC, port skew 17.4 ps | the grade's 367, 517, 467 ps, port skew 42.1 ps (limit 45.5 ps) | the block's SDC, port skew 26.7 ps | the block's SDC, port skew 26.7 ps |
+| SLVT share | at most 25% of cells | 4.6% of the final netlist (`make cells`) | passes `make cells` on the ECO netlist | 9.4% of the final netlist (`make cells`) | 3.3% of the final netlist (`make cells`) | 3.3% of the final netlist (`make metal-checks`) |
+| Starting utilization of the L | 52% (derivative: about 58.3%) | 52.2% at the outline's freeze (run R1) | unchanged floorplan | the same floorplan rules | 60.2% placed, 61.0% routed with the spares (the floorplan check on S5) | unchanged (base layers held) |
+| Outline | L, north-east 40% x 50% left to the cache (derivative: box at most 71,986 um2) | 322.002 x 248.4 um, notch 40.0% x 49.9%, 79,985 um2 box | unchanged (frozen check) | unchanged (frozen check against E20) | 296.676 x 241.92 um, notch 40.0% x 49.9%, 71,772 um2 box (at most 71,986 um2), L 57,433 um2 | unchanged (frozen check against S5) |
+| Pins by edge and bit order | fill and request at the notch, redirect and line south, register, clock and reset west | 23 of 23 floorplan checks pass on the routed block | unchanged (frozen check), 23 of 23 | unchanged (frozen check against E20), 23 of 23 | same edges, layers and order as the ECO version by our pin table check; 24 of 24 floorplan checks on the routed block; the command's pin order item open (tool row) | unchanged (frozen check against S5, pin order included), 24 of 24 |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7; the change on M2 to M6 |
+| Static IR drop | at most 3% per rail | 1.65% (11.6 mV) at 109.7 mW | 1.65% (11.6 mV) at 109.9 mW | 2.05% (14.3 mV) at 126.3 mW, macro powers scaled by 1100/960 | 1.67% (11.7 mV) at 111.0 mW | 1.67% (11.7 mV) at 111.0 mW |
+| Scan lines per cycle | at least 1.0 | 1.0 (bench workload) | 1.0 | 1.0, and 70.4 GB/s filled at 909 ps (at least 70.4) | 1.0 | 1.0 |
+| Delivered lines per cycle | at least 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Fill to request | at most 7 cycles | 6 | 6 | 6 | 6 | 6 |
+| Duplicate check | all 16 entries in one cycle | one lane per tag bank matches all 16 entries | unchanged | unchanged | unchanged | unchanged |
+| Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | 40,714 synthesized, 54,707 placed and routed | 41,049 synthesized at 909 ps, 56,350 placed and routed | 40,714 synthesized (the ECO netlist), 58,117 placed and routed with 1,425 spare cells | 40,706 synthesized (the change), 58,117 placed and routed (the base's) |
+| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | the same | the same | the same (150 of 750 windows drawn) | the same (150 of 750 windows drawn) |
+| Scan chains | 16, balanced within one flop | 570 to 571 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 586 to 587 flops with 150 spare flops, shifted through in simulation | 586 to 587 flops, shifted through in simulation |
+| Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.88% by `make eco-count` (922 added, 3 removed, 87 resized), 1.85% by the command; macros, pins, pin order and outline kept | the ECO version's function, laid out again | the ECO version's function, laid out again in the 10% smaller L with 75 spare clusters | 15 spare cells wired up and 28 nets routed again in metal; 0 cells added, removed, resized or moved (`make metal-count`, the command's figures) |
 
 The sign-off command measures utilization over the bounding box (43.6%);
 the project's floorplan check measures it over the L. Figures that rest
@@ -196,9 +206,11 @@ floorplan, scan shift and four-state reset checks, each also on a bad
 input, the ECO level's lock, design and bench on the patched copy, the
 speed grade's lock, design and bench with its flow through placement and
 its early sign-off, and the compact derivative's flow through placement
-and its early sign-off. The derivative's lock, design and bench are the
-ECO version's (the same design file, bench and models), so CI runs them
-once, under `ipf_eco`. The three levels' sign-off checks run side by side,
+and its early sign-off, and the metal level's lock, design, bench and
+mutants with the change's eight broken copies (`make metal-sim-bug`).
+The derivative's lock, design and bench are the ECO version's (the same
+design file, bench and models), so CI runs them once, under `ipf_eco`.
+The four levels' sign-off checks run side by side,
 and so do the grade's and the derivative's placements, on half the
 threads each. In a fresh clone with an empty HOME, `.ci/run` passed in
 757 s at commit d6e75a0, on a machine shared with other runs.
@@ -214,9 +226,13 @@ threads each. In a fresh clone with an empty HOME, `.ci/run` passed in
 | `make grade-checks` | the project's own checks on the speed grade |
 | `make compact` | the compact derivative `ipf_compact`: the ECO netlist laid out in `build/compact`, GDS and views (`compact-place`, `compact-groute`, `compact-route`, `compact-views` alone) |
 | `make compact-checks` | the project's own checks on the compact derivative; `make compact-pin-order` holds its pin table to the released one (`compact-pin-order-case` shows it fail) |
+| `make compact-spares` | the base's spare report and distance rule (`compact-spares-case` takes a cluster out and must fail) |
+| `make metal-layout` | the metal level `ipf_compact_metal`: the change laid onto the base's spares in `build/compact_metal` (`metal-src`, `metal-synth`, `metal-sim-4state` and `metal-sim-bug` for its RTL and bench) |
+| `make metal-checks` | the project's own checks on the metal level, with the change count against the base; `make metal-windows` lists the DRC windows that the change touches and the runs that drew them |
+| `make metal-pictures` | the 1,600-pixel pictures of the base with its spares and of the change's nets |
 | `make compact-ir-estimate` | our static drop estimate on the placed derivative |
 | `make port-skew-levels` | the flow's port register report on the four levels' final databases, a corner a session (`port-skew-case` shows it fail) |
-| `make signoff` | the four levels from a clean checkout to GDS and views, the sign-off command on `ipf`, `ipf_eco`, `ipf_1100` and `ipf_compact`, and the project's own checks on each |
+| `make signoff` | the five levels from a clean checkout to GDS and views, the sign-off command on `ipf`, `ipf_eco`, `ipf_1100`, `ipf_compact` and `ipf_compact_metal`, and the project's own checks on each |
 | `make sim-bug` | the bench's bad-input step: a broken copy of the RTL and of the patched RTL, each of which the bench must fail |
 | `make sim` | the testbench under Verilator and in four states |
 | `make model` | the protocol models (outside CI) |
@@ -255,11 +271,12 @@ the patch step and installs neither module.
 | `doc/protocol_model.rst` | the Murphi models, their rules and counterexamples |
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
 | `doc/verification.rst`, `doc/dft.rst` | testbench, reference model, scan and reset checks |
-| `doc/layout.rst` | floorplan, bank field, grid and placement derivation, and the compact derivative's outline |
+| `doc/layout.rst` | floorplan, bank field, grid and placement derivation, the compact derivative's outline and its spare cells |
 | `doc/backend.rst` | clock tree, routing, the ECO round, the late change and the views |
-| `doc/integration.rst` | what neighbours must provide, budgets, pin order, the four versions, the grade's budgets and what the compact derivative changes |
+| `doc/integration.rst` | what neighbours must provide, budgets, pin order, the five versions, the grade's budgets, what the compact derivative changes and what the metal level changes for software and the masks |
 | `runs/runs.rst` | the table of runs and a record of each that decided something |
 | `runs/grade_1100.rst` | the speed grade's runs, from the released layout timed at 909 ps to the closing layout |
 | `runs/compact.rst` | the compact derivative's outline checks and trials C1 to C5, and the sign-off of C5 |
+| `runs/metal.rst` | the base's spare trials S1 to S5, the metal change's trials M1 to M6, the change as laid, its sign-off and its DRC windows |
 | `runs/port_skew.rst` | the flow's port register report against the sign-off command on the four levels |
 | `runs/drc_seeds.rst` | DRC of the released layouts and the derivative with further seeds, and the windows drawn |
