@@ -45,6 +45,21 @@ ipf_compact,setup_slack_ns,0.022158
 ipf_compact,synth_cells,40714
 ipf_compact,timed_endpoints,47415
 ipf_compact,wire_length_um,1.32246e+06
+ipf_compact_metal,bench_delivered_lines_per_cycle,1
+ipf_compact_metal,bench_fill_to_request_cycles,6
+ipf_compact_metal,bench_scan_lines_per_cycle,1
+ipf_compact_metal,cell_area_um2,8322.6
+ipf_compact_metal,core_area_um2,71771.9
+ipf_compact_metal,die_area_um2,71771.9
+ipf_compact_metal,excepted_endpoints,0
+ipf_compact_metal,exceptions,2
+ipf_compact_metal,hold_slack_ns,0.009944
+ipf_compact_metal,period_ns,1.0416
+ipf_compact_metal,power_mw,110.985
+ipf_compact_metal,setup_slack_ns,0.02454
+ipf_compact_metal,synth_cells,40706
+ipf_compact_metal,timed_endpoints,47717
+ipf_compact_metal,wire_length_um,1.31932e+06
 ipf_eco,bench_delivered_lines_per_cycle,1
 ipf_eco,bench_fill_to_request_cycles,6
 ipf_eco,bench_scan_lines_per_cycle,1
