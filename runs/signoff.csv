@@ -33,18 +33,18 @@ ipf_1100,wire_length_um,1.26948e+06
 ipf_compact,bench_delivered_lines_per_cycle,1
 ipf_compact,bench_fill_to_request_cycles,6
 ipf_compact,bench_scan_lines_per_cycle,1
-ipf_compact,cell_area_um2,8143.98
+ipf_compact,cell_area_um2,8322.6
 ipf_compact,core_area_um2,71771.9
 ipf_compact,die_area_um2,71771.9
 ipf_compact,excepted_endpoints,0
 ipf_compact,exceptions,2
-ipf_compact,hold_slack_ns,0.009831
+ipf_compact,hold_slack_ns,0.009944
 ipf_compact,period_ns,1.0416
-ipf_compact,power_mw,110.343
-ipf_compact,setup_slack_ns,0.022158
+ipf_compact,power_mw,110.984
+ipf_compact,setup_slack_ns,0.025936
 ipf_compact,synth_cells,40714
-ipf_compact,timed_endpoints,47415
-ipf_compact,wire_length_um,1.32246e+06
+ipf_compact,timed_endpoints,47715
+ipf_compact,wire_length_um,1.31867e+06
 ipf_compact_metal,bench_delivered_lines_per_cycle,1
 ipf_compact_metal,bench_fill_to_request_cycles,6
 ipf_compact_metal,bench_scan_lines_per_cycle,1
