@@ -2,8 +2,11 @@ DRC of the released layouts with further seeds
 ==============================================
 
 The sign-off command's ``drc`` check tiles the die's bounding box in
-windows of 10 um and draws a fifth of them in a run, weighted towards
-wiring, and ``--seed`` draws others. The block's box has 825 windows, of
+windows of about 10 um and draws a fifth of them in a run, weighted towards
+wiring, and ``--seed`` draws others. The windows split the box evenly
+(33 x 25 windows of 9.758 x 9.936 um on the block's box, 30 x 25 of
+9.889 x 9.677 um on the derivative's), not at a 10 um pitch, as an earlier
+version of this record said. The block's box has 825 windows, of
 which 156 lie wholly in the notch and hold no shape of the block, so 669
 hold the block. Each released
 layout was checked with four further seeds, four runs side by side a
@@ -103,3 +106,30 @@ for example the layout folder itself::
     $ scripts/drc_windows.py --def build/compact/backend/final.def build/compact/backend
     drc_windows: build/compact/backend holds no window clips or no report.json
     (exit 1)
+
+Compact base with spare clusters (S5) and the metal level (M6)
+--------------------------------------------------------------
+
+The base was laid out again with its spare clusters (trial S5, final DEF
+1a81850c) and checked with four further seeds as C5 was, two or three
+runs of two cores side by side with release 1.3's clean rebuild and its
+sign-off runs on 15 cores, each run 2,600 to 3,010 s. The default draw is
+that of the whole run with ``--record`` in release 1.3's clean clone, on
+the same final DEF::
+
+    signoff run signoff/ipf_compact.toml --only drc --seed N -j 2 --out build/drc_seeds/ipf_compact_seedN
+
+    $ scripts/drc_windows.py --def build/compact/backend/final.def build/signoff/ipf_compact_record build/drc_seeds/ipf_compact_seed{1,2,3,4}
+    build/signoff/ipf_compact_record: 150 windows drawn, 149 not drawn before, 0 markers, 79350 in stock rules
+    build/drc_seeds/ipf_compact_seed1: 150 windows drawn, 70 not drawn before, 0 markers, 76981 in stock rules
+    build/drc_seeds/ipf_compact_seed2: 150 windows drawn, 46 not drawn before, 0 markers, 81491 in stock rules
+    build/drc_seeds/ipf_compact_seed3: 150 windows drawn, 28 not drawn before, 0 markers, 80365 in stock rules
+    build/drc_seeds/ipf_compact_seed4: 150 windows drawn, 27 not drawn before, 0 markers, 79603 in stock rules
+    drawn at least once: 320 of the box's 750 windows (42.7%), of the 606 that hold the block (52.8%)
+
+Every run passed ``drc`` with no marker beyond the rules that stock blocks
+break too; the other 286 windows that hold the base have not been checked
+by the deck. The metal level's draws (its default draw and seeds 1 to 11,
+the same command on ``signoff/ipf_compact_metal.toml``) are counted by
+the windows that the change touches, in ``runs/metal.rst`` (DRC windows of
+the change).
