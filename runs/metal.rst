@@ -243,3 +243,89 @@ where the base has no via). No rule of the change can avoid them. Holding
 M1 needs the base to carry a ``VIA12`` on every spare pin that a change
 may take, where the router will reach it, which was not done in this
 release. The item stands in ``signoff/pending`` with this figure.
+
+DRC windows of the change (MO-4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deck draws 150 of the derivative's 750 windows in a run (30 x 25
+windows of 9.889 x 9.677 um), so each window that holds an added or
+removed shape of the change was looked for in twelve draws on M6's final
+DEF (9c70381f): the default draw of the whole run with ``--record`` in
+release 1.3's clean clone (``d`` below) and seeds 1 to 11 on the same
+layout (``s1`` to ``s11``), two or three runs of two cores at a time
+beside release 1.3's sign-off runs, each 2,474 to 3,060 s::
+
+    signoff run signoff/ipf_compact_metal.toml --only drc --seed N -j 2 --out build/drc_seeds/ipf_compact_metal_seedN
+
+Every run passed ``drc`` (3 of 3 items) with no marker beyond the 15
+rules that stock blocks break too. ``scripts/metal_windows.py`` (the script of ``make metal-windows``,
+given the record run's folder for the default draw) reads the base's and
+the change's DEFs, the change's net list and the twelve run folders,
+places each run's clips and lists the windows; added and removed count shapes (wires, vias and
+patches of the listed nets), and every net outside the list has the same
+wiring text in both DEFs::
+
+    windows touched: 52, drawn at least once: 48 in 12 runs
+    not checked by the deck (4): 10,1 15,4 17,4 17,5
+
+    window  added removed  layers                        draws  drawn by
+    13,0       44      26  M2 M3 M4 V1 V2 V3                 9  s1 s2 s3 s4 s5 s6 s7 s8 s9
+    14,0       21       0  M4 M5 M6 V4 V5                    7  s1 s2 s4 s5 s7 s9 s10
+    15,0        7       0  M4 M5 M6 V4 V5                    3  s1 s2 s7
+    16,0        3       0  M4 M5 V4                          1  s1
+    17,0       38      28  M2 M3 M4 M5 V1 V2 V3 V4           1  s8
+    0,1        10       0  M2 M3 M4 M5 V1 V2 V3 V4           1  s7
+    1,1         6       0  M4 M5 M6 V4 V5                   10  d s3 s4 s5 s6 s7 s8 s9 s10 s11
+    2,1         1       0  M6                                2  s8 s11
+    3,1         4       0  M5 M6 V5                          4  s4 s7 s8 s9
+    5,1        36       0  M2 M3 M4 M5 M6 V2 V3 V4 V5        5  s5 s6 s7 s8 s10
+    6,1         1       0  M6                                4  d s4 s8 s9
+    7,1         1       0  M6                                4  s2 s7 s8 s11
+    8,1         1       0  M6                                1  s9
+    9,1         1       0  M6                                3  s1 s4 s10
+    10,1        1       0  M6                                0  -
+    11,1       11       0  M5 M6 V5                          5  s1 s2 s5 s6 s11
+    12,1       11       0  M5 M6 V5                          2  s5 s6
+    13,1       22       0  M4 M5 M6 V4 V5                   10  d s1 s2 s3 s4 s6 s7 s9 s10 s11
+    14,1       32       0  M3 M4 M5 M6 V3 V4 V5              7  s1 s2 s4 s5 s7 s9 s11
+    15,1       22       0  M4 M5 M6 V4 V5                    6  d s1 s3 s5 s9 s11
+    16,1        6       0  M4 M5 M6 V4                       9  d s1 s3 s6 s7 s8 s9 s10 s11
+    17,1       10       0  M5 M6 V5                          6  s1 s5 s6 s8 s9 s11
+    3,2        10       0  M5 M6 V5                          5  s1 s2 s4 s6 s8
+    4,2        14       0  M5 M6 V5                          5  s1 s2 s3 s9 s11
+    5,2         9       0  M5 M6 V5                          3  s1 s3 s4
+    11,2        7       0  M5 M6 V5                          5  s3 s5 s8 s10 s11
+    12,2        7       0  M5 M6 V5                          3  s2 s5 s11
+    13,2       33       0  M3 M4 M5 M6 V3 V4 V5              9  d s1 s2 s3 s7 s8 s9 s10 s11
+    14,2        5       0  M3 M4 M5 V3 V4                    3  d s2 s6
+    15,2      138      71  M2 M3 M4 M5 M6 V1 V2 V3 V4 V5     9  s1 s2 s4 s6 s7 s8 s9 s10 s11
+    16,2        3       0  M4 M5 V4                         11  d s1 s2 s3 s4 s5 s6 s7 s8 s9 s10
+    14,3      112      47  M2 M3 M4 M5 M6 V1 V2 V3 V4 V5     9  d s1 s2 s3 s4 s5 s8 s9 s11
+    15,3      234      94  M2 M3 M4 M5 M6 V1 V2 V3 V4 V5     9  d s1 s2 s3 s6 s7 s9 s10 s11
+    16,3        7       0  M2 M3 M4 M5 V2 V3 V4              8  s4 s5 s6 s7 s8 s9 s10 s11
+    14,4      121       0  M2 M3 M4 M5 M6 V2 V3 V4 V5        6  s4 s5 s8 s9 s10 s11
+    15,4        7       0  M2 M3 M5 M6 V2 V5                 0  -
+    16,4        4       0  M5 M6 V5                          1  s1
+    17,4        4       0  M5 M6 V5                          0  -
+    19,4        1       0  V4                                8  d s1 s2 s4 s5 s7 s9 s10
+    20,4        1       0  V4                               12  d s1 s2 s3 s4 s5 s6 s7 s8 s9 s10 s11
+    13,5        4       5  M2 V1                             2  s3 s6
+    14,5       28      15  M2 M3 M4 V1 V2 V3                 3  d s1 s11
+    17,5        4       0  M5 M6 V5                          0  -
+    18,5        1       0  M6                               11  d s2 s3 s4 s5 s6 s7 s8 s9 s10 s11
+    19,5        6       0  M4 M5 M6 V4 V5                    7  s1 s6 s7 s8 s9 s10 s11
+    20,5       24       0  M4 M5 M6 V4 V5                   12  d s1 s2 s3 s4 s5 s6 s7 s8 s9 s10 s11
+    21,5       11       0  M4 M5 M6 V4 V5                   12  d s1 s2 s3 s4 s5 s6 s7 s8 s9 s10 s11
+    22,5       14       0  M3 M4 M5 M6 V3 V4 V5              8  d s1 s3 s6 s8 s9 s10 s11
+    19,6       10      11  M2 M3 M4 M5 M6 V2 V3 V4 V5       10  d s2 s3 s4 s5 s6 s7 s8 s9 s10
+    20,6        1       1  M6                                9  d s1 s2 s4 s5 s6 s7 s9 s11
+    21,6       25      13  M2 M3 M4 M5 M6 V2 V3 V4 V5        9  d s1 s3 s4 s6 s7 s8 s10 s11
+    22,6      107      45  M2 M3 M4 M5 M6 V1 V2 V3 V4 V5    10  d s1 s2 s3 s4 s5 s6 s9 s10 s11
+
+Four windows that the change touches were not drawn in twelve draws and
+have not been checked by the deck: 10,1 (one M6 wire of the write data
+port's buffer output, ``port_buffer_605_net``), 15,4 (seven shapes on M2,
+M3, M5 and M6 of the write load and read select taps,
+``metal_write_load_tap`` and ``metal_read_live_tap``), and 17,4 and 17,5
+(four shapes each on M5 and M6 of the control net
+``metal_predict_off_n_0``). The router left no marker on any changed net.
