@@ -76,7 +76,7 @@ The derivative keeps the block's limits with a box of at most 71,986 um2.
 | Fill to request | at most 7 cycles | 6 | 6 | 6 | 6 | 6 |
 | Duplicate check | all 16 entries in one cycle | one lane per tag bank matches all 16 entries | unchanged | unchanged | unchanged | unchanged |
 | Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | 40,714 synthesized, 54,707 placed and routed | 41,049 synthesized at 909 ps, 56,350 placed and routed | 40,714 synthesized (the ECO netlist), 58,117 placed and routed with 1,425 spare cells | 40,706 synthesized (the change), 58,117 placed and routed (the base's) |
-| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | the same | the same | the same (150 of 750 windows drawn) | the same (150 of 750 windows drawn) |
+| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | the same | the same | the same; 320 of 750 windows drawn in five draws (52.8% of the 606 that hold it) | the same; 48 of the 52 windows that the change touches drawn in twelve draws, four not checked by the deck (`runs/metal.rst`) |
 | Scan chains | 16, balanced within one flop | 570 to 571 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 586 to 587 flops with 150 spare flops, shifted through in simulation | 586 to 587 flops, shifted through in simulation |
 | Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.88% by `make eco-count` (922 added, 3 removed, 87 resized), 1.85% by the command; macros, pins, pin order and outline kept | the ECO version's function, laid out again | the ECO version's function, laid out again in the 10% smaller L with 75 spare clusters | 15 spare cells wired up and 28 nets routed again in metal; 0 cells added, removed, resized or moved (`make metal-count`, the command's figures) |
 
@@ -84,7 +84,8 @@ The sign-off command measures utilization over the bounding box (43.6%);
 the project's floorplan check measures it over the L. Figures that rest
 on the macros' typical-only timing views are estimates, and so are the
 power and IR figures, which rest on the macros' stated powers. The DRC
-deck draws a fifth of the die's 10 um windows in a run: 165 of 825 for the
+deck draws a fifth of the die's windows of about 10 um (the box split
+evenly) in a run: 165 of 825 for the
 block's box, 150 of 750 for the derivative's.
 
 ## The late change
@@ -101,6 +102,55 @@ the old nets, the new logic got tighter synthesis budgets, and the routed
 change got its own repair rounds.
 
 ## Release
+
+**Release 1.3** adds spare cells to the compact derivative and the first
+change made in metal alone: `CTRL[8]` RETURN_PREDICT_OFF as the level
+`ipf_compact_metal` (interface specification, registers; layout notes,
+Spare cells; `runs/metal.rst`). The base `ipf_compact` is laid out again
+with 75 spare clusters (trial S5); release 1.2's layout C5 rebuilds from
+commit 9fd243a. In a clean clone at commit 652bedb, with an empty HOME
+and a Python without `pycosat` and `numpy` first on PATH,
+`make signoff THREADS=8 SIGNOFF_FLAGS="--release -j 8"` rebuilt the five
+levels to GDS and views in about 55 minutes and then ran the sign-off
+command with the release bars on each, and the own checks; the whole
+target took 13,823 s on a machine shared with the runs below (it had been
+started twice before, for under four minutes, and stopped to change
+`SIGNOFF_FLAGS`). The final DEFs of `ipf`, `ipf_eco` and `ipf_1100` are
+identical, byte for byte, to release 1.2's (255b35dd, 1943feba,
+d31d6aed), the base's is S5's (1a81850c) and the metal level's M6's
+(9c70381f), as on the working build. With the release bars, `ipf` passed
+(29 checks), `ipf_eco` (30) and `ipf_1100` (30); `ipf_compact` gave
+`SIGNOFF FAIL` with 28 checks passed, `frozen` failed on its `pin_order`
+item (the release bars take no pending row) and `record` failed, since its
+rows were still C5's. The metal level's run in that target was stopped by
+the kernel's out-of-memory killer after ten of its checks had reported
+(`frozen` failed on M1, the rest passed), because other runs of the project shared
+the machine; its whole runs on the same build are the two below. The own checks passed on all five levels (`make signoff`'s only
+failures were the two sign-off runs). In that build, the runs with
+`--record` on the two new levels (two clones of the same commit sharing
+the build) gave `SIGNOFF OPEN` with 28 checks passed each, `frozen` open
+on its pending row (commits 0ec4a9c and 6f0e583 hold their rows), and
+`--release` (the metal level's clone at 0ec4a9c, the base's at 6f0e583,
+each holding its level's new rows) then gave `SIGNOFF FAIL` on both with
+29 checks passed (record 17 of 17) and `frozen` failed, on `pin_order`
+for `ipf_compact` as in 1.2 and on `layer/M1` for `ipf_compact_metal`,
+since the release bars take no pending row. Excerpts in
+`runs/release.txt`, `runs/signoff_compact_s5_record.txt` and
+`runs/signoff_metal_record.txt`.
+
+What is open in 1.3: the metal level's `frozen` item `layer/M1` stands in
+`signoff/pending` (not a `tool:` row): M6 reaches 26 pins through new V1
+vias whose M1 enclosure the command counts, and the plan holds M1. Two
+well-founded attempts at the held layers were made (M5, M6); the third,
+a base that carries a V1 via on every spare pin that a change may take,
+was not made, so the level is not signed off by the command. The base's `pin_order` item stays on its `tool:` row (tried again
+on signoff 1.6d in this release: the same 10 changes). The DRC deck
+has drawn 320 of the base's 750 windows in five draws (52.8% of the 606
+that hold it) and 48 of the 52 windows that the metal change touches in
+twelve draws; the other four (10,1, 15,4, 17,4 and 17,5, with 1 to 7
+shapes each on M2 to M6) have not been checked by the deck
+(`runs/drc_seeds.rst`, `runs/metal.rst`). CI's time with the metal
+level's group has not been measured on an unshared machine.
 
 **Release 1.2** adds the compact derivative `ipf_compact`: the ECO
 version laid out again at 960 MHz in a 296.676 x 241.92 um L, box
@@ -210,10 +260,14 @@ and its early sign-off, and the metal level's lock, design, bench and
 mutants with the change's eight broken copies (`make metal-sim-bug`).
 The derivative's lock, design and bench are the ECO version's (the same
 design file, bench and models), so CI runs them once, under `ipf_eco`.
-The four levels' sign-off checks run side by side,
-and so do the grade's and the derivative's placements, on half the
-threads each. In a fresh clone with an empty HOME, `.ci/run` passed in
-757 s at commit d6e75a0, on a machine shared with other runs.
+The sign-off checks of the block, the ECO version, the grade and the
+metal level run side by side (four groups), and so do the grade's and the
+derivative's placements, on half the threads each. In a fresh clone with
+an empty HOME, `.ci/run` passed in 1,281 s at commit 652bedb, on a machine
+that ran release 1.3's 8-thread build beside it (757 s at commit d6e75a0
+before the metal level's group, also on a shared machine). No run on an
+unshared machine has shown whether the 20-minute aim holds with the new
+group.
 
 | Command | What it does |
 |---|---|
