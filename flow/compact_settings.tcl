@@ -52,4 +52,5 @@ set inner_corner_closure 2.0
 set spare_clusters 1
 set spare_anchors {u_registers.reg_rdata[8] u_scanner.stage_return}
 set spare_port_inputs {reg_wdata[8]}
+set spare_tie_count 3           ;# tie cells a cluster, whose nets its tied inputs take in turn
 set flow_func_sdc constraints/ipf_compact_flow.sdc
