@@ -69,11 +69,13 @@ foreach inst [$block getInsts] {
         puts "passed over: [$inst getName]"
         continue
     }
+    # Free while each data input is on the cluster's tie net or on one of
+    # its links (a constant that the gate before it drives).
     set free 1
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_low"} {
+            if {$net eq "NULL" || ![regexp "^spare_${cluster}_(low|low_\\d+|link_\\d+)\$" [$net getName]]} {
                 set free 0
             }
         }
@@ -161,8 +163,130 @@ proc attach {inst pin net} {
         touch $old
         $iterm disconnect
     }
+    $net setDoNotTouch 0
     $iterm connect $net
     touch $net
+    if {$old ne "NULL" && [regexp {^spare_(\d+)_link_\d+$} [$old getName] -> cluster]} {
+        unlink $old $cluster
+    }
+}
+
+# A link whose driver the change takes hands its load back to the tie net;
+# a link whose load the change takes gets a tied input of a free spare of
+# its cluster instead, so that no spare pin is left without its wiring.
+proc cluster_ties {cluster} {
+    set ties {}
+    foreach net [$::block getNets] {
+        if {[regexp "^spare_${cluster}_low(_\\d+)?\$" [$net getName]]} {
+            lappend ties $net
+        }
+    }
+    return $ties
+}
+
+proc unlink {link cluster} {
+    set ties [cluster_ties $cluster]
+    set driver [$link getFirstOutput]
+    set loads [lmap iterm [$link getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {$driver eq "NULL"} {
+        foreach load $loads {
+            # The tie net whose tie cell is nearest.
+            set tie {}
+            set best_distance {}
+            foreach net $ties {
+                set d [distance [center [[$net getFirstOutput] getInst]] [center [$load getInst]]]
+                if {$best_distance eq "" || $d < $best_distance} {
+                    set tie $net
+                    set best_distance $d
+                }
+            }
+            set inst [$load getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $tie setDoNotTouch 0
+            $load disconnect
+            $load connect $tie
+            $inst setDoNotTouch $kept
+            touch $tie
+            puts "link [$link getName]: [[$load getInst] getName]/[[$load getMTerm] getName] tied again"
+        }
+        set ::changed [lsearch -all -inline -not -exact $::changed $link]
+        odb::dbNet_destroy $link
+        return
+    }
+    if {[llength $loads]} {
+        return
+    }
+    set place [center [$driver getInst]]
+    # Spares that feed the driver, through any number of links, would close a
+    # loop.
+    set upstream [list [$driver getInst]]
+    set queue [list [$driver getInst]]
+    while {[llength $queue]} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set source [[$iterm getNet] getFirstOutput]
+            if {$source eq "NULL"} {
+                continue
+            }
+            set source [$source getInst]
+            # A free spare's output reaches only other spares, through links.
+            if {$source ni $upstream && ![[$source getMaster] isSequential]
+                && [string match spare_* [$source getName]]} {
+                lappend upstream $source
+                lappend queue $source
+            }
+        }
+    }
+    # The nearest tied input of a free spare of the cluster that does not
+    # feed the driver; failing that, of the nearest other cluster, whose
+    # spares cannot feed it.
+    set best {}
+    set others [lsort -integer -index 0 [lmap other [dict keys $::clusters] {
+        list [distance [cluster_place $other] $place] $other}]]
+    foreach other [concat [list $cluster] [lmap entry $others {lindex $entry 1}]] {
+        if {![dict exists $::clusters $other]} {
+            continue
+        }
+        set best_distance {}
+        foreach entry [dict get $::clusters $other] {
+            set candidate [lindex $entry 1]
+            if {$candidate in $upstream} {
+                continue
+            }
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+                    && [regexp {^spare_\d+_low(_\d+)?$} [[$iterm getNet] getName]]} {
+                    set d [distance [center $candidate] $place]
+                    if {$best_distance eq "" || $d < $best_distance} {
+                        set best $iterm
+                        set best_distance $d
+                    }
+                    break
+                }
+            }
+        }
+        if {$best ne ""} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "link [$link getName]: no free spare input to take it"
+    }
+    set tie [$best getNet]
+    set inst [$best getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $tie setDoNotTouch 0
+    touch $tie
+    $best disconnect
+    $best connect $link
+    $inst setDoNotTouch $kept
+    puts "link [$link getName]: now into [[$best getInst] getName]/[[$best getMTerm] getName]"
 }
 
 proc gate {cluster kind name inputs} {
@@ -237,13 +361,25 @@ touch $predict_off_n
 set predict_off [gate $cluster_register inv predict_off [list A $predict_off_n]]
 # The port's data is read in the access cycle, which holds it, and reaches
 # the flop through delay cells for hold at FF.
-set write_delayed $write_data
-set delay_clusters [list $cluster_register]
-for {set k 0} {$k < $metal_write_delays} {incr k} {
-    set cluster [expr {$k ? [nearest_cluster $read_place {delay 1} $delay_clusters] : $cluster_register}]
-    lappend delay_clusters $cluster
-    set write_delayed [gate $cluster delay write_data_$k [list A $write_delayed]]
+# The clusters of the delay cells are the register side's and the nearest
+# others. The data passes the others first, in the order of their distance
+# from the port's buffer, and the register side's last, so that the port's
+# buffer drives the long wire and each delay cell only a short one.
+set others {}
+for {set k 1} {$k < $metal_write_delays} {incr k} {
+    lappend others [nearest_cluster $read_place {delay 1} [concat [list $cluster_register] $others]]
 }
+set port_place [center $port_buffer]
+set delay_clusters [lmap entry [lsort -integer -index 0 [lmap cluster $others {
+    list [distance [cluster_place $cluster] $port_place] $cluster}]] {lindex $entry 1}]
+lappend delay_clusters $cluster_register
+set write_delayed $write_data
+set k 0
+foreach cluster $delay_clusters {
+    set write_delayed [gate $cluster delay write_data_$k [list A $write_delayed]]
+    incr k
+}
+puts "write data delay cells: clusters $delay_clusters"
 set load [signal write_load $read_place $cluster_register]
 set hold [signal write_hold $read_place $cluster_register]
 set next [gate $cluster_register ao22 predict_off_next [list A1 $load A2 $write_delayed B1 $hold B2 $predict_off]]

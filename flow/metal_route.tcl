@@ -5,6 +5,10 @@ source [file join [file dirname [info script]] metal_settings.tcl]
 # leaves alone is special wiring, so that the router sees its shapes as
 # fixed and routes the changed nets alone.
 read_physical
+# Landings: one-pin blocks on the base's vias at the changed nets' pins.
+if {[info exists ::env(METAL_LANDING_LEF)] && [file exists $::env(METAL_LANDING_LEF)]} {
+    read_lef $::env(METAL_LANDING_LEF)
+}
 read_def $::env(METAL_HELD_DEF)
 set block [ord::get_db_block]
 shorten_notch_pins
@@ -51,7 +55,7 @@ if {$markers} {
                     set on_net 1
                 }
             }
-            if {$on_net || $net_name eq "spare_${cluster}_low"} {
+            if {$on_net || [regexp "^spare_${cluster}_low(_\\d+)?\$" $net_name]} {
                 lappend passed $name
             }
         }

@@ -15,6 +15,7 @@ METAL_TCL = flow/metal_settings.tcl flow/load.tcl flow/settings.tcl $(COMPACT_SE
 METAL_FINAL_COMMON = flow/backend_load.tcl flow/backend_settings.tcl flow/port_skew.tcl \
   constraints/ipf_func.sdc constraints/ipf_shift.sdc constraints/ipf_common.sdc
 METAL_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef
+METAL_CELL_LEFS = $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 .PHONY: metal-layout metal-plan
 
@@ -57,8 +58,11 @@ $(METAL_BACKEND_DIR)/routed.def: $(METAL_BACKEND_DIR)/route.key
 	    || { tail -30 $(METAL_BACKEND_DIR)/patch.log; exit 1; }; \
 	  grep "^signal\|side:\|repeater\|spare cells used\|passed over" $(METAL_BACKEND_DIR)/patch.log; \
 	  python3 scripts/metal_def.py hold $(METAL_BACKEND_DIR)/patch.def --nets $(METAL_BACKEND_DIR)/reports/metal_nets.txt \
-	    $(addprefix --lef ,$(METAL_LEFS)) --out $(METAL_BACKEND_DIR)/held.def || exit 1; \
+	    $(addprefix --lef ,$(METAL_LEFS)) --base $(METAL_BASE_DIR)/final.def $(addprefix --cell-lef ,$(METAL_CELL_LEFS)) \
+	    --landing-lef $(METAL_BACKEND_DIR)/landing.lef --landings $(METAL_BACKEND_DIR)/reports/metal_landings.tsv \
+	    --out $(METAL_BACKEND_DIR)/held.def || exit 1; \
 	  if $(METAL_ENV) METAL_HELD_DEF=$(METAL_BACKEND_DIR)/held.def METAL_CELLS=$(METAL_BACKEND_DIR)/reports/metal_cells.tsv \
+	    METAL_LANDING_LEF=$(METAL_BACKEND_DIR)/landing.lef \
 	    /usr/bin/time -f "wall_s %e peak_kb %M" \
 	    -o $(METAL_BACKEND_DIR)/route.time $(PNR) flow/metal_route.tcl > $(METAL_BACKEND_DIR)/route.log 2>&1; then \
 	    grep "router markers" $(METAL_BACKEND_DIR)/route.log; cat $(METAL_BACKEND_DIR)/route.time; exit 0; fi; \
@@ -68,12 +72,14 @@ $(METAL_BACKEND_DIR)/routed.def: $(METAL_BACKEND_DIR)/route.key
 	  for name in $$shut; do echo "metal: passed over: $$name"; echo $$name >> $(METAL_BACKEND_DIR)/unreachable.txt; done; \
 	done; echo "metal: no routable set of spares in $(METAL_ATTEMPTS) attempts"; exit 1
 
-$(METAL_BACKEND_DIR)/patch.def $(METAL_BACKEND_DIR)/reports/metal_nets.txt $(METAL_BACKEND_DIR)/reports/metal_cells.tsv: \
-  $(METAL_BACKEND_DIR)/routed.def
+$(METAL_BACKEND_DIR)/patch.def $(METAL_BACKEND_DIR)/reports/metal_nets.txt $(METAL_BACKEND_DIR)/reports/metal_cells.tsv \
+  $(METAL_BACKEND_DIR)/reports/metal_landings.tsv: \
+  $(METAL_BACKEND_DIR)/routed.def ; @:
 
 $(METAL_BACKEND_DIR)/spliced.def: $(METAL_BACKEND_DIR)/routed.def
 	python3 scripts/metal_def.py splice $(METAL_BACKEND_DIR)/patch.def --routed $< \
-	  --nets $(METAL_BACKEND_DIR)/reports/metal_nets.txt --out $@.new || { rm -f $@.new; exit 1; }
+	  --nets $(METAL_BACKEND_DIR)/reports/metal_nets.txt --landings $(METAL_BACKEND_DIR)/reports/metal_landings.tsv \
+	  --out $@.new || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
 # EXTRACTED DATABASE AND REPORTS
@@ -90,7 +96,7 @@ $(METAL_BACKEND_DIR)/final.odb: $(METAL_BACKEND_DIR)/final.key
 	@if grep -i "not found" $(METAL_BACKEND_DIR)/final.log; then echo "metal final: a constraint matches nothing"; rm -f $@; exit 1; fi
 	@cat $(METAL_BACKEND_DIR)/reports/metal_paths.txt
 
-$(METAL_BACKEND_DIR)/final.def $(METAL_BACKEND_DIR)/final.v $(METAL_BACKEND_DIR)/final.spef: $(METAL_BACKEND_DIR)/final.odb
+$(METAL_BACKEND_DIR)/final.def $(METAL_BACKEND_DIR)/final.v $(METAL_BACKEND_DIR)/final.spef: $(METAL_BACKEND_DIR)/final.odb ; @:
 
 $(METAL_BACKEND_DIR)/final.gds: $(METAL_BACKEND_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(KIT)/KLayout/asap7.lyt --top ipf --out $@ \
