@@ -51,8 +51,11 @@ $(addprefix $(BACKEND_DIR)/,$(addsuffix .odb,$(BACKEND_STAGES))): $(BACKEND_DIR)
 	@if grep -i "not found" $(BACKEND_DIR)/$*.log; then echo "$*: a constraint matches nothing"; rm -f $@; exit 1; fi
 	@echo "$*: $$(cat $(BACKEND_DIR)/$*.time)"
 
-$(BACKEND_DIR)/route.spef: $(BACKEND_DIR)/route.odb
-$(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.spef: $(BACKEND_DIR)/final.odb
+# Written by the stage that writes the database. The empty recipe makes make
+# read their dates again once the stage has run, so that what is built from
+# them (the GDS) follows in the same run.
+$(BACKEND_DIR)/route.spef: $(BACKEND_DIR)/route.odb ; @:
+$(BACKEND_DIR)/final.def $(BACKEND_DIR)/final.v $(BACKEND_DIR)/final.spef: $(BACKEND_DIR)/final.odb ; @:
 
 # GDS
 # KLayout streams the final DEF with the kit's layer map and reads the cells'

@@ -60,7 +60,7 @@ $(ECO_BACKEND_DIR)/final.odb: $(ECO_BACKEND_DIR)/final.key
 	@if grep -i "not found" $(ECO_BACKEND_DIR)/final.log; then echo "eco layout: a constraint matches nothing"; rm -f $@; exit 1; fi
 	@echo "eco layout: $$(cat $(ECO_BACKEND_DIR)/final.time)"
 
-$(ECO_BACKEND_DIR)/final.def $(ECO_BACKEND_DIR)/final.v $(ECO_BACKEND_DIR)/final.spef: $(ECO_BACKEND_DIR)/final.odb
+$(ECO_BACKEND_DIR)/final.def $(ECO_BACKEND_DIR)/final.v $(ECO_BACKEND_DIR)/final.spef: $(ECO_BACKEND_DIR)/final.odb ; @:
 
 $(ECO_BACKEND_DIR)/final.gds: $(ECO_BACKEND_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --tech $(KIT)/KLayout/asap7.lyt --top ipf --out $@ \
