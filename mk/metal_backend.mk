@@ -79,7 +79,7 @@ $(METAL_BACKEND_DIR)/patch.def $(METAL_BACKEND_DIR)/reports/metal_nets.txt $(MET
 $(METAL_BACKEND_DIR)/spliced.def: $(METAL_BACKEND_DIR)/routed.def
 	python3 scripts/metal_def.py splice $(METAL_BACKEND_DIR)/patch.def --routed $< \
 	  --nets $(METAL_BACKEND_DIR)/reports/metal_nets.txt --landings $(METAL_BACKEND_DIR)/reports/metal_landings.tsv \
-	  --out $@.new || { rm -f $@.new; exit 1; }
+	  $(addprefix --lef ,$(METAL_LEFS)) --out $@.new || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
 # EXTRACTED DATABASE AND REPORTS

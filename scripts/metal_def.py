@@ -11,6 +11,7 @@ net's wiring, so that M1, which holds only the VIA12s' enclosures on signal
 nets, keeps its shapes."""
 import argparse
 import collections
+import json
 import re
 import sys
 
@@ -189,13 +190,13 @@ def tech_vias(lef_paths, units):
 
 
 def m2_wiring(entry, widths, vias, units, name):
-    """A net's M2 rectangles (wires, patches and the M2 sides of its vias),
-    and the points of its VIA12s."""
+    """A net's M2 items: wires (centre line and rectangle), patches, and the
+    M2 sides of its vias, with the points of its VIA12s."""
     wiring = entry.partition("+ ROUTED")
     if not wiring[1]:
         return [], []
     wiring = wiring[1] + wiring[2].rstrip().rstrip(";")
-    rects, pads, at = [], [], 0
+    items, pads, at = [], [], 0
     for match in PATH.finditer(wiring):
         if wiring[at:match.start()].strip():
             sys.exit(f"metal def: unparsed wiring in {name}: {wiring[at:match.start()][:80]!r}")
@@ -207,18 +208,21 @@ def m2_wiring(entry, widths, vias, units, name):
             y2 = y1 if y2 == "*" else int(y2)
             if layer == "M2":
                 half = round(widths["M2"] * units) // 2
-                rects.append((min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
+                items.append({"kind": "wire", "points": ((x1, y1), (x2, y2)),
+                              "rect": (min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)})
             x1, y1 = x2, y2
         if r1 is not None and layer == "M2":
-            rects.append((x1 + int(r1), y1 + int(r2), x1 + int(r3), y1 + int(r4)))
+            items.append({"kind": "patch", "points": ((x1, y1),), "offsets": (int(r1), int(r2), int(r3), int(r4)),
+                          "rect": (x1 + int(r1), y1 + int(r2), x1 + int(r3), y1 + int(r4))})
         if via:
             if via not in vias:
                 sys.exit(f"metal def: via {via} of {name} is not a tech via")
             for r in vias[via].get("M2", []):
-                rects.append((x1 + r[0], y1 + r[1], x1 + r[2], y1 + r[3]))
+                items.append({"kind": "via", "via": via, "points": ((x1, y1),),
+                              "offsets": r, "rect": (x1 + r[0], y1 + r[1], x1 + r[2], y1 + r[3])})
             if "M1" in vias[via]:
                 pads.append((via, x1, y1))
-    return rects, pads
+    return items, pads
 
 
 def touching(a, b):
@@ -275,7 +279,8 @@ def find_landings(base_text, entries, changed, cells, vias, widths, units):
                 continue
             place = placed_rects(cells[master], x, y, orient, units)
             pins.append(((inst, pin), [place(r) for r in cells[master]["pins"][pin]]))
-        rects, pads = m2_wiring(entry, widths, vias, units, name)
+        items, pads = m2_wiring(entry, widths, vias, units, name)
+        rects = [item["rect"] for item in items]
         owner = {}
         for via, vx, vy in pads:
             owners = [conn for conn, shapes in pins
@@ -289,19 +294,25 @@ def find_landings(base_text, entries, changed, cells, vias, widths, units):
             pad_rect[(via, vx, vy)] = (vx + r[0], vy + r[1], vx + r[2], vy + r[3])
         for group in m2_groups(rects):
             shapes = [rects[i] for i in group]
+            members = [items[i] for i in group]
             inside = [p for p in pads if pad_rect[p] in shapes]
             if not inside:
                 continue
             nets = {new_net.get(owner[p]) for p in inside}
             if len(nets) == 1 and None not in nets:
+                # The base's own M2 items, less the VIA12s' M2 sides, which
+                # come back with the vias.
+                kept = [item for item in members if not (item["kind"] == "via" and item["via"] in
+                                                         {p[0] for p in inside}
+                                                         and (item["via"],) + item["points"][0] in inside)]
                 landings.append({"net": nets.pop(), "pads": [(owner[p], p) for p in inside], "rects": shapes,
-                                 "whole": True})
+                                 "items": kept, "whole": True})
             else:
                 # Pins that part here keep only their own vias' enclosures.
                 for p in inside:
                     if owner[p] in new_net:
                         landings.append({"net": new_net[owner[p]], "pads": [(owner[p], p)],
-                                         "rects": [pad_rect[p]], "whole": False})
+                                         "rects": [pad_rect[p]], "items": [], "whole": False})
     m2_pins = set()
     for inst, pin in new_net:
         master = components[inst][0]
@@ -391,10 +402,9 @@ def hold(args):
                          "VERSION 5.8 ;\n" + "".join(macros) + "END LIBRARY\n")
         with open(args.landings, "w") as handle:
             handle.write("net\tinstance\tpin\tvia\tx\ty\tlanding\tshape\n" + "\n".join(table) + "\n")
-        with open(args.landings + ".shapes", "w") as handle:
-            for landing in landings:
-                for r in landing["rects"]:
-                    handle.write(f"{landing['net']}\t{landing['name']}\t{r[0]}\t{r[1]}\t{r[2]}\t{r[3]}\n")
+        with open(args.landings + ".json", "w") as handle:
+            json.dump([{key: landing[key] for key in ("net", "name", "rects", "items", "whole")}
+                       | {"pads": [list(p) for _, p in landing["pads"]]} for landing in landings], handle)
         rows = [row.split("\t") for row in table]
         on_m2 = sum(1 for row in rows if row[3] == "M2")
         missing = sum(1 for row in rows if row[3] == "-")
@@ -407,21 +417,102 @@ def hold(args):
     print(f"held {len(held)} nets as special wiring, {len(kept)} left to the router, {len(changed)} changed")
 
 
+def router_points(wiring, vias):
+    """The points at which a net's routed wiring has M2: its M2 wires' ends,
+    its M2 patches and the vias with an M2 side."""
+    points = set()
+    for match in PATH.finditer(wiring):
+        layer, x1, y1, x2, y2, r1, r2, r3, r4, via = match.groups()
+        x1, y1 = int(x1), int(y1)
+        if layer == "M2":
+            points.add((x1, y1))
+        if x2 is not None:
+            x1 = x1 if x2 == "*" else int(x2)
+            y1 = y1 if y2 == "*" else int(y2)
+            if layer == "M2":
+                points.add((x1, y1))
+        if via and "M2" in vias.get(via, {}):
+            points.add((x1, y1))
+    return points
+
+
+def inside(point, rect):
+    return rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
+
+
+def covered(a, b, rects):
+    """Whether the straight line between two points on one track lies in
+    the rectangles."""
+    if a[1] == b[1]:
+        spans = sorted((r[0], r[2]) for r in rects if r[1] <= a[1] <= r[3])
+        low, high = sorted((a[0], b[0]))
+    elif a[0] == b[0]:
+        spans = sorted((r[1], r[3]) for r in rects if r[0] <= a[0] <= r[2])
+        low, high = sorted((a[1], b[1]))
+    else:
+        return False
+    reach = None
+    for start, end in spans:
+        if reach is None:
+            if start > low:
+                return False
+            reach = end
+        elif start <= reach:
+            reach = max(reach, end)
+        if reach is not None and reach >= high:
+            return True
+    return False
+
+
+def landing_wiring(landing, points, name):
+    """DEF wiring for a landing: the base's M2 items and VIA12s, with each
+    point where the router's wiring meets them made a vertex of them, so
+    that the extracted net is connected."""
+    wires = [list(map(tuple, item["points"])) for item in landing["items"] if item["kind"] == "wire"]
+    others = [item for item in landing["items"] if item["kind"] != "wire"]
+    vertices = {p for wire in wires for p in wire} | {tuple(item["points"][0]) for item in others} \
+        | {(x, y) for _, x, y in landing["pads"]}
+    connectors = []
+    for point in sorted(points):
+        if not any(inside(point, r) for r in landing["rects"]) or point in vertices:
+            continue
+        split = False
+        for k, (a, b) in enumerate(wires):
+            on_line = (a[1] == b[1] == point[1] and min(a[0], b[0]) < point[0] < max(a[0], b[0])) \
+                or (a[0] == b[0] == point[0] and min(a[1], b[1]) < point[1] < max(a[1], b[1]))
+            if on_line:
+                wires[k:k + 1] = [(a, point), (point, b)]
+                split = True
+                break
+        if not split:
+            # Inside a via's enclosure or a patch: a straight wire to its
+            # point, along the track.
+            targets = [tuple(item["points"][0]) for item in others] + [(x, y) for _, x, y in landing["pads"]]
+            near = [t for t in targets if covered(point, t, landing["rects"])]
+            if not near:
+                sys.exit(f"metal def: {name} meets landing {landing['name']} at {point} off its tracks")
+            connectors.append((point, near[0]))
+        vertices.add(point)
+    lines = [f"NEW M2 ( {a[0]} {a[1]} ) ( {b[0]} {b[1]} )" for a, b in wires + connectors]
+    for item in others:
+        x, y = item["points"][0]
+        o = item["offsets"]
+        lines.append(f"NEW M2 ( {x} {y} ) RECT ( {o[0]} {o[1]} {o[2]} {o[3]} )")
+    lines += [f"NEW M1 ( {x} {y} ) {via}" for via, x, y in landing["pads"]]
+    return lines
+
+
 def splice(args):
     text = open(args.def_file).read()
     routed = dict(sections(open(args.routed).read())[1])
     changed = {unescape(line.strip()) for line in open(args.nets) if line.strip()}
-    extra = collections.defaultdict(list)
+    landings = collections.defaultdict(list)
+    vias = {}
     if args.landings:
-        rows = [line.rstrip("\n").split("\t") for line in open(args.landings)][1:]
-        for net, inst, pin, via, x, y, landing, shape in rows:
-            if via not in ("-", "M2"):
-                extra[unescape(net)].append(f"NEW M1 ( {x} {y} ) {via}")
-        # The landings' M2 shapes, as patches.
-        for line in open(args.landings + ".shapes"):
-            net, landing, x0, y0, x1, y1 = line.rstrip("\n").split("\t")
-            x0, y0, x1, y1 = int(x0), int(y0), int(x1), int(y1)
-            extra[unescape(net)].append(f"NEW M2 ( {x0} {y0} ) RECT ( 0 0 {x1 - x0} {y1 - y0} )")
+        units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+        vias = tech_vias(args.lef, units)
+        for landing in json.load(open(args.landings + ".json")):
+            landings[unescape(landing["net"])].append(landing)
     before, entries, after = sections(text)
     out = []
     for name, entry in entries:
@@ -434,7 +525,10 @@ def splice(args):
                 wiring = routed[name].partition("+ ROUTED")[2].rstrip().rstrip(";").rstrip()
                 if not wiring:
                     sys.exit(f"metal def: {name} has no wiring from the router")
-                lines = ["+ ROUTED" + wiring] + extra.get(name, [])
+                points = router_points("+ ROUTED" + wiring, vias)
+                lines = ["+ ROUTED" + wiring]
+                for landing in landings.get(name, []):
+                    lines += landing_wiring(landing, points, name)
                 out.append(head + "\n      " + "\n      ".join(lines) + " ;")
             else:
                 out.append(routed[name])
@@ -463,6 +557,7 @@ def main():
     splice_parser.add_argument("--nets", required=True)
     splice_parser.add_argument("--out", required=True)
     splice_parser.add_argument("--landings", help="the hold step's table: base vias put back")
+    splice_parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
     hold(args) if args.command == "hold" else splice(args)
 
