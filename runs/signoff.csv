@@ -33,33 +33,33 @@ ipf_1100,wire_length_um,1.26948e+06
 ipf_compact,bench_delivered_lines_per_cycle,1
 ipf_compact,bench_fill_to_request_cycles,6
 ipf_compact,bench_scan_lines_per_cycle,1
-ipf_compact,cell_area_um2,8322.6
+ipf_compact,cell_area_um2,8325.62
 ipf_compact,core_area_um2,71771.9
 ipf_compact,die_area_um2,71771.9
 ipf_compact,excepted_endpoints,0
 ipf_compact,exceptions,2
-ipf_compact,hold_slack_ns,0.009944
+ipf_compact,hold_slack_ns,0.006604
 ipf_compact,period_ns,1.0416
-ipf_compact,power_mw,110.984
-ipf_compact,setup_slack_ns,0.025936
+ipf_compact,power_mw,111.042
+ipf_compact,setup_slack_ns,0.027083
 ipf_compact,synth_cells,40714
 ipf_compact,timed_endpoints,47715
-ipf_compact,wire_length_um,1.31867e+06
+ipf_compact,wire_length_um,1.32643e+06
 ipf_compact_metal,bench_delivered_lines_per_cycle,1
 ipf_compact_metal,bench_fill_to_request_cycles,6
 ipf_compact_metal,bench_scan_lines_per_cycle,1
-ipf_compact_metal,cell_area_um2,8322.6
+ipf_compact_metal,cell_area_um2,8325.62
 ipf_compact_metal,core_area_um2,71771.9
 ipf_compact_metal,die_area_um2,71771.9
 ipf_compact_metal,excepted_endpoints,0
 ipf_compact_metal,exceptions,2
-ipf_compact_metal,hold_slack_ns,0.009944
+ipf_compact_metal,hold_slack_ns,0.006604
 ipf_compact_metal,period_ns,1.0416
-ipf_compact_metal,power_mw,110.985
-ipf_compact_metal,setup_slack_ns,0.02454
+ipf_compact_metal,power_mw,111.044
+ipf_compact_metal,setup_slack_ns,0.026276
 ipf_compact_metal,synth_cells,40706
 ipf_compact_metal,timed_endpoints,47717
-ipf_compact_metal,wire_length_um,1.31932e+06
+ipf_compact_metal,wire_length_um,1.3272e+06
 ipf_eco,bench_delivered_lines_per_cycle,1
 ipf_eco,bench_fill_to_request_cycles,6
 ipf_eco,bench_scan_lines_per_cycle,1
