@@ -406,6 +406,14 @@ def main():
     wanted = set(names)
     base = read_def(args.base, wanted)
     changed = read_def(args.changed, wanted)
+    # Nets that the change took out (links whose driver it took) are
+    # counted as removed.
+    gone = sorted(set(base.digests) - set(changed.digests) - wanted)
+    if gone:
+        print(f"nets of the base that the change took out: {len(gone)}: " + " ".join(gone))
+        names = names + gone
+        wanted = set(names)
+        base = read_def(args.base, wanted)
     if base.units != changed.units or base.die_text != changed.die_text:
         fail("the two DEFs differ in UNITS or DIEAREA, which a metal-only change keeps")
     grid = Grid(base)
@@ -428,6 +436,27 @@ def main():
             added[(key,) + shape] += count
         for shape, count in (old - new).items():
             removed[(key,) + shape] += count
+
+    # A shape that one net loses and another gains at the same place (a via
+    # or wire of a pin that the change moves to another net) changes no
+    # mask; it is counted apart.
+    added_shapes = collections.Counter()
+    removed_shapes = collections.Counter()
+    for key, count in added.items():
+        added_shapes[key[1:]] += count
+    for key, count in removed.items():
+        removed_shapes[key[1:]] += count
+    moved = added_shapes & removed_shapes
+    for side in (added, removed):
+        left = collections.Counter(moved)
+        for key in sorted(side):
+            take = min(left[key[1:]], side[key])
+            if take:
+                side[key] -= take
+                left[key[1:]] -= take
+                if not side[key]:
+                    del side[key]
+    print(f"shapes moved between nets in place (no mask change): {sum(moved.values())}")
 
     via_layer = {name: next((layer for layer, _ in rects if layer in cut_layers), name) for name, rects in vias.items()}
     masks = set()
