@@ -677,9 +677,12 @@ to MO-5) changed it before the work began. The runs are those of
        enters at the pin nearest the register that forces its value.
      - The base's sign-off at SS: +170.1 ps at ``stage_return``'s D and
        +212.4 ps at ``reg_rdata[8]``'s D, clusters 3.9 and 0.8 um away
-       (``make compact-spares``). The metal level's sign-off at SS:
+       (S5, ``make compact-spares``). The metal level's sign-off at SS:
        +131.1 and +146.6 ps there, +146.6 ps at the switch's flop, whole
-       block +24.5 ps.
+       block +24.5 ps (M6). On S6 and M7 (release 1.3.1's runs with
+       ``--record``): +180.7 and +223.6 ps in the base, clusters 3.5 and
+       0.8 um away; +140.9 and +131.0 ps after the change, +152.0 ps at
+       the switch's flop, whole block +26.3 ps.
    * - MO-2
      - The new control net breaks the 320 ps slew limit over its 280 um.
      - serious
@@ -687,9 +690,10 @@ to MO-5) changed it before the work began. The runs are those of
        the flop's own cluster buffer drives the net, and the base has
        clusters along the path.
      - Clusters at most 36.5 um apart along the 244.8 um between the
-       entry registers (S5). In M6 the switch's flop sits in cluster 47,
-       89.5 um from the scanner's cluster, behind its cluster's buffer;
-       the metal level's ``electrical`` check passed (13 of 13 items).
+       entry registers (S5), 36.7 um along 245.4 um (S6). In M6 and M7
+       the switch's flop sits in cluster 47, 89.5 and 89.8 um from the
+       scanner's cluster, behind its cluster's buffer; the metal level's
+       ``electrical`` check passed (13 of 13 items) on both.
        M1 on the older base S1 read 380 ps on the flop's own output
        without that buffer.
    * - MO-3
@@ -699,12 +703,13 @@ to MO-5) changed it before the work began. The runs are those of
        to M9 and V6 to V9; every other net keeps its wires; the record
        names every mask touched. Joined nets and cut points whose wiring
        reaches a held layer are not taken (since M6).
-     - ``frozen`` on M6: base layers, clock tree, ports, pins, pin order,
-       outline and M7 to M9 and V6 to V9 held; M1 changed by 26 V1 vias,
-       whose M1 enclosure the command counts, so the item stands in
-       ``signoff/pending``. The plan's held M1 and its allowed V1 cannot
-       both hold for a change that reaches a pin without a via in the
-       base.
+     - ``frozen`` on M6 (base S5): base layers, clock tree, ports, pins,
+       pin order, outline and M7 to M9 and V6 to V9 held; M1 changed by
+       26 V1 vias, whose M1 enclosure the command counts. Since S6 every
+       spare pin has its V1 via in the base, and since M7 the change
+       reaches each pin through the via that the base has on it
+       (``runs/metal.rst``, Trial M7): ``frozen`` on M7 holds all 14
+       items, M1 included, and the pending row is gone.
    * - MO-4
      - Most of the change's DRC windows would not be drawn by the deck.
      - serious

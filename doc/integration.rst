@@ -264,14 +264,16 @@ two before the acknowledge may still give a prefetch.
 Ports, pins, budgets and the outline are the compact derivative's.
 
 For the masks, the change is made on the base's spare cells
-(``ipf_compact`` with its spare clusters, layout notes, Spare cells):
-15 spare cells are wired up and 28 nets routed again on M2 to M6 with
-V1 to V5, and every other net keeps its wires. No cell is added, removed,
-resized or moved, so the base layers, the clock tree and fill are the
-base's (the sign-off command's ``frozen`` check with ``base_layers`` and
-``clock_tree``), and M7 to M9 and V6 to V9 are unchanged. M1 is not: each
-new V1 via brings its M1 enclosure, 26 of them in all
-(``runs/metal.rst``). Ports, pin shapes, pin order and the timing budgets
+(``ipf_compact`` with its spare clusters, every spare pin wired, layout
+notes, Spare cells): 15 spare cells are wired up, 48 nets are routed
+again and 14 links of the spare clusters are taken out, every pin
+through the V1 via that the base has on it, and every other net keeps
+its wires. The masks that change are M2 to M6 and V2 to V5. No cell is
+added, removed, resized or moved, so the base layers, the clock tree and
+fill are the base's (the sign-off command's ``frozen`` check with
+``base_layers`` and ``clock_tree``), and M1, V1, M7 to M9 and V6 to V9
+are unchanged (``frozen``'s held layers, and ``runs/metal.rst``, The
+change as laid (M7)). Ports, pin shapes, pin order and the timing budgets
 do not change, and neither do the views' pins; the timing views of the
 metal level come from ``make compact-views`` with the base's.
 

@@ -1019,20 +1019,42 @@ repeater:
      - Connection
    * - ``SDFHx1_ASAP7_75t_L``
      - 2
-     - D tied low, SE on ``scan_en``, CLK on ``clk``, stitched into the
-       chains like every scan flop; left free for the tree and repair
+     - D tied low (the second flop's D on the cluster's last link), SE on
+       ``scan_en``, CLK on ``clk``, stitched into the chains like every
+       scan flop; left free for the tree and repair
    * - ``AO22x1``, ``NAND2x1``, ``NOR2x1``
      - 2, 3, 3
-     - inputs tied low, kept from repair
+     - first input on a link, the others tied low, kept from repair
    * - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
      - 1 each
-     - inputs tied low, kept from repair
+     - first input on a link, the others tied low, kept from repair
    * - ``INVx2``, ``BUFx4``, ``HB1xp67`` (hold delay)
      - 3, 1, 1
-     - input tied low, kept from repair
+     - input on a link, kept from repair
    * - ``TIELOx1``
-     - 1
-     - drives the cluster's tie net ``spare_<n>_low``
+     - 3 (``spare_tie_count``)
+     - drive the cluster's tie nets ``spare_<n>_low``, ``spare_<n>_low_1``
+       and ``spare_<n>_low_2``
+
+Every spare pin is wired in the base (since S6), so that a metal-only
+change reaches it through a V1 via that the base already has and M1, the
+layer of the cells' own shapes, stays as it is (design review, MO-3):
+
+* The sixteen gates of a cluster, from west to east g0 to g15, form one
+  chain in the order g0, g8, g1, g9, ..., g7, g15: each gate's output
+  drives (a link, ``spare_<n>_link_<k>``) the first input of the next
+  gate in that order, which stands half the cluster away and never
+  beside it, and the last gate's output drives the second flop's D. The
+  first gate's inputs are tied, so every link holds a constant, and the
+  chain has no loop.
+* The other data inputs of each row of the cluster, from west to east,
+  take the three tie nets in turn, so that no two neighbouring spare pins
+  share a net and the router keeps them apart as it would keep a later
+  change's nets.
+* ``reg_wdata[8]``'s port buffer, which the change reads, drives a tied
+  input of the nearest cluster's first gate (an AO22 whose other inputs
+  are tied low, so its output stays constant), so that the buffer's
+  output has its via too.
 
 Two rules came from the trials (``runs/metal.rst``):
 
@@ -1052,36 +1074,44 @@ Two rules came from the trials (``runs/metal.rst``):
 
 ``make compact-spares`` reports the clusters of the routed base and holds
 it to the distance rule, and ``make compact-spares-case`` takes cluster 0
-out and must fail. On S5:
+out and must fail. On S5 and on S6 (the release 1.3.1 base):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - S5
+     - S6
    * - Clusters, cells, area
      - 75, 1,425 (1,350 and 75 tie cells), 172.9 um2
+     - 75, 1,575 (1,350 and 225 tie cells), 179.5 um2; 1,200 links
    * - Starting utilization, placed and routed (floorplan check)
      - 60.2% and 61.0% (C5: 59.9% placed)
+     - 60.2% and 61.0%
    * - Scan chains
      - 16, 586 to 587 flops, 150 of them spare
+     - the same
    * - Largest distance from a cell to its nearest cluster
      - 26.6 um (limit 27.5 um, the square's side with 10% for
        legalization)
+     - 26.5 um
    * - Entry registers to their nearest cluster
      - 0.8 um (read-back), 3.9 um (return candidate), limit 5 um
+     - 0.8 um, 3.5 um
    * - Clusters along the path between the entry registers
      - at most 36.5 um apart (limit 120 um)
+     - at most 36.7 um apart
    * - ``reg_wdata[8]``'s port buffer
      - 0.2 um from its pin
+     - 0.2 um from its pin, driving cluster 0's first AO22 18.9 um away
 
 With cluster 0 taken out the check reads 27.6 um and the read-back
-register 13.0 um from a cluster, and fails.
+register 13.0 um from a cluster on S5 (13.6 um on S6), and fails.
 
 .. image:: ../runs/ipf_compact_spares.png
    :width: 100%
 
-The placed base, S5, with the spare cells in magenta (``make
+The placed base, S6, with the spare cells in magenta (``make
 metal-pictures``). The routed base is ``runs/ipf_compact_spares_routed.png``.
 
 Running

@@ -47,6 +47,14 @@ The base, trials S1 to S5
      - 26.6 um
      - 0.8, 3.9 um
      - +14.2 (margin SDC), +10.2
+   * - S6
+     - every spare pin wired: three tie cells a cluster whose nets the
+       tied inputs of each row take in turn, each gate output linked into
+       the first input of a gate half the cluster away, the write data
+       port's buffer into the nearest cluster's first gate
+     - 26.5 um
+     - 0.8, 3.5 um
+     - +17.8 (margin SDC), +7.3
 
 In S1 to S4 the bank channels' clusters ended 25 to 45 um above their
 squares. The select gates stand stacked on their read pins (one every
@@ -58,6 +66,18 @@ crowding measure helped, since the channel was empty until the gates
 spread. Put back after legalization (S5), the clusters found free sites
 within 22.8 um at most, and the distance rule holds everywhere
 (``make compact-spares``).
+
+S6 is S5 with the spare pins wired, so that a metal-only change finds a
+V1 via on every pin that it may take (below, Held layers). Its 1,200
+links and 225 tie cells add 150 cells to each trial's 1,425 spares; the
+base's whole sign-off run on the working build passed 29 checks, with
+``frozen`` run apart against the released ECO version's DEF (see Sign-off
+of M7), setup +27.1 ps at SS and hold +6.6 ps at FF. Readiness of S6 from
+that run: setup at SS of +180.7 ps at ``u_scanner.stage_return``'s D and
++223.6 ps at ``u_registers.reg_rdata[8]``'s D, clusters 3.5 and 0.8 um
+from those registers, ``reg_wdata[8]``'s port buffer 0.2 um from its pin,
+and clusters at most 36.7 um apart along the 245.4 um between the two
+registers (``make compact-spares``).
 
 Readiness of S5 for the change (design review, MO-1 and MO-2), from the
 sign-off run of the base: setup at SS of +170.1 ps at
@@ -109,6 +129,15 @@ The change, trials M1 to M6
        net with wiring on a held layer
      - 15 spares, 28 nets, no marker; ``frozen`` fails on M1 alone
        (26 changes)
+   * - M7
+     - S6
+     - every pin of a changed net is reached through the V1 via that the
+       base has on it (landings, below); a link whose driver is taken
+       hands its load to the nearest tie net, one whose load is taken
+       goes into a free spare input that does not feed it; the write
+       data passes the far delay cell first
+     - 15 spares, 48 nets, 163 landings on 172 pins, no marker;
+       ``frozen`` holds all 14 items, M1 included
 
 M1's misses came from the plan's assumptions: a spare cell drives a
 long net weakly, a joined net's own driver can be an ``INVx1``, and the
@@ -116,8 +145,191 @@ port's data at FF needs two delay cells, not one. The taps, the buffer
 and the second delay cell cured them, and the base's 80 ps margin pays
 for the two gates in front of each register.
 
+Trial M7: the pins reached through the base's vias
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+M6 missed M1 because every pin that it reached got a new V1 via, whose
+enclosure lies on M1. The command compares a held layer's shapes by place,
+not by net: a ``frozen``-only run on the base's DEF with one tie net
+renamed (``spare_38_low``, every via kept) found no change. So a via that
+the base has on a pin can carry whichever net the change gives that pin,
+and a change that uses only such vias leaves M1 as it was. The metal
+stage (``scripts/metal_def.py``) therefore replaces, in the scratch DEF
+that the router works on, each cell pin of a changed net by a landing: a
+one-pin block whose pin is the base's via enclosure on M2, placed where
+the via is. The router ends each net on its landings, and the splice puts
+the base's vias back into the net's wiring. Each step of M7 and what it
+found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Found
+     - Taken into the rules
+   * - landings on S5's DEF (M6's patch)
+     - 15 pins with no via in the base (spare outputs and the write data
+       port's buffer output), and 10 router markers in cluster 47:
+       neighbouring tied inputs whose vias sat on one M2 wire of their tie
+       net now belonged to different nets, and the enclosures alone came
+       closer than the end-of-line rules allow
+     - the base S6 wires every spare pin, and no two neighbouring spare
+       pins share a net in it (layout notes, Spare cells)
+   * - landings on S6
+     - every pin has its via (174 on 174 pins), but 4 markers of corner
+       and end-of-line spacing at tie pins whose nets were routed again
+     - a landing carries the base's M2 wiring that joins its via, where
+       all the pins that this wiring joins stay on one net (153 of 163
+       landings); the others keep their enclosure alone. No marker then
+   * - timing on the flow's extraction
+     - -11.4 ps of setup at SS at the switch's flop: the write data ran
+       from cluster 47's delay cell to cluster 46's and back, each
+       ``HB1xp67`` driving about 40 um
+     - the write data passes the other clusters' delay cells first, the
+       register side's last, so that the port's buffer drives the long
+       wire: +133.9 ps
+   * - the command's ``structure`` check (whole run)
+     - three combinational loops: a link whose load was taken had gone
+       into a free spare that fed its own driver
+     - a link's new load is a spare that does not feed its driver, in
+       the nearest other cluster if its own has none
+   * - the command's ``parasitics`` check (whole run)
+     - 38 changed nets open in extraction: the router met a landing's
+       shapes away from its via, and the splice had written the landing
+       as patches
+     - the splice makes each point where the router meets a landing a
+       vertex of the landing's wires (or runs a wire along the track to
+       its via); ``parasitics`` and ``frozen`` then passed (a run of
+       those two checks on the working build)
+
+The change as laid (M7)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+M7 is laid on S6 by the metal stage of commit bfc01a5 (``make
+metal-layout THREADS=8``) and is the metal level from release 1.3.1; its
+final DEF (9cd4d72f) is the same on the working build and in the
+release's clean clone. The plan found the joined nets by function in the
+base's netlist as for M6: the write load on ``net4093``, the write hold
+on ``_27637_``, ``~reset & read`` on ``_19593_`` and address 0 on
+``_19540_``; the return candidate enters at ``stage_return``'s D (on
+``_42452_``), and the read-back term at the B pin of ``remap16410``, the
+gate that forces ``reg_rdata[8]``'s next value (on ``_20501_``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+     - Function
+   * - 47 (24.0 um from the read-back gate)
+     - ``SDFHx1``, ``AO22x1``, ``NAND2x1``, ``OAI21x1``, two ``INVx2``,
+       ``HB1xp67``, ``BUFx4``
+     - the switch's flop with its write select, the read-back term, the
+       second delay cell and the control net's driver
+   * - 46
+     - ``HB1xp67``
+     - the first delay cell of the write data
+   * - 37, 36, 38, 0
+     - ``BUFx4`` each
+     - taps of the write load, the write hold, the read select and
+       address 0
+   * - 57 (3.9 um from ``stage_return``)
+     - ``NAND2x1``, ``INVx2``
+     - the candidate's gate
+
+Fifteen spares in seven clusters; no cell added, removed, resized or
+moved (``make metal-count``: 0 of 57,945). The change touched 48 nets and
+took out 14: 14 new nets, the four joined nets, the two cut nets, the
+write data port's buffer output, the switch flop's scan output, 12 links
+and 14 tie nets that lost or gained a spare pin; the 14 links taken out
+are those whose driver the change took, their loads tied again. 163
+landings served 172 pins (153 landings with the base's M2 wiring, 10 a
+via's enclosure alone) and 10 pins have M2 shapes of their own; no pin
+needed a new via. The wiring that changed, from ``make metal-windows``
+(a shape that one net loses and another gains in place, 142 of them,
+mostly the V1 vias and their M2 sides, is not counted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Wire added (um)
+     - Wire removed (um)
+     - Vias added, removed
+   * - M2, V1
+     - 77.7
+     - 45.0
+     - 0, 0
+   * - M3, V2
+     - 75.0
+     - 31.8
+     - 167, 114
+   * - M4, V3
+     - 339.6
+     - 99.5
+     - 140, 64
+   * - M5, V4
+     - 212.9
+     - 10.1
+     - 88, 4
+   * - M6, V5
+     - 256.0
+     - 0.0
+     - 88, 0
+
+The masks touched are M2 to M6 and V2 to V5. M1, V1 and M7 to M9 with V6
+to V9 are untouched. The M2 figures count the landings' base wires that
+the splice cut at the router's meeting points as removed and added again.
+
+Timing of the change's paths, from the sign-off runs with ``--record`` in
+release 1.3.1's clean clone, setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Base S6, setup
+     - M7, setup
+     - M7, hold at FF
+   * - ``u_scanner.stage_return`` D
+     - +180.7 ps
+     - +140.9 ps
+     - +72.8 ps
+   * - ``u_registers.reg_rdata[8]`` D
+     - +223.6 ps
+     - +131.0 ps
+     - +97.1 ps
+   * - the switch's flop (``spare_47_flop_0``) D
+     - (spare, D tied low)
+     - +152.0 ps (from ``reg_wdata[8]``)
+     - +44.8 ps
+   * - the whole block
+     - +27.1 ps, hold +6.6 ps
+     - +26.3 ps, hold +6.6 ps
+     -
+
+Sign-off of M7
+~~~~~~~~~~~~~~
+
+The run with ``--record`` in release 1.3.1's clean clone (commit a87f11d,
+``runs/signoff_metal_m7_record.txt``) gave ``SIGNOFF PASS`` with 29 checks
+passed: ``frozen`` held all 14 items (ports, pins, pin order, outline,
+base layers, clock tree and the eight held layers, M1 among them), with
+0 cells added, removed, resized or moved and 62 nets rerouted (the
+command's count, the 48 changed nets and the 14 taken out); equivalence
+with the change's synthesis, the RTL comparison, the bench and gate-level
+simulation, timing in both modes at every corner, the electrical limits
+(the control net's slew included), parasitics, DRC on its default draw and
+LVS passed, IR drop 1.33% on VDD and 1.67% (11.7 mV) on VSS at 111.04 mW.
+Its figures are the level's rows in ``runs/signoff.csv``. The base's run
+with ``--record`` in the same build (``runs/signoff_compact_s6_record.txt``)
+gave ``SIGNOFF OPEN``: 28 checks passed and ``frozen`` open on its
+``tool:`` ``pin_order`` row alone.
+
 The change as laid (M6)
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+M6 was laid on S5 and is release 1.3's metal level; M7 above replaces it.
 
 The nets that the change joins were found by function in the base's
 netlist (``make metal-plan``, 4,096 random patterns over the registers
@@ -235,14 +447,15 @@ Held layers
 The change may use M2 to M6 and V1 to V5 (design review, MO-3), and the
 plan holds M1 as the layer of the cells' own shapes. The sign-off
 command counts each via on both of its metal layers, and the kit's
-``VIA12`` has an M1 enclosure. Every pin that the change reaches without
-a via in the base therefore adds M1 shapes: M6's 26 changes are ``VIA12``
-vias new at spare pins and at the pins that the change moved (five named
-in the report, for example ``metal_candidate`` at (221.535, 62.757) um,
-where the base has no via). No rule of the change can avoid them. Holding
-M1 needs the base to carry a ``VIA12`` on every spare pin that a change
-may take, where the router will reach it, which was not done in this
-release. The item stands in ``signoff/pending`` with this figure.
+``VIA12`` has an M1 enclosure; on signal nets M1 holds nothing but those
+enclosures. M6 reached 26 pins through new V1 vias and so changed M1 (26
+changes, five named in its report, for example ``metal_candidate`` at
+(221.535, 62.757) um, a spare output with no via in S5). Since S6 every
+spare pin has its via in the base, and M7 reaches every pin of a changed
+net through the via that the base has on it, so M1 and V1 keep every
+shape: ``frozen`` holds all 14 items on M7, and the pending row is gone.
+The three attempts at the held layers were M5 (M7 and V6 changed by a
+joined net that climbed to M7), M6 (M1 changed by new V1 vias) and M7.
 
 DRC windows of the change (MO-4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -446,6 +446,22 @@ by their own paths and by sign-off.
      - 0
      - 0
      - base's
+   * - S6
+     - every spare pin wired (tie nets in turn, links, the port buffer)
+     - routed
+     - +17.8 (flow, margin)
+     - +7.3 (flow, FF)
+     - 0
+     - 0
+     - 8,325.6
+   * - M7
+     - pins reached through the base's vias (landings), on S6
+     - routed
+     - +133.8 (the switch's flop, flow)
+     - +45.7 (the switch's flop, flow, FF)
+     - 0
+     - 0
+     - base's
 
 Sign-off runs
 -------------
@@ -510,6 +526,16 @@ Sign-off runs
      - 0
      - 0
      - ``signoff_compact_c5.txt``
+   * - S6 (``ipf_compact``)
+     - the base with its spare pins wired (commit 4ca9b23, working build)
+     - FAIL, 29 checks passed; frozen could not start, since the
+       working build had no ECO layout; run apart against release 1.3's
+       ECO DEF (1943feba): open on its ``tool:`` pin_order row alone
+     - +27.1 (func, SS)
+     - +6.6 (func, FF)
+     - 0
+     - 0
+     - ``signoff_compact_s6.txt``
 
 The ECO trials E6 to E20 and their sign-off runs (E9, E10, E20) are
 recorded in ``eco.rst``.
