@@ -716,10 +716,13 @@ to MO-5) changed it before the work began. The runs are those of
      - The record lists every window that holds an added or removed shape
        and the runs that drew it; seeds run until each is drawn, and any
        that twelve draws miss are named.
-     - ``make metal-windows`` and the window table of ``runs/metal.rst``:
+     - ``make metal-windows`` and the window tables of ``runs/metal.rst``:
        of the 52 windows that M6 touches, twelve draws (the default and
        seeds 1 to 11) drew 48 with no marker beyond a stock block's; four
        (10,1, 15,4, 17,4 and 17,5) are named as not checked by the deck.
+       Of the 60 that M7 touches, twelve draws drew 54, none with a
+       marker beyond a stock block's; six (0,0, 6,0, 10,0, 15,4, 15,5 and
+       17,5) are named as not checked by the deck.
    * - MO-5
      - The cluster named a multiplexer, which the kit does not have.
      - serious

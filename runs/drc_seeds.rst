@@ -133,3 +133,28 @@ by the deck. The metal level's draws (its default draw and seeds 1 to 11,
 the same command on ``signoff/ipf_compact_metal.toml``) are counted by
 the windows that the change touches, in ``runs/metal.rst`` (DRC windows of
 the change).
+
+Compact base with its spare pins wired (S6) and the metal level (M7)
+--------------------------------------------------------------------
+
+Release 1.3.1's base (trial S6, final DEF 89c5af3d) was checked with four
+further seeds as S5 was, three or four runs of two cores side by side
+with release 1.3.1's build and sign-off runs, each run 2,763 to 3,632 s,
+on the working build, whose final DEF is the clean clone's. The default
+draw is that of the run with ``--record`` in release 1.3.1's clean clone::
+
+    signoff run signoff/ipf_compact.toml --only drc --seed N -j 2 --out build/drc_seeds/ipf_compact_seedN
+
+    $ scripts/drc_windows.py --def build/compact/backend/final.def <release 1.3.1 build>/signoff/ipf_compact_record build/drc_seeds/ipf_compact_seed{1,2,3,4}
+    <release 1.3.1 build>/signoff/ipf_compact_record: 150 windows drawn, 149 not drawn before, 0 markers, 80356 in stock rules
+    build/drc_seeds/ipf_compact_seed1: 150 windows drawn, 71 not drawn before, 0 markers, 79952 in stock rules
+    build/drc_seeds/ipf_compact_seed2: 150 windows drawn, 48 not drawn before, 0 markers, 83745 in stock rules
+    build/drc_seeds/ipf_compact_seed3: 150 windows drawn, 26 not drawn before, 0 markers, 82224 in stock rules
+    build/drc_seeds/ipf_compact_seed4: 150 windows drawn, 25 not drawn before, 0 markers, 81974 in stock rules
+    drawn at least once: 319 of the box's 750 windows (42.5%), of the 606 that hold the block (52.6%)
+
+Every run passed ``drc`` with no marker beyond the rules that stock blocks
+break too; the other 287 windows that hold the base have not been checked
+by the deck. M7's draws are counted by the windows that the change
+touches, in ``runs/metal.rst`` (DRC windows of the change, M7).
+

@@ -460,6 +460,104 @@ joined net that climbed to M7), M6 (M1 changed by new V1 vias) and M7.
 DRC windows of the change (MO-4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+M7
+^^
+
+The deck draws 150 of the derivative's 750 windows in a run (30 x 25
+windows of 9.889 x 9.677 um), so each window that holds an added or
+removed shape of M7 was looked for in twelve draws on M7's final DEF
+(9cd4d72f): the default draw of the run with ``--record`` in release
+1.3.1's clean clone (``d`` below) and seeds 1 to 11 on the same layout on
+the working build (``s1`` to ``s11``), three or four runs of two cores at
+a time beside release 1.3.1's build and sign-off runs, each 2,664 to
+3,577 s::
+
+    signoff run signoff/ipf_compact_metal.toml --only drc --seed N -j 2 --out build/drc_seeds/ipf_compact_metal_seedN
+
+Every run passed ``drc`` (3 of 3 items) with no marker beyond the rules
+that stock blocks break too. ``make metal-windows`` (given the record
+run's folder for the default draw) counts the shapes that M7 adds or
+removes, a shape that one net hands to another in place (142, the V1 vias
+and their M2 sides above all) not counted, and the 14 links taken out
+counted as removed::
+
+    windows touched: 60, drawn at least once: 54 in 12 runs
+    not checked by the deck (6): 0,0 6,0 10,0 15,4 15,5 17,5
+
+    window  added removed  layers                         draws  drawn by
+    0,0         3       0  M4 M5 V4                           0  -
+    1,0         1       0  M4                                 2  s4 s10
+    2,0         1       0  M4                                 2  s5 s6
+    3,0         1       0  M4                                 2  s3 s5
+    4,0         5       0  M4 M5 V4                           2  s9 s11
+    5,0         5       0  M4 M5 V4                           2  s5 s11
+    6,0         1       0  M4                                 0  -
+    7,0         1       0  M4                                 1  s10
+    8,0         1       0  M4                                 1  s2
+    9,0         1       0  M4                                 2  s10 s11
+    10,0        1       0  M4                                 0  -
+    11,0        5       0  M4 M5 V4                           2  s1 s11
+    12,0        9       0  M4 M5 V4                           3  s5 s6 s9
+    13,0       88      26  M2 M3 M4 M5 M6 V2 V3 V4 V5         8  s1 s2 s3 s4 s5 s7 s8 s9
+    14,0       35       0  M2 M3 M4 M5 M6 V2 V3 V4 V5         7  s1 s2 s4 s5 s7 s9 s10
+    15,0       17       0  M4 M5 M6 V4 V5                     3  s1 s2 s7
+    16,0        2       0  M4                                 1  s1
+    17,0       91      41  M2 M3 M4 M5 V2 V3 V4               1  s8
+    0,1         9       5  M2 M3 M4 M5 V3 V4                  1  s7
+    15,1       23       0  M3 M4 M5 M6 V3 V4 V5               6  d s1 s3 s5 s9 s11
+    16,1        4       0  M5 M6 V5                           9  d s1 s3 s6 s7 s8 s9 s10 s11
+    0,2        28      14  M2 M3 M4 M5 V2 V3 V4               2  s5 s9
+    1,2        22       2  M2 M3 M4 M5 V2 V3 V4               5  d s1 s5 s7 s8
+    2,2         6       0  M4 M5 M6 V4 V5                     7  s2 s3 s4 s6 s7 s9 s10
+    3,2        13       0  M5 M6 V5                           5  s1 s2 s4 s6 s8
+    4,2         7       0  M5 M6 V5                           5  s1 s2 s3 s9 s11
+    5,2        44       0  M2 M3 M4 M5 M6 V2 V3 V4 V5         4  s1 s3 s4 s9
+    6,2         6       0  M4 M5 M6 V4 V5                     7  d s1 s2 s4 s5 s7 s8
+    7,2         1       0  M6                                 6  s1 s4 s8 s9 s10 s11
+    8,2         1       0  M6                                 3  s4 s7 s8
+    9,2         7       0  M5 M6 V5                           4  d s4 s5 s11
+    10,2        1       0  M6                                 2  s10 s11
+    11,2       18       0  M4 M5 M6 V4 V5                     5  s3 s5 s8 s10 s11
+    12,2       16       0  M3 M4 M5 M6 V3 V4 V5               3  s2 s5 s11
+    13,2        1       0  M6                                 9  d s1 s2 s3 s7 s8 s9 s10 s11
+    14,2        7       0  M3 M4 M5 M6 V2 V3 V4               3  d s2 s6
+    15,2       74      25  M2 M3 M4 M5 M6 V2 V3 V4 V5         7  s1 s2 s4 s6 s7 s10 s11
+    16,2       40      22  M2 M3 M4 M5 M6 V2 V3 V4 V5        11  d s1 s2 s3 s4 s5 s6 s7 s8 s9 s10
+    17,2        6       5  M4 M5 M6 V4 V5                     8  d s1 s3 s4 s5 s6 s7 s11
+    18,2        7       5  M2 M3 M4 V2 V3                    11  d s1 s2 s3 s4 s5 s6 s7 s9 s10 s11
+    13,3        4       2  M2 M4                             11  d s1 s2 s3 s4 s5 s7 s8 s9 s10 s11
+    14,3      171      52  M2 M3 M4 M5 M6 V2 V3 V4 V5        11  d s1 s2 s3 s4 s5 s6 s8 s9 s10 s11
+    15,3      272     127  M2 M3 M4 M5 M6 V2 V3 V4 V5         9  d s1 s2 s3 s6 s7 s9 s10 s11
+    16,3       10       3  M2 M3 M4 M5 V3 V4                  8  s4 s5 s6 s7 s8 s9 s10 s11
+    14,4       31       0  M2 M3 M4 M5 M6 V2 V3 V4 V5         6  s4 s5 s8 s9 s10 s11
+    15,4       20       0  M3 M4 M5 M6 V3 V4 V5               0  -
+    16,4        3       0  M4 M5 V4                           1  s1
+    13,5       44      16  M2 M3 M4 V2 V3                     2  s3 s6
+    14,5       76      26  M2 M3 M4 M5 M6 V2 V3 V4 V5         2  d s1
+    15,5       10       0  M5 M6 V5                           0  -
+    16,5        4       0  M5 M6 V5                           2  s7 s8
+    17,5        1       0  M6                                 0  -
+    18,5        1       0  M6                                11  d s2 s3 s4 s5 s6 s7 s8 s9 s10 s11
+    19,5        1       0  M6                                 6  s1 s6 s7 s8 s9 s10
+    20,5        6       0  M4 M5 M6 V4 V5                    12  d s1 s2 s3 s4 s5 s6 s7 s8 s9 s10 s11
+    21,5       22       0  M4 M5 M6 V4 V5                    12  d s1 s2 s3 s4 s5 s6 s7 s8 s9 s10 s11
+    22,5        7       0  M5 M6 V5                           8  d s1 s3 s6 s8 s9 s10 s11
+    19,6        1       0  M2                                10  d s2 s3 s4 s5 s6 s7 s8 s9 s10
+    21,6       48       6  M2 M3 M4 M5 M6 V2 V3 V4 V5         9  d s1 s3 s4 s6 s7 s8 s10 s11
+    22,6      170      58  M2 M3 M4 M5 M6 V2 V3 V4 V5        10  d s1 s2 s3 s4 s5 s6 s9 s10 s11
+
+Six windows that M7 touches were not drawn in twelve draws and have not
+been checked by the deck: 0,0, 6,0 and 10,0 (one to three M4 and M5
+shapes each of the write data port's buffer output,
+``port_buffer_605_net``, along the south edge), 15,4 (20 shapes on M3 to
+M6 of the control net ``metal_predict_off_n_0`` and the read select's
+tap ``metal_read_live_tap``), 15,5 (10 shapes on M5 and M6 of that tap)
+and 17,5 (one M6 wire of the control net). The router left no marker on
+any changed net.
+
+M6
+^^
+
 The deck draws 150 of the derivative's 750 windows in a run (30 x 25
 windows of 9.889 x 9.677 um), so each window that holds an added or
 removed shape of the change was looked for in twelve draws on M6's final

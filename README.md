@@ -13,9 +13,9 @@ outline whose north-east corner is left to the instruction cache.
 |---|---|---|
 | ![Routed layout, run R19](runs/ipf_routed.png) | ![Routed layout of the speed grade, run G8](runs/ipf_1100_routed.png) | ![Routed layout of the compact derivative, run C5](runs/ipf_compact_routed.png) |
 
-| Compact base with its 75 spare clusters (magenta), trial S5 | The metal change's nets (yellow) over the base, trial M6 |
+| Compact base with its 75 spare clusters (magenta), trial S6 | The metal change's nets (yellow) over the base, trial M7 |
 |---|---|
-| ![Placed compact base with spare clusters, trial S5](runs/ipf_compact_spares.png) | ![Nets of the metal-only change over the base, trial M6](runs/ipf_compact_metal_change.png) |
+| ![Placed compact base with spare clusters, trial S6](runs/ipf_compact_spares.png) | ![Nets of the metal-only change over the base, trial M7](runs/ipf_compact_metal_change.png) |
 
 The ECO version, trial E20, is drawn in `runs/ipf_eco_routed.png` (`make eco-picture`), the
 speed grade by `make grade-picture`, the compact derivative (placed density
@@ -24,9 +24,9 @@ spares (placed and routed, `runs/ipf_compact_spares_routed.png`) and of the
 metal change are 1,600 pixels wide with the macros outlined and named, the
 notch measured and the pins drawn (`make metal-pictures`).
 
-**Status.** The three released versions are signed off. The compact
-derivative and its metal level pass every check of the sign-off command
-but one item each, so neither is signed off by the command. The frozen
+**Status.** The three released versions and the metal level are signed
+off; the compact derivative passes every check of the sign-off command
+but one item, which stands on a `tool:` row. The frozen
 block `ipf`: the whole run of the sign-off command on run R19's layout
 (commit e48993f) gave `SIGNOFF PASS` with 28 checks passed, made with
 `--record` (`runs/signoff.csv`, `runs/signoff_r19.txt`). The ECO version
@@ -37,48 +37,50 @@ passed, made with `--record` (`runs/signoff_eco_e20.txt`). The speed grade
 778c4a2) passed with `--record` in release 1.1's clean clone
 (`runs/signoff_grade_g8.txt`). The compact derivative `ipf_compact` (the
 ECO version laid out again at 960 MHz in a box of 71,772 um2, 10.3% below
-the block's, now with 75 spare clusters, trial S5) passes every check but
-`frozen`, whose pin order item stands on a `tool:` row: the command sorts
-pins to the sides of the bounding box and cannot follow the notch's pins
-across two outlines; our pin table check stands in and passes. The metal
-level `ipf_compact_metal` (`CTRL[8]` RETURN_PREDICT_OFF laid onto the
-base's spare cells in metal alone, trial M6) passes every check but
-`frozen`'s M1 item: the change reaches 26 pins through new V1 vias, whose
-M1 enclosure the command counts, while the plan holds M1
-(`signoff/pending`, `runs/metal.rst`). Both read `SIGNOFF OPEN`. The
-project's own checks pass on all five (release 1.3, below).
+the block's, with 75 spare clusters whose every pin is wired, trial S6)
+passes every check but `frozen`, whose pin order item stands on a `tool:`
+row: the command sorts pins to the sides of the bounding box and cannot
+follow the notch's pins across two outlines; our pin table check stands
+in and passes. It reads `SIGNOFF OPEN`. The metal level
+`ipf_compact_metal` (`CTRL[8]` RETURN_PREDICT_OFF laid onto the base's
+spare cells in metal alone, trial M7) gave `SIGNOFF PASS` with 29 checks
+passed in release 1.3.1's clean clone, made with `--record`
+(`runs/signoff_metal_m7_record.txt`): its frozen table holds the base
+layers, the clock tree and M1 with M7 to M9 and V6 to V9. The project's
+own checks pass on all five (release 1.3.1, below).
 
 ## Targets and results
 
 Figures of `ipf` are from the whole sign-off run on R19, those of `ipf_eco`
 from the whole run on E20 and those of the speed grade `ipf_1100` from the
 sign-off runs on its layout G8, those of the compact derivative
-`ipf_compact` from the whole run on its base with spares S5, and those of
-the metal level `ipf_compact_metal` from the whole run on M6 (both on the
-working build), unless another run is named. The grade is judged against its own limits: 909 ps in `func`, port
+`ipf_compact` from the run with `--record` on its base with spares S6,
+and those of the metal level `ipf_compact_metal` from the run with
+`--record` on M7 (both in release 1.3.1's clean clone), unless another run
+is named. The grade is judged against its own limits: 909 ps in `func`, port
 budgets of 367, 517 and 467 ps, and macro powers scaled with the clock.
 The derivative keeps the block's limits with a box of at most 71,986 um2.
 
-| Target | Specification | `ipf` (R19) | `ipf_eco` (E20) | `ipf_1100` (G8) | `ipf_compact` (S5) | `ipf_compact_metal` (M6) |
+| Target | Specification | `ipf` (R19) | `ipf_eco` (E20) | `ipf_1100` (G8) | `ipf_compact` (S6) | `ipf_compact_metal` (M7) |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | +20.7 ps | +7.1 ps at 1.1 GHz (909 ps) | +25.9 ps | +24.5 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +4.2 ps (FF), +29.6 ps (SS) | +9.5 ps (FF), +28.4 ps (SS) | +9.9 ps (FF), +28.8 ps (SS) | +9.9 ps (FF), +28.8 ps (SS) |
+| Core clock, setup at SS with 5% OCV and 31 ps uncertainty | 960 MHz (1041.6 ps), slack >= 0 | +23.9 ps | +20.7 ps | +7.1 ps at 1.1 GHz (909 ps) | +27.1 ps | +26.3 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +5.0 ps (FF), +29.3 ps (SS) | +4.2 ps (FF), +29.6 ps (SS) | +9.5 ps (FF), +28.4 ps (SS) | +6.6 ps (FF), +25.3 ps (SS) | +6.6 ps (FF), +25.3 ps (SS) |
 | Scan shift clock | 100 MHz | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met | timed at 10 ns, met |
-| Port budgets (fill/request, redirect/line, register) | 420, 570, 520 ps | in the SDC of both modes, port skew 19.1 ps | same SDC, port skew 17.4 ps | the grade's 367, 517, 467 ps, port skew 42.1 ps (limit 45.5 ps) | the block's SDC, port skew 26.7 ps | the block's SDC, port skew 26.7 ps |
-| SLVT share | at most 25% of cells | 4.6% of the final netlist (`make cells`) | passes `make cells` on the ECO netlist | 9.4% of the final netlist (`make cells`) | 3.3% of the final netlist (`make cells`) | 3.3% of the final netlist (`make metal-checks`) |
-| Starting utilization of the L | 52% (derivative: about 58.3%) | 52.2% at the outline's freeze (run R1) | unchanged floorplan | the same floorplan rules | 60.2% placed, 61.0% routed with the spares (the floorplan check on S5) | unchanged (base layers held) |
-| Outline | L, north-east 40% x 50% left to the cache (derivative: box at most 71,986 um2) | 322.002 x 248.4 um, notch 40.0% x 49.9%, 79,985 um2 box | unchanged (frozen check) | unchanged (frozen check against E20) | 296.676 x 241.92 um, notch 40.0% x 49.9%, 71,772 um2 box (at most 71,986 um2), L 57,433 um2 | unchanged (frozen check against S5) |
-| Pins by edge and bit order | fill and request at the notch, redirect and line south, register, clock and reset west | 23 of 23 floorplan checks pass on the routed block | unchanged (frozen check), 23 of 23 | unchanged (frozen check against E20), 23 of 23 | same edges, layers and order as the ECO version by our pin table check; 24 of 24 floorplan checks on the routed block; the command's pin order item open (tool row) | unchanged (frozen check against S5, pin order included), 24 of 24 |
-| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7; the change on M2 to M6 |
+| Port budgets (fill/request, redirect/line, register) | 420, 570, 520 ps | in the SDC of both modes, port skew 19.1 ps | same SDC, port skew 17.4 ps | the grade's 367, 517, 467 ps, port skew 42.1 ps (limit 45.5 ps) | the block's SDC, port skew 18.2 ps | the block's SDC, port skew 18.0 ps |
+| SLVT share | at most 25% of cells | 4.6% of the final netlist (`make cells`) | passes `make cells` on the ECO netlist | 9.4% of the final netlist (`make cells`) | 3.0% of the final netlist (`make cells`) | 3.0% of the final netlist (`make metal-checks`) |
+| Starting utilization of the L | 52% (derivative: about 58.3%) | 52.2% at the outline's freeze (run R1) | unchanged floorplan | the same floorplan rules | 60.2% placed, 61.0% routed with the spares (the floorplan check on S6) | unchanged (base layers held) |
+| Outline | L, north-east 40% x 50% left to the cache (derivative: box at most 71,986 um2) | 322.002 x 248.4 um, notch 40.0% x 49.9%, 79,985 um2 box | unchanged (frozen check) | unchanged (frozen check against E20) | 296.676 x 241.92 um, notch 40.0% x 49.9%, 71,772 um2 box (at most 71,986 um2), L 57,433 um2 | unchanged (frozen check against S6) |
+| Pins by edge and bit order | fill and request at the notch, redirect and line south, register, clock and reset west | 23 of 23 floorplan checks pass on the routed block | unchanged (frozen check), 23 of 23 | unchanged (frozen check against E20), 23 of 23 | same edges, layers and order as the ECO version by our pin table check; 24 of 24 floorplan checks on the routed block; the command's pin order item open (tool row) | unchanged (frozen check against S6, pin order included), 24 of 24 |
+| Signal layers | M1 to M7, M8 and M9 for power | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7 | no signal wire above M7; the change on M2 to M6, with M1 and V1 held |
 | Static IR drop | at most 3% per rail | 1.65% (11.6 mV) at 109.7 mW | 1.65% (11.6 mV) at 109.9 mW | 2.05% (14.3 mV) at 126.3 mW, macro powers scaled by 1100/960 | 1.67% (11.7 mV) at 111.0 mW | 1.67% (11.7 mV) at 111.0 mW |
 | Scan lines per cycle | at least 1.0 | 1.0 (bench workload) | 1.0 | 1.0, and 70.4 GB/s filled at 909 ps (at least 70.4) | 1.0 | 1.0 |
 | Delivered lines per cycle | at least 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
 | Fill to request | at most 7 cycles | 6 | 6 | 6 | 6 | 6 |
 | Duplicate check | all 16 entries in one cycle | one lane per tag bank matches all 16 entries | unchanged | unchanged | unchanged | unchanged |
-| Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | 40,714 synthesized, 54,707 placed and routed | 41,049 synthesized at 909 ps, 56,350 placed and routed | 40,714 synthesized (the ECO netlist), 58,117 placed and routed with 1,425 spare cells | 40,706 synthesized (the change), 58,117 placed and routed (the base's) |
-| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | the same | the same | the same; 320 of 750 windows drawn in five draws (52.8% of the 606 that hold it) | the same; 48 of the 52 windows that the change touches drawn in twelve draws, four not checked by the deck (`runs/metal.rst`) |
+| Cells | about 48,000 (estimate) | 39,912 synthesized at 32 waves, 53,788 placed and routed | 40,714 synthesized, 54,707 placed and routed | 41,049 synthesized at 909 ps, 56,350 placed and routed | 40,714 synthesized (the ECO netlist), 57,945 standard cells placed and routed with 1,575 spare cells | 40,706 synthesized (the change), 57,945 placed and routed (the base's) |
+| Routing, DRC and LVS | clean | 0 router markers, no deck marker beyond a stock block's, LVS clean | the same | the same | the same; DRC draws in the table of `runs/drc_seeds.rst` | the same; the windows that the change touches and their draws in `runs/metal.rst` |
 | Scan chains | 16, balanced within one flop | 570 to 571 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 577 to 578 flops, shifted through in simulation | 586 to 587 flops with 150 spare flops, shifted through in simulation | 586 to 587 flops, shifted through in simulation |
-| Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.88% by `make eco-count` (922 added, 3 removed, 87 resized), 1.85% by the command; macros, pins, pin order and outline kept | the ECO version's function, laid out again | the ECO version's function, laid out again in the 10% smaller L with 75 spare clusters | 15 spare cells wired up and 28 nets routed again in metal; 0 cells added, removed, resized or moved (`make metal-count`, the command's figures) |
+| Late change | at most 3% of cells changed, macros, outline and pins kept | | 1.88% by `make eco-count` (922 added, 3 removed, 87 resized), 1.85% by the command; macros, pins, pin order and outline kept | the ECO version's function, laid out again | the ECO version's function, laid out again in the 10% smaller L with 75 spare clusters, every spare pin wired | 15 spare cells wired up, 48 nets routed again and 14 spare links taken out in metal, every pin through the base's V1 via; 0 cells added, removed, resized or moved (`make metal-count`, the command's figures) |
 
 The sign-off command measures utilization over the bounding box (43.6%);
 the project's floorplan check measures it over the L. Figures that rest
@@ -102,6 +104,52 @@ the old nets, the new logic got tighter synthesis budgets, and the routed
 change got its own repair rounds.
 
 ## Release
+
+**Release 1.3.1** holds M1 in the metal-only change. The base
+`ipf_compact` is laid out again with every spare pin wired (trial S6:
+three tie nets a cluster taken in turn, gate outputs linked into gates
+half the cluster away, the write data port's buffer into a spare gate;
+layout notes, Spare cells), and the change (trial M7) reaches each pin
+through the V1 via that the base has on it (`runs/metal.rst`, Trial M7).
+The metal level's `layer/M1` row is gone from `signoff/pending`. Release
+1.3's layouts S5 and M6 rebuild from commit 652bedb. In a clean clone at
+commit a87f11d, with an empty HOME and a Python without `pycosat` and
+`numpy` first on PATH, the build of `make signoff`'s targets at THREADS=8
+(the five levels to GDS and views) took 3,868 s beside the DRC runs below.
+The final DEFs of `ipf`, `ipf_eco` and `ipf_1100` are identical, byte for
+byte, to release 1.3's (255b35dd, 1943feba, d31d6aed), and the base's
+(89c5af3d) and the metal level's (9cd4d72f) to the working build's. In
+that build, the runs with `--record` (two clones of the same commit
+sharing the build) gave `SIGNOFF PASS` on `ipf_compact_metal` with 29
+checks passed and `SIGNOFF OPEN` on `ipf_compact` with 28 checks passed
+and `frozen` open on its `tool:` `pin_order` row; commit a0ccfd5 holds
+their rows. With the release bars in that clone at a0ccfd5,
+`ipf_compact_metal` gave `SIGNOFF PASS` with 30 checks passed (record 18
+of 18) and `ipf_compact` `SIGNOFF FAIL` with 29 checks passed, `frozen`
+failed on its `pin_order` item alone, since the release bars take no
+pending row (as in 1.2 and 1.3; its first such run was stopped by the
+kernel's out-of-memory killer while CI shared the machine, and was run
+again). The own checks of `make signoff`'s recipe passed
+on all five levels in that clone (599 s). The release runs on `ipf`, `ipf_eco`
+and `ipf_1100` were started in that clone after the two new levels' and
+had not ended when this was written; their layouts, netlists and
+configurations are byte for byte release 1.3's, whose `--release` runs
+with the same signoff 1.6d passed (below). `make signoff` as one target
+was not run end to end in this release: its build, the sign-off runs and
+its own checks were run as the separate steps named here. Excerpts in
+`runs/release.txt`, `runs/signoff_compact_s6_record.txt` and
+`runs/signoff_metal_m7_record.txt`.
+
+What is open in 1.3.1: the base's `pin_order` item stays on its `tool:`
+row (tried again on signoff 1.6d: the same 10 changes), so the derivative
+is not signed off by the command. The DRC deck has drawn 319 of the
+base's 750 windows in five draws (52.6% of the 606 that hold it) and 54
+of the 60 windows that M7 touches in twelve draws; the other six (0,0,
+6,0, 10,0, 15,4, 15,5 and 17,5, with 1 to 20 shapes each on M3 to M6)
+have not been checked by the deck (`runs/drc_seeds.rst`,
+`runs/metal.rst`). `.ci/run` in a fresh clone at commit 1b7c418 with an
+empty HOME passed in 2,181 s beside the release runs, over the 20-minute
+aim; its time on an unshared machine has not been measured.
 
 **Release 1.3** adds spare cells to the compact derivative and the first
 change made in metal alone: `CTRL[8]` RETURN_PREDICT_OFF as the level
@@ -331,6 +379,6 @@ the patch step and installs neither module.
 | `runs/runs.rst` | the table of runs and a record of each that decided something |
 | `runs/grade_1100.rst` | the speed grade's runs, from the released layout timed at 909 ps to the closing layout |
 | `runs/compact.rst` | the compact derivative's outline checks and trials C1 to C5, and the sign-off of C5 |
-| `runs/metal.rst` | the base's spare trials S1 to S5, the metal change's trials M1 to M6, the change as laid, its sign-off and its DRC windows |
+| `runs/metal.rst` | the base's spare trials S1 to S6, the metal change's trials M1 to M7, the change as laid (M7 and M6), its sign-off, the held layers and its DRC windows |
 | `runs/port_skew.rst` | the flow's port register report against the sign-off command on the four levels |
 | `runs/drc_seeds.rst` | DRC of the released layouts and the derivative with further seeds, and the windows drawn |
