@@ -654,7 +654,8 @@ Findings on the spare cells and the metal layout
 The base with its spares and the layout of the change follow the plan's
 Spare cells and a metal-only change section, as the design review (MO-1
 to MO-5) changed it before the work began. The runs are those of
-``runs/metal.rst``: base S5 and change M6, both on the working build.
+``runs/metal.rst``: base S5 and change M6 on the working build (release
+1.3), and base S6 and change M7 in release 1.3.1's clean clone.
 
 .. list-table::
    :header-rows: 1

@@ -134,10 +134,10 @@ adds ``CTRL[8]`` RETURN_PREDICT_OFF in metal alone.
      - the ECO version's function, clock, budgets and ports; the outline,
        notch, pin positions, macro places, pads and power grid differ
        (below). Placement and clock tree are its own, and its base layers
-       hold 75 spare clusters (trial S5).
+       hold 75 spare clusters with every spare pin wired (trial S6).
    * - Metal level (``ipf_compact_metal``)
      - the compact derivative's base with the change's patches laid onto
-       its spare cells by ``mk/metal_backend.mk``, trial M6
+       its spare cells by ``mk/metal_backend.mk``, trial M7
      - ``CTRL[8]`` RETURN_PREDICT_OFF (below); everything else is the
        compact derivative's, base layers included.
 
