@@ -130,11 +130,12 @@ failed on its `pin_order` item alone, since the release bars take no
 pending row (as in 1.2 and 1.3; its first such run was stopped by the
 kernel's out-of-memory killer while CI shared the machine, and was run
 again). The own checks of `make signoff`'s recipe passed
-on all five levels in that clone (599 s). The release runs on `ipf`, `ipf_eco`
-and `ipf_1100` were started in that clone after the two new levels' and
-had not ended when this was written; their layouts, netlists and
-configurations are byte for byte release 1.3's, whose `--release` runs
-with the same signoff 1.6d passed (below). `make signoff` as one target
+on all five levels in that clone (599 s). The release runs on the three released
+levels followed in that clone: `ipf` gave `SIGNOFF PASS` with 29 checks
+passed (3,256 s); the runs on `ipf_eco` and `ipf_1100` had not ended when
+this was written, and their layouts, netlists and configurations are
+byte for byte release 1.3's, whose `--release` runs with the same
+signoff 1.6d passed (below). `make signoff` as one target
 was not run end to end in this release: its build, the sign-off runs and
 its own checks were run as the separate steps named here. Excerpts in
 `runs/release.txt`, `runs/signoff_compact_s6_record.txt` and
