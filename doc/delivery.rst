@@ -74,7 +74,8 @@ comes from registers only: the three valid bits of the queue and the read
 in cycle B. A pick is allowed when those add up to two or less. The sum
 assumes that ``line_ready`` stays low and that the read in flight hits,
 so the queue never overflows. With ``line_ready`` high the head leaves
-every cycle, the sum stays at two, and one line is delivered a cycle.
+every cycle, the sum stays at two, and while the reads hit one line is
+delivered a cycle.
 
 Read pipeline
 -------------
@@ -98,7 +99,8 @@ Read pipeline
    * - C
      - ``read_hit`` or ``demand_valid``, with the wave, line address and
        slot, from registers. The wave table moves the wave to idle or
-       lookup.
+       lookup at the end of the cycle. C is the first cycle in which a
+       hit's line can be presented.
 
 The wave's address is selected in cycle B instead of being carried from
 A. It cannot change in between, because a redirect of the wave cancels
@@ -131,8 +133,13 @@ Redirects
 ---------
 
 The redirect port is registered at the south edge and applied one cycle
-later (``redirect_apply``). The behaviour at the ports is the one of a
-redirect that acts in the cycle of its transfer:
+later (``redirect_apply``), at the end of which the wave's program
+counter, state and epoch change. With the register read-back made in the
+cycle after a read's start (Register block), that gives the cycle from
+which a register read shows the redirect, as the interface specification
+states it (Redirects and lines). At the line and request ports the
+behaviour is the one of a redirect that acts in the cycle of its
+transfer:
 
 * The epoch rule looks at the line presented in the transfer cycle, so
   the comparison of ``line_wave`` with ``redir_wave`` and the presented
@@ -198,11 +205,14 @@ Register block
      - ``reg_ack`` and ``reg_rdata`` from registers at the west edge.
        ``reg_rdata`` is zero for a write.
 
-After ``rst_n`` is sampled high the internal reset ends two cycles later,
-and the first transfer can start in that cycle. The counters take a count
-a cycle (the resolver drops up to four candidates in one cycle) and
-increment one cycle after the event. PREFETCH_SHARE is stored as written
-and leaves the block limited to 12.
+The internal reset is high up to the end of cycle *u* + 1, *u* being the
+first cycle in which ``rst_n`` is sampled high, so the first transfer can
+start in cycle *u* + 2. The counters take a count a cycle (the resolver
+drops up to four candidates in one cycle). Each count is registered at
+its event and added to the counter at the end of the next cycle, and the
+read-back in *s* + 1 then gives the counter read timing that the
+interface specification states (Registers). PREFETCH_SHARE is stored as
+written and leaves the block limited to 12.
 
 Sizes
 -----

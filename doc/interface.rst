@@ -170,7 +170,8 @@ An accepted redirect of wave *w* below ``NUM_WAVES`` does all of the
 following in the cycle of the transfer:
 
 * The wave's program counter becomes ``redir_pc`` and the wave enters the
-  fetch state.
+  fetch state. A read of ``WAVE_PC_LO`` or ``WAVE_STATE`` that starts
+  after the cycle of the transfer shows the redirect.
 * The epoch is updated. If a line of wave *w* is presented at the line
   port in that cycle (``line_valid`` high and ``line_wave`` equal to *w*,
   whatever ``line_ready`` is), the new epoch is the complement of that
@@ -199,12 +200,14 @@ it.
 
 A wave in the fetch state asks for the line at ``pc[47:6]``. When the line
 is in the stream buffer it is read and queued for the line port with the
-wave's number, address and epoch, and the wave becomes idle once the line
-has been read. When it is not, the line is requested from the cache (or
-the wave joins a request that is already outstanding for it), the wave
-waits, and it is read once the fill arrives. Each line handshake
-increments ``LINES_DELIVERED``. Lines of different waves may be delivered
-in any order.
+wave's number, address and epoch. When it is not, the line is requested
+from the cache (or the wave joins a request that is already outstanding
+for it), the wave waits, and it is read once the fill arrives. The wave
+becomes idle once the line has been read, at the end of the first cycle
+in which the line can be presented, so a read of ``WAVE_STATE`` that
+starts in the cycle in which the line is first presented, or later, shows
+idle. Each line handshake increments ``LINES_DELIVERED``. Lines of
+different waves may be delivered in any order.
 
 ``line_data`` is exactly the 512 bits of the last fill of that line
 address before the read. The three-entry line output queue lets the block
@@ -218,8 +221,10 @@ Requests
 A request asks the cache for one line. Its identifier is the index of an
 entry of the 16-entry outstanding-request table (ORT). The block never has
 two outstanding entries for one line address, and never requests a line
-that is in the stream buffer when the lookup is made. Requests leave in
-the order in which their entries were allocated. ``req_valid``,
+that is in the stream buffer when the lookup is made. The entries of one
+cycle are allocated in the order: the demand, then the candidates oldest
+first, the taken candidate of a line before its fall-through. Requests
+leave in the order in which their entries were allocated. ``req_valid``,
 ``req_id`` and ``req_addr`` come from registers. Each request handshake
 sets the entry's sent bit and increments ``REQUESTS_SENT``.
 
@@ -239,7 +244,9 @@ A demand that finds an outstanding entry for its line that is not yet
 filling joins the entry's waiter list, increments ``DEMAND_MERGES`` and
 waits. The entry then counts as a demand entry. A demand that finds an
 entry that is already filling does not join it. The wave stays in the
-fetch state and its next lookup hits.
+fetch state and looks up again. That lookup hits unless another line of
+the same slot has been written in between, and then the line is requested
+again.
 
 Free identifiers are reused least recently freed first. After reset the
 order is 0, 1, ..., 15.
@@ -461,7 +468,10 @@ cycle for its tag bank. The specification's bound is seven cycles.
 
 With fills in one bank and reads in others, and each line's two
 candidates in different tag banks, the block scans one line and delivers
-one line per cycle.
+one line per cycle for redirects that hit in the stream buffer. A
+redirect that misses takes two picks of the fetch arbiter, one for its
+lookup and one for its read after the fill, and a redirect cancels every
+pick of its wave still in flight.
 
 Register port
 -------------
@@ -566,7 +576,8 @@ read zero and ignore writes. ``reg_addr[1:0]`` is ignored.
      - RO
      - Waiter list of entry *e*, one bit a wave.
 
-The counters are 32 bits wide, wrap, and are cleared by reset. Registers
+The counters are 32 bits wide, wrap, and are cleared by reset. A read
+that starts in cycle *s* counts the events up to cycle *s* - 1. Registers
 of waves at or above ``NUM_WAVES`` read zero. The ORT registers read zero
 for a free entry.
 
@@ -579,10 +590,10 @@ Invalidate
 
 Writing ``INVALIDATE`` sets INVALIDATE_PENDING and clears
 INVALIDATE_DONE. From the next cycle no entry is allocated: demands retry
-and candidates are dropped and counted in ``PREFETCH_DROPPED``, while a
-demand may still join an outstanding entry. Once the ORT and the fill
-input are empty and no woken wave is still to read its line, the walk
-clears the valid bit of every stream-buffer line
+and candidates that would take an entry are dropped and counted in
+``PREFETCH_DROPPED``, while a demand may still join an outstanding entry.
+Once the ORT and the fill input are empty and no woken wave is still to
+read its line, the walk clears the valid bit of every stream-buffer line
 (128 cycles, WALK_BUSY high), then INVALIDATE_PENDING falls and
 INVALIDATE_DONE rises. After that no line filled before the invalidate is
 found. Lines read before INVALIDATE_DONE may come from before it. A write
@@ -606,11 +617,10 @@ counter 0), the ORT (every entry free), the fill input, the line output
 queue, the return stacks (empty), the counters and the control register
 (reset values above). It does not clear the stream-buffer data.
 
-After ``rst_n`` is sampled high, the internal reset ends two cycles
-later. The register port takes transfers from the first cycle after that.
-The tag walk then clears the 512 valid bits in 128 cycles with
-``fill_ready`` and ``redir_ready`` low and WALK_BUSY high, and both
-readies rise in the cycle after the walk ends, no later than 136 cycles
-after ``rst_n`` was first sampled high. A register request that is held
-high through reset is taken in the first cycle in which the register port
-takes transfers.
+The first register transfer can start in cycle *u* + 2, where *u* is the
+first cycle in which ``rst_n`` is sampled high, so a register request
+that is held high through reset is taken in *u* + 2 and acknowledged in
+*u* + 4. After reset the tag walk clears the 512 valid bits in 128
+cycles with ``fill_ready`` and ``redir_ready`` low and WALK_BUSY high,
+and both readies rise in the cycle after the walk ends, no later than
+136 cycles after ``rst_n`` was first sampled high.

@@ -158,7 +158,8 @@ request queue keeps a count register too, so that its empty test does not
 start from the pointer difference.
 
 Allocations of one cycle take the head IDs in this order: the demand,
-then the candidates oldest first. The request queue is a second 16-deep
+then the candidates oldest first, and of one line the taken candidate
+before the fall-through. The request queue is a second 16-deep
 FIFO of IDs, written with the same IDs in the same order, so requests
 leave in allocation order. When the queue is empty and the port register
 is free, the port register takes the first allocation of the cycle
@@ -278,8 +279,8 @@ Signals added to the interface between the units
      - Up to two held candidates dropped in one cycle.
 
 ``count_demand_retry`` is ``demand_done`` and not ``demand_wait``. Every
-count output comes from a register, so each counter lags its event by a
-cycle.
+count output comes from a register, so a counter adds its event at the
+end of the cycle after it.
 
 Size and timing
 ---------------

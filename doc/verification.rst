@@ -124,9 +124,6 @@ The specification is silent or open on the points below. The bench takes
 the reading given, and a failure on one of them is reported as a question
 on the specification before it is reported against the RTL.
 
-* The register port takes its first transfer either two or three cycles
-  after ``rst_n`` is sampled high ("the internal reset ends two cycles
-  later" can be read either way). The RTL takes it after two.
 * After a demand joins a prefetch entry, the line may be scanned with the
   prefetch's depth, entry slot and origin wave or with the demand's. Both
   are accepted.
@@ -747,5 +744,9 @@ Not checked
 * That every candidate is requested, in random traffic. The directed
   scanner, stack and share cases check it exactly.
 * ``fill_ready`` except at rest and when held slots must push back.
+* The cycle of the first register transfer after reset. The
+  specification gives cycle *u* + 2 (Reset); the model accepts a first
+  transfer two or three cycles after ``rst_n`` is sampled high and notes
+  which it saw. The Verilator run ``reset`` at commit 8ea2f4c notes two.
 * A redirect of a wave at or above ``NUM_WAVES`` (see above).
 * Netlists. The sign-off command runs the bench on them.
